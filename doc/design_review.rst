@@ -1,0 +1,228 @@
+Hayle-MDET design review
+========================
+
+The plan was reviewed before design work by readers who had no part in it and
+who had only the requirements and the plan. Each finding below was shown by a
+concrete case worked through the plan by arithmetic, and no flow was run. The
+first reading gave R1 to R19, and a second reading gave S1 to S6. R20 was
+found while the floorplan sizes were derived. All fixes are part of `the plan <plan.rst>`__ and `the interface
+<interface.rst>`__. Runs named "bench run" are runs of the top-level
+testbench, and runs marked "not yet run" are future work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 31 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - high
+     - Two complex rotation coefficients hold only three of a 2x2 unitary's
+       four degrees of freedom. For H = [[1, 0.5j], [0.5, 1]], z2 arrives
+       turned by the phase of det H (-14 degrees), and a noise-free 256-QAM
+       corner (15, 15) slices to (15, 11).
+     - r22 is sent complex and carries that phase. z2 is multiplied by
+       conj(r22) and sliced against multiples of abs(r22)^2.
+     - bench run loadings (no noise, random det phase, hard decisions equal
+       the sent points)
+   * - R2
+     - high
+     - With r12 = 0 every lane slices the same second-stream point, so all
+       eight of its bits are clipped to full confidence, and 5.1% of them are
+       wrong at 24 dB. An unloaded first stream clips every bit of the other.
+     - Each lane gives the distance with each second-stream bit flipped,
+       which serves as its counter-hypothesis. K stays at 4 or more.
+     - bench run loadings (r12 = 0 band at 24 dB, against exhaustive
+       max-log in the model)
+   * - R3
+     - high
+     - Store clocks opened only one slot ahead of a carrier. An idle host
+       write to the noise store never saw an edge, a tone map read returned
+       a stale capture, and in bist mode no macro was clocked, so MBIST never
+       finished.
+     - A gate's enable also has a pending host access term and
+       ``bist_mode``. MBIST is on the always-on branch.
+     - bench run host_access, bench run mbist, gate-level BIST simulation
+       (not yet run)
+   * - R4
+     - high
+     - In scan shift the reset synchronizers and the register reset bits were
+       chain flops, so one pattern bit cleared every core flop within a tck
+       period, and a synchronized copy of test_mode could flip the root mux
+       mid-shift.
+     - In test mode reset pins are held inactive and register resets masked.
+       Root mux select and gate test enables come straight from the TAP
+       register, and the TAP side stays off the chains.
+     - gate-level scan shift simulation through every chain (not yet run)
+   * - R5
+     - high
+     - scan_en decoded from Shift-DR reached chain flops about 2 ns after its
+       tck edge, before their edges behind a tree of about 4 ns, so flops
+       near the TAP shifted when they should capture. Case analysis hid it.
+     - scan_en comes from a flop on the falling edge of tck. scan_capture
+       leaves scan_en free so that its paths are timed.
+     - timing in scan_capture, gate-level capture simulation (not yet run)
+   * - R6
+     - high
+     - A row of three 784.48 um macros with two 80 um gaps is 2,513 um wide,
+       against a planned core of 2,500 um, so the rows could not be placed.
+     - Core about 2,650 by 1,720 um, with about 68 um at each row end.
+     - floorplan stage in CI (fails on an illegal macro)
+   * - R7
+     - high
+     - The output pads allow 0.66 to 2.63 pF in their Liberty limits, so the
+       8 pF board load fails the capacitance check on all 35 output-link
+       pads, and 5 pF fails spi_miso and irq.
+     - Each output pad's pad pin is listed as a macro pin with its board
+       load and held to the delay tables (up to 15 pF). Pad strength is
+       chosen by timing at that load.
+     - sign-off electrical check on the pad pins (not yet run)
+   * - R8
+     - medium
+     - Moving the SPI and interrupt budget off core_clk would leave irq at
+       about 7.3 ns against 4.435 ns, and an early clock tap was proposed to
+       rescue it.
+     - None. Port registers must sit within 500 ps of the mean clock
+       arrival, so an early tap fails that check, and the SPI is oversampled,
+       so the budget counts from the registers' mean core_clk arrival.
+     - func timing of spi_miso and irq against 4.0 ns (not yet run)
+   * - R9
+     - medium
+     - The noise store has 16 bits per carrier and row, with no room
+       for the reciprocal that the lanes need, and no unit computed it.
+     - ``noise_track`` computes each scale with a seed table and one Newton
+       step while rotation and selection run.
+     - bench runs loadings and workload against the model, cell count of
+       the first synthesis
+   * - R10
+     - medium
+     - The tracker reads a carrier about 20 cycles before it writes it. With
+       8-carrier symbols the next symbol read carrier 3 before the write,
+       and its write-back dropped one update in two.
+     - A row's update is skipped when the same carrier is among the previous
+       12 issued data carriers. This also covers overlapping carrier ranges.
+     - bench run short_symbols
+   * - R11
+     - medium
+     - datapath_reset held for microseconds in mid-frame left about 300 words
+       written into a FIFO whose reader was in reset. On release the head
+       could be a carrier's second word, pairing ports across carriers.
+     - rx_link drops words after any reset until the first frame start.
+       Both FIFOs reset on both sides (S1).
+     - bench run resets
+   * - R12
+     - medium
+     - The best residual is a slicer error. A carrier at a true 18 dB read
+       25.3 dB, the tone map kept a loading for 25 dB, and the LLRs were
+       overconfident by 5.4 times.
+     - The tone map and the LLR scale correct the estimate by a factor per
+       loading (CORR).
+     - bench run snr_step
+   * - R13
+     - medium
+     - A preamble's 8,192 record words take 82 us, about two symbol times
+       without data, and the link's 3% headroom needs 64 symbols to catch up.
+     - The integration notes require the baseband to buffer 8,192 words or
+       leave 82 us before data. Throughput is measured over data symbols.
+     - bench run workload (carriers_per_ms over the data symbols)
+   * - R14
+     - low
+     - The latency table counted the tx crossing in core cycles, though its
+       synchronizer runs on 10 ns link cycles.
+     - The budget is kept in ns, 38.2 cycles with the copy combiner, against
+       40.
+     - latency_cycles in every bench run without copies
+   * - R15
+     - low
+     - Leaving SCAN through a TAP reset switched the root muxes while
+       core_clk ran, which can glitch the tree.
+     - Leaving a test mode needs rst_n.
+     - bench run scan_exit
+   * - R16
+     - low
+     - BIST leaves March patterns in the noise and copy stores.
+     - A fill command writes the noise store. The first copy of a group adds
+       to zero, so the copy store needs no clearing.
+     - bench run mbist
+   * - R17
+     - low
+     - SRAM inputs need about 1 ns of hold at the slow corner, so up to about
+       3,000 delay cells appear that the first synthesis count does not see.
+     - A_BM is tied high where whole words are written, and the hold buffers
+       are counted in the size.
+     - cell count after hold repair in the run table (not yet run)
+   * - R18
+     - low
+     - Spare groups on a 350 um grid leave every cell within 247.5 um in a
+       straight line but 350 um by Manhattan distance.
+     - Groups on a grid of at most 250 um over the logic areas.
+     - spare-cell distance script on the final database (not yet run)
+   * - R19
+     - low
+     - Noise is kept per rotated row, so a new preamble with another Q
+       leaves an estimate for a different row when the two ports' noise
+       differs.
+     - The specification states that a new record keeps the estimates.
+     - bench run idle_rotation
+   * - S1
+     - high
+     - FIFO pointers after datapath_reset. Only the core sides were reset,
+       so a link-side write pointer left at 9 showed nine stale words to a
+       reader restarting at 0.
+     - Both link_reset and datapath_reset reset both sides of both FIFOs.
+       Each side holds its pointers at zero until it sees the other side out
+       of reset.
+     - bench run resets
+   * - S2
+     - high
+     - Gates closing with carriers in the pipeline. The detector gate closed
+       one slot after the last carrier was issued, with 17 cycles of the
+       detector still ahead of it, so its LLRs and noise write waited for the next
+       symbol.
+     - A gate's enable includes a busy term for carriers inside the unit and
+       pending store writes.
+     - bench runs idle_rotation and workload (last symbol before idle)
+   * - S3
+     - high
+     - Four capture edges per scan load. Between loads the TAP passes
+       Exit1-DR, Update-DR, Select-DR-Scan and Capture-DR, each giving a tck
+       edge with scan_en low.
+     - tck reaches the chains through a gate enabled only in Capture-DR and
+       Shift-DR, which leaves one capture edge per load.
+     - bench run scan_exit, gate-level scan capture simulation (not yet run)
+   * - S4
+     - medium
+     - Slicer residual saturation. For 256-QAM a uniform slicer error gives
+       N = g/6, which the correction of 1.5 turns into g/4. A reading stuck
+       near that value keeps a 16-QAM loading while the true noise can be
+       many times larger.
+     - A reading at N * 256 >= g * SAT[b] is saturated. Its N_eff is
+       multiplied by four and its loading estimate capped (8 to 4).
+     - bench run snr_step
+   * - S5
+     - high
+     - link_reset mid-symbol. At carrier 700 of a 2,048-carrier symbol,
+       frame_ctrl kept its counters, so after release the next header and
+       symbol were parsed as the old symbol's last 1,348 carriers.
+     - link_reset also clears frame_ctrl's parse state, and words are
+       dropped until a frame start after any reset.
+     - bench run resets
+   * - S6
+     - high
+     - Copy store holds half the groups. Robust modes need up to 1,024
+       groups, but one group per word gives 512, so groups g and g + 512
+       added into each other.
+     - Two groups per word, four 8-bit sums each, with masked half writes.
+       The baseband loads at most 4 bits per carrier in copy mode.
+     - bench run copies_spread (G = 1,024)
+   * - R20
+     - high
+     - A 2,650 by 1,720 um core inside 180 um pads and 140 um of bond pad
+       and seal needs at least 3,290 by 2,360 um, more than the planned 3.2
+       by 2.25 mm die.
+     - Die about 3.35 by 2.42 mm, with about 30 um a side for the core ring.
+       26 and 20 pads still fit the sides.
+     - floorplan stage in CI

@@ -1,0 +1,1006 @@
+Hayle-MDET plan
+===============
+
+Hayle-MDET is the receive companion die of a two-chip G.hn MIMO powerline
+chipset. The baseband die keeps the FFT, the FEC decoder and the MAC, and it
+sends us both receive ports of every carrier over a 24-bit source-synchronous
+link. We detect the two spatial streams with a list detector, turn the list
+into 4-bit max-log LLRs and send them back over a 32-bit link. Around the
+detector we track the noise of every carrier and stream, combine copies in the
+robust modes, and estimate a tone map that the host reads over SPI. The die is
+IHP SG13G2, with a 115 MHz core clock, about 32,000 standard cells and twelve
+single-port SRAMs inside a ring of 92 pads.
+
+The design is one flat level, ``mdet_chip``. It holds the pad ring and
+instantiates the core logic ``mdet_core`` as ``u_core``, which is a module and
+not a separate layout. At this size a hardened partition would add abstracts,
+a split IR budget and a flat-timing step without saving run time, so the whole
+of the specification's IR limit belongs to this one level.
+
+The ports, registers and link formats are specified in `the interface
+<interface.rst>`__, and the board and baseband obligations in `the integration
+notes <integration.rst>`__.
+
+
+Data flow
+---------
+
+A carrier slot is two core cycles, and every unit accepts one carrier per
+slot whatever the list size K, so the core handles 57.5 M carriers/s. A data
+carrier takes two words on the input link, which limits sustained traffic to
+50 M carriers/s against the 48.5 M carriers/s of a full-band frame. A preamble
+carries one 96-bit channel record per carrier in four words and produces no
+output.
+
+A data carrier goes through the chip as follows. ``rx_link`` captures the
+words at the west pads on link_clk and writes them into the rx FIFO.
+``frame_ctrl`` reads the FIFO on core_clk, follows symbols and carriers, and
+issues one carrier per slot on slot phase 0. The issue reads the carrier's
+record from the channel store and its two noise estimates from the noise
+store. ``rotate``, ``cand_select``, the K copies of ``cand_lane`` and
+``llr_maxlog`` turn the two received samples into LLRs. ``copy_comb`` adds
+copies in the robust modes and passes the other carriers through with the
+same latency. ``tx_link`` packs the LLRs into words and hands them through the
+tx FIFO to the east pads. Meanwhile ``noise_track`` updates the estimates with
+the best list entry's residuals, and ``tonemap_est`` writes the carrier's
+loading estimate.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 16 14 50 20
+
+   * - Unit
+     - Clock
+     - Job
+     - Latency (core cycles)
+   * - ``rx_link``
+     - link_clk
+     - Captures the link at the pads, checks framing, writes the rx FIFO
+     - in the link budget
+   * - ``rx_fifo``
+     - link_clk to core_clk
+     - 16 words, Gray pointers, reset handshake
+     - in the link budget
+   * - ``frame_ctrl``
+     - core_clk
+     - Symbol and carrier counters, slot phase, preamble and data routing,
+       history of issued carriers
+     - issue
+   * - ``chan_store``
+     - core_clk
+     - Eight macros, record write, read capture at each bank, four-way bank
+       mux
+     - 4, with the noise read
+   * - ``rotate``
+     - core_clk
+     - ``z = Q^H y`` for both receive ports
+     - 3
+   * - ``cand_select``
+     - core_clk
+     - The K first-stream points nearest its slice, in order of distance
+     - 6
+   * - ``cand_lane`` (K)
+     - core_clk
+     - Cancellation, second-stream slicing, distances, flipped-bit distances
+     - 5
+   * - ``llr_maxlog``
+     - core_clk
+     - Per-bit minima, clipping, 4-bit LLRs
+     - 3
+   * - ``copy_comb``
+     - core_clk
+     - Saturating copy sums in one macro
+     - at most 4, also with copies off
+   * - ``noise_track``
+     - core_clk
+     - Two macros, scale per row, update with the best residual
+     - in parallel with the detector
+   * - ``tonemap_est``
+     - core_clk
+     - One macro, loading estimate per carrier and stream
+     - in parallel with the detector
+   * - ``tx_link``
+     - core_clk to link_clk
+     - Packer, 32-word tx FIFO, output registers, forwarded tx_clk
+     - in the link budget
+   * - ``spi_slave``, ``regs``
+     - core_clk
+     - Oversampled SPI slave, registers, interrupt
+     -
+   * - ``jtag_tap``, ``test_ctrl``, ``mbist``
+     - tck, core_clk
+     - TAP, test-mode control, scan clock, memory BIST of all twelve macros
+     -
+
+Each detector module passes a tag (``in_tag`` to ``out_tag``) through a
+delay equal to its latency, so the side-band data of a carrier (index,
+loadings, order, impulse flag, copy position) is not rebuilt in
+``mdet_core``. K is a parameter of ``mdet_core``, ``cand_select`` and
+``llr_maxlog``, with a default of 4.
+
+The latency target is 40 core cycles (347.8 ns) from the rx_clk edge that
+captures a carrier's last word to the tx_clk edge that launches the word with
+its first LLR. Both link crossings run partly on 10 ns link cycles, so the
+budget is kept in ns.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - Cycles
+     - ns
+   * - rx capture, FIFO write, two-flop synchronizer, slot alignment
+     -
+     - about 55
+   * - Record and noise read, bank capture, bank mux
+     - 4
+     - 34.8
+   * - Rotation
+     - 3
+     - 26.1
+   * - First-stream selection
+     - 6
+     - 52.2
+   * - Lanes
+     - 5
+     - 43.5
+   * - LLR minima and quantization
+     - 3
+     - 26.1
+   * - Copy combiner, also with copies off
+     - 4
+     - 34.8
+   * - Packer, tx FIFO, synchronizer on link_clk, output register
+     -
+     - about 60
+   * - Total
+     - 38.2
+     - 332
+
+The copy combiner keeps its latency when copies are off, so its four cycles
+count in all runs. That leaves 1.8 cycles (15 ns) of the 40. Each carrier
+starts a new output word, so no word waits for the next carrier. The bench
+prints ``FIGURE latency_cycles`` in each run without copies.
+
+
+Detection
+---------
+
+The detection order, the max-log list LLRs and the clipping of bits without a
+counter-hypothesis follow List Sequential MIMO Detection: Noise Bias Term and
+Partial Path Augmentation (Section II.B for the max-log L-values, Section III.A
+for the sorted QR decomposition, Section IV for the clipping). We leave out
+its stack search, and the iterative loop between detector and decoder that
+Complexity Reduction in Iterative MIMO Receivers Based on EXIT Chart Analysis
+studies (section System Model).
+
+The baseband computes the sorted QR decomposition of each carrier's 2x2
+channel and sends, per carrier, the first column ``(a, b)`` of the unitary
+factor, the triangular factor and the stream order. The rotation is therefore
+``z1 = conj(a) y1 + conj(b) y2`` and ``z2 = -b y1 + a y2``. That unitary has a
+determinant of one, so ``r11 * r22`` is the determinant of the channel with
+its columns in detection order. We send ``r11`` real and ``r12`` and ``r22``
+complex, because ``r22`` has to carry the phase of that determinant (R1).
+
+The stream in the last row of R is detected first. We call it p (stream
+``order``), and the other stream q. ``cand_select`` multiplies ``z2`` by
+``conj(r22)`` and slices the result against multiples of ``|r22|^2``, so no
+divider is needed. It then measures a window of at most 3 by 3 grid points
+around the slice and keeps the K nearest, in order. Each ``cand_lane`` cancels
+its candidate from ``z1``, slices q against multiples of ``r11`` and forms the
+sum of both noise-normalized squared residuals.
+
+If all lanes were to slice the same q point, q's bits would have no
+counter-hypothesis. This is the normal case when ``r12`` is small. Each lane
+therefore also gives, for each bit of q, the distance with that bit flipped to
+the nearest level on its axis (R2). ``llr_maxlog`` takes its per-bit minima
+over the full vectors and these flipped distances. A p bit that has the same
+value in all list entries has no counter-hypothesis and gets the clipped
+magnitude.
+
+K sets the number of lanes and the width of the minimum trees, and nothing
+else. It may lie between 2 and 8 and is planned at 4. After the first
+synthesis K is set to the value whose cell count lies nearest 32,000. Below 4
+the share of clipped p bits roughly doubles, so a count that points below 4
+is a reason to re-estimate the size rather than to shorten the list.
+
+
+Channel record
+--------------
+
+A record is 96 bits. R entries are in z units per unit of the point grid
+defined in the next section.
+
+.. list-table:: Channel record
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Format
+   * - [8:0]
+     - ``a_re``
+     - signed, value = code / 256
+   * - [17:9]
+     - ``a_im``
+     - signed, code / 256
+   * - [26:18]
+     - ``b_re``
+     - signed, code / 256
+   * - [35:27]
+     - ``b_im``
+     - signed, code / 256
+   * - [45:36]
+     - ``r11``
+     - unsigned, 10 bits
+   * - [55:46]
+     - ``r12_re``
+     - signed, 10 bits
+   * - [65:56]
+     - ``r12_im``
+     - signed, 10 bits
+   * - [75:66]
+     - ``r22_re``
+     - signed, 10 bits
+   * - [85:76]
+     - ``r22_im``
+     - signed, 10 bits
+   * - [86]
+     - ``order``
+     - p is stream ``order``, q is stream ``1 - order``
+   * - [90:87]
+     - ``load0``
+     - bit loading of stream 0
+   * - [94:91]
+     - ``load1``
+     - bit loading of stream 1
+   * - [95]
+     - reserved
+     - 0
+
+The loading codes are 0 (unloaded), 1 (BPSK), 2 (QPSK), 4 (16-QAM), 6
+(64-QAM) and 8 (256-QAM). Codes 3, 5, 7 and 9 to 15 are reserved and are
+treated as 0. The baseband sends the active loading with the record, which
+keeps the host off the detector's read path.
+
+
+Arithmetic
+----------
+
+The results below are bit-exact, and the model and the RTL must agree on it.
+``sat_n(x)`` clamps x to the n-bit signed range, ``>>>`` is an arithmetic
+shift (floor), and ``rnd_k(x) = (x + 2^(k-1)) >>> k``. Products are kept at
+full precision unless a width is given.
+
+Point grid
+~~~~~~~~~~
+
+A stream with loading b has ``b/2`` bits on each axis (b even). BPSK has one
+bit on I and none on Q, and an unloaded stream has none. An axis with m bits
+has the levels ``L_k = (2k - 2^m + 1) * 2^(4-m)`` for ``k = 0 .. 2^m - 1``, and
+an axis with no bits has the single level 0. Level k carries the Gray label
+``k ^ (k >> 1)``, read MSB first. A stream's bits are its I bits followed by
+its Q bits. For 16-QAM (m = 2 on each axis) the grid is:
+
+.. list-table:: 16-QAM axis
+   :header-rows: 1
+
+   * - k
+     - Level
+     - Label
+   * - 0
+     - -12
+     - 00
+   * - 1
+     - -4
+     - 01
+   * - 2
+     - 4
+     - 11
+   * - 3
+     - 12
+     - 10
+
+With m = 4 the levels run from -15 to 15 in steps of 2, with m = 3 from -14 to
+14 in steps of 4, and with m = 1 they are -8 and 8. All grids thus span the
+same range.
+
+Rotation and scales
+~~~~~~~~~~~~~~~~~~~
+
+Each component of ``z1`` and ``z2`` is ``sat13(rnd8(sum))`` of the rotation
+above. The noise tracker supplies a 13-bit unsigned scale per row, ``s1`` for
+row 2 (stream p) and ``s2`` for row 1 (stream q). A complex residual e is
+scaled per component as ``e' = sat10(rnd10(e * s))``. Because
+``(x - r L) s = x s - (r s) L``, the scaling may be done before the
+subtraction without changing a result.
+
+First stream
+~~~~~~~~~~~~
+
+``u = conj(r22) z2`` and ``g1 = r22_re^2 + r22_im^2``. On an axis with m >= 1
+bits, ``k_hat`` is the number of j in ``1 .. 2^m - 1`` with
+``u_axis >= (j * 2^(5-m) - 16) * g1``, so a tie goes to the upper level. An
+axis with no bits has ``k_hat = 0``.
+
+The window on an axis with m >= 2 is the three levels from
+``w = clamp(k_hat - 1, 0, 2^m - 3)``. With m = 1 it is both levels, and with
+m = 0 the single level. Candidates are numbered ``n = iQ * nI + iI``, with
+``iI`` and ``iQ`` ascending through the windows, which gives 9, 4, 2 (BPSK)
+or 1 (unloaded) candidates. For each candidate point p,
+``e1 = z2 - r22 p`` at full precision, ``e1'`` is scaled with ``s1`` and
+``D1 = e1'_re^2 + e1'_im^2``. The K smallest ``D1`` are kept in ascending
+order (a tie goes to the lower n), and lane l gets the l-th. Lanes beyond the
+number of candidates are invalid.
+
+Lanes
+~~~~~
+
+A lane with candidate p forms ``t = z1 - r12 p`` at full precision. It slices
+q on each axis against ``r11`` with the same rule, ``k_hat`` being the number
+of j with ``t_axis >= (j * 2^(5-m) - 16) * r11``, where m comes from q's
+loading. Then ``e2 = t - r11 q``, ``e2'`` is scaled with ``s2``, and the
+lane's distance is ``d = D1 + e2'_re^2 + e2'_im^2`` (20 bits unsigned).
+
+For each bit j of q, on axis A, the flipped level ``k'`` is the level on A
+whose label differs from that of ``k_hat`` in bit j and which is nearest to t
+in ``|t_A - r11 L_k'|`` (a tie goes to the lower ``k'``). ``d_flip[j]`` is
+``D1`` plus the square of the scaled ``t_A - r11 L_k'`` plus the square of the
+other axis's component of ``e2'``.
+
+A lane passes on p's bits, q's bits, and the unscaled residuals ``sat10(e1)``
+and ``sat10(e2)`` per component for the noise tracker.
+
+As an example, take q on 16-QAM, ``r11 = 100``, ``t = 530 - 470j`` and
+``s2 = 255`` (the scale for an effective noise of 4,096). The thresholds are
+-800, 0 and 800 on both axes. The I axis slices to ``k_hat = 2`` (level 4,
+label 11) with a residual of 130, and the Q axis to ``k_hat = 1`` (level -4,
+label 01) with a residual of -70. Scaled, these are 32 and -17, so the lane
+adds 1,313 to ``D1``. q's bits are 1, 1, 0, 1. The flipped levels are:
+
+.. list-table:: Flipped levels in the example
+   :header-rows: 1
+
+   * - Bit
+     - Flipped level
+     - Residual
+     - Scaled
+     - ``d_flip - D1``
+   * - I, MSB
+     - -4
+     - 930
+     - 232
+     - 54,113
+   * - I, LSB
+     - 12
+     - -670
+     - -167
+     - 28,178
+   * - Q, MSB
+     - 4
+     - -870
+     - -217
+     - 48,113
+   * - Q, LSB
+     - -12
+     - 730
+     - 182
+     - 34,148
+
+LLRs
+~~~~
+
+For a bit j of p, ``M_v`` is the minimum of d over the valid lanes whose p
+has bit j equal to v. If no valid lane has the other value, the bit has no
+counter-hypothesis and its LLR is +7 when all lanes have a 1 and -7 when
+all have a 0. For a bit j of q, ``M_v`` is the minimum over the valid
+lanes of d when the lane's q bit j equals v, and of ``d_flip[j]`` when it
+does not.
+
+``LLR_raw = M_0 - M_1``, so a positive value favors a 1. The shift is
+``sh = LLR_SHIFT``, plus ``IMPULSE_SHIFT`` for an impulse-flagged carrier, and
+the LLR is ``clamp(rnd_sh(LLR_raw), -7, 7)`` as 4-bit two's complement (with
+``sh = 0`` there is no rounding). With the default shift of 9, a raw value of
+3,000 gives (3,000 + 256) >>> 9 = 6. If the lane of the example above were
+the only one, its I MSB would have ``M_1 = d`` and ``M_0 = d_flip``, a raw
+value of 52,800, which saturates at +7.
+
+The LLRs of a carrier are stream 0's bits (``load0`` of them) followed by
+stream 1's. Stream 0 is p when ``order`` is 0.
+
+The best lane has the smallest d (a tie goes to the lowest lane). Its
+unscaled residuals give the tracker
+``E_row2 = min(65535, (e1_re^2 + e1_im^2) >> 2)`` and
+``E_row1 = min(65535, (e2_re^2 + e2_im^2) >> 2)``, from the sat10
+components.
+
+
+Noise tracker
+-------------
+
+The noise store keeps, for each carrier, one estimate per row of R. ``N`` is
+16 bits unsigned and tracks the mean unscaled ``|e|^2 / 4``. Row 2 belongs to
+stream p and has the gain ``g = |r22|^2``, and row 1 belongs to q with
+``g = r11^2``. A new record does not change the estimates. Because they are
+kept per rotated row, a record with another rotation or order starts from
+the estimate of a different row, which is off for a while when the two
+ports' noise differs, until the updates pull it back (R19).
+
+For each data carrier both estimates are read on slot phase 0. For each row,
+with the loading b of the stream on that row:
+
+::
+
+   N_eff = min(65535, (N * CORR[b]) >> 4)            CORR[0] = 16
+   saturated = (b != 0) and (N * 256 >= g * SAT[b])
+   if saturated: N_eff = min(65535, N_eff * 4)
+
+The scale is a reciprocal square root from a 48-entry seed table and one
+Newton step (R9):
+
+::
+
+   x = max(N_eff, 1); e = bitlength(x) - 1; f = 15 - e; x = x << f
+   if f is odd: x = x << 1; f = f + 1          x in [2^15, 2^17), f even
+   h = f / 2; i = x >> 11                      i in 16 .. 63
+   y0 = SEED[i] = round(2^23 / sqrt((i + 0.5) * 2^11))
+   t = x * y0 * y0                             always below 3 * 2^46
+   y1 = (y0 * (3 * 2^46 - t)) >> 47
+   s = clamp(y1 >> (9 - h), 1, 8191)
+
+The result is close to ``2^14 / sqrt(N_eff)``. For ``N_eff = 256``, x becomes
+65,536 with ``f = 8`` and ``h = 4``. Then ``i = 32``, ``y0 = 32,515``,
+``t = 69,286,312,345,600``, ``y1 = 32,765`` and ``s = 32,765 >> 5 = 1,023``,
+against an ideal 1,024. The tracker computes both scales while rotation and
+selection run.
+
+After detection each row is updated with the best lane's residual and written
+back on slot phase 1 with a masked write:
+
+::
+
+   N_new = clamp(N + ((E_row - N) >>> NOISE_SHIFT), 1, 65535)
+
+With ``NOISE_SHIFT = 3`` and N = 1,000, a residual of 1,400 gives 1,050 and a
+residual of 600 gives 950.
+
+A row keeps its N (the mask leaves it) when the carrier is impulse-flagged,
+when the row's stream is unloaded, or when the same carrier index is among the
+previous 12 data carriers issued to the detector since the last datapath
+reset or rst_n. The last rule exists because the tracker writes a carrier
+about 20 cycles after it reads it. A carrier seen again within that distance
+read a stale estimate, and its write-back would drop the earlier update
+(R10). Counting carriers rather than symbols covers short symbols and
+overlapping carrier ranges alike. Carriers are issued at most one per slot,
+so 12 carriers span at least 24 cycles, and the tracker's distance from read
+to write must stay below 24 cycles. As an example, 8-carrier symbols sent
+back to back on carriers 0 to 7 update only in the first symbol, while a
+full-band symbol does not meet the rule.
+
+Bias and saturation
+~~~~~~~~~~~~~~~~~~~
+
+The best residual is a slicer error, so it underestimates the noise as the SNR
+falls, and a point pushed across a decision threshold is counted with the
+wrong, smaller error. ``CORR[b]`` corrects this bias by a factor per loading
+in sixteenths (R12).
+
+A factor cannot help once the error fills a whole level step. The error of an
+inner point then stays within half a step, and for a uniform error N reaches
+``g * 2^(8-2m) / 6``, where m is the number of bits per axis. For 256-QAM that
+is ``g / 6``, and with the correction of 1.5 it becomes ``g / 4``, which the
+tone map still loads with 16-QAM. A reading near that value says little
+about how much larger the true noise is (S4). We call a
+reading saturated when it reaches half that uniform value, which gives the
+defaults ``SAT[b] = 2^(16-2m) / 12`` (21 for 256-QAM). A saturated row has its
+``N_eff`` multiplied by four, so its LLRs lose confidence, and its loading
+estimate is capped.
+
+A fill command writes ``NOISE_FILL`` into both rows of all 2,048 carriers in
+512 cycles, both macros in parallel. It is needed after reset, because the
+macro contents are undefined at power-up, and after BIST, which leaves zeros.
+
+
+Tone map estimator
+------------------
+
+The estimator writes a byte for each data carrier on slot phase 1, with 4
+bits per stream. It uses the updated noise of the row that carries the
+stream (``N_new``, or N when the update was skipped), and computes ``N_eff``
+and the saturation flag as above with the stream's current loading b. The
+estimate is the largest b' in {8, 6, 4, 2, 1} with
+``g * 128 >= N_eff * TH[b']``, or 0 when there is none. A saturated row's
+estimate is then capped at 4 for b = 8, 2 for b = 6 and b = 4, and 1 for
+b = 2 and b = 1.
+
+In the S4 case above, a 256-QAM row at ``N = g / 6`` has
+``N_eff = g / 4``. Without the flag, ``g * 128 >= (g / 4) * 159`` holds and
+the estimate would be 4. With the flag, ``N_eff = g`` passes only the QPSK
+threshold of 32, and the estimate is 2.
+
+
+Copy combiner
+-------------
+
+Robust modes repeat bits across carriers. With ``COPY_CTRL.enable`` set, the
+carrier at position i of a data symbol (counting from 0) belongs to group
+``i mod G`` with copy index ``i div G``, where ``G`` is 1 to 1,024 and the
+number of copies C is 2 to 15. Positions from ``C * G`` on, and every carrier
+when copies are off, pass their LLRs through unchanged.
+
+The baseband loads at most 4 bits per carrier in copy mode, so a group needs
+four 8-bit sums and a 64-bit word holds two groups (S6). For copy index k the
+base is 0 when k = 0 and the stored sums otherwise. The combiner forms
+``sum_j = sat8(base_j + LLR_j)`` and writes it back into its half of the word.
+Only the last copy (k = C - 1) produces output, as
+``clamp(rnd_COPY_SHIFT(sum_j), -7, 7)`` for LLRs 0 to 3 and 0 for the rest.
+Because the first copy adds to zero, the store needs no clearing.
+
+The combiner reads a group on phase 0, captures it on phase 1, spends one
+cycle on the saturating add and the forward mux, and writes on phase 1 of the
+next slot. A copy on the adjacent carrier reads before that write has landed,
+so a bypass from the sum register replaces its read data. Copies two or more
+carriers apart see the written value. A carrier that shares a word with the
+previous carrier's group, but not its group, needs no bypass, because each
+write is masked to its half.
+
+
+Memories
+--------
+
+All twelve macros are the kit's single-port BIST variants
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 by 191.34 um, and
+``RM_IHPSG13_1P_512x32_c2_bm_bist``, 416.64 by 191.34 um, 1.73 mm2 in all),
+behind the wrappers ``sram_512x64`` and ``sram_512x32``.
+
+.. list-table:: Stores
+   :header-rows: 1
+   :widths: 11 12 27 28 22
+
+   * - Store
+     - Macros
+     - Index
+     - Word
+     - Access per slot
+   * - Channel
+     - 8 x 512x64
+     - bank = carrier[10:9], address = carrier[8:0]
+     - Macro A holds record[63:0]. Macro B holds record[95:64] in [31:0] and
+       0 in [63:32]
+     - One read (data carrier) or one write (record)
+   * - Noise
+     - 2 x 512x64
+     - macro = carrier[10], address = carrier[9:1], half = carrier[0]
+     - Per half, ``N_row2`` in [15:0] and ``N_row1`` in [31:16]. The even
+       carrier is in [31:0]
+     - Read on phase 0, masked write on phase 1
+   * - Tone map
+     - 1 x 512x32
+     - address = carrier[10:2], byte = carrier[1:0]
+     - Per byte, stream 0 in [3:0] and stream 1 in [7:4]
+     - Estimator writes on phase 1, host accesses on phase 0
+   * - Copy sums
+     - 1 x 512x64
+     - address = group[9:1], half = group[0]
+     - Per half, sum j in [8j+7:8j]
+     - Read on phase 0, masked write on phase 1 of the next slot
+
+A request presented before edge T is performed at T, and the wrapper captures
+``A_DOUT`` in a register at T+1, so logic sees read data one cycle after the
+request. The register is placed at the macro's pin edge, because the
+slow-corner read access of 6.4 to 6.6 ns leaves only 1.8 ns of the 8.695 ns
+period after the 0.26 ns setup uncertainty. ``A_DLY`` is tied high. The
+inputs need up to 1.05 ns of hold at the slow corner. ``A_BM`` is therefore
+tied high on the channel macros, which write whole words, so that only their
+data and address pins need hold buffers. Those buffers, and the ones on the
+mask pins of the other four macros, are counted in the size (R17).
+
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 22 12 18 36
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty (setup, hold)
+     - Clocks
+   * - core_clk
+     - port core_clk
+     - 8.695 ns
+     - 0.26, 0.05 ns
+     - Datapath, memories, SPI, registers, MBIST
+   * - link_clk
+     - port rx_clk
+     - 10.0 ns
+     - 0.30, 0.05 ns
+     - rx capture, link sides of both FIFOs, tx output registers
+   * - tx_clk
+     - generated on port tx_clk from link_clk
+     - 10.0 ns
+     - 0.30, 0.05 ns
+     - Forwarded output clock
+   * - tck
+     - port jtag_tck
+     - 50.0 ns
+     - 0.26, 0.05 ns
+     - TAP, and every scan flop in the scan modes
+
+Each root is a mux: ``core_clk root = test_mode ? scan_clk : core_clk pad``
+and ``link_clk root = test_mode ? scan_clk : rx_clk pad``. ``tx_clk`` is the
+link_clk root forwarded as data through the ``clock_forward`` wrapper, and it
+is held at 0 in the scan modes.
+
+All crossings go through wrappers: the two FIFOs with Gray pointers,
+their reset handshakes, two-flop synchronizers for single bits between the
+TAP and the core, and the SPI pins, which are synchronized and oversampled.
+The crossings get a ``set_max_delay`` of 8.695 ns and no hold check.
+``test_mode`` is the exception. It is static during a mode and held by case
+analysis, so it drives the root muxes and gate test enables without a
+synchronizer.
+
+Clock gates
+~~~~~~~~~~~
+
+The idle target needs gates near the core_clk root. The ``clock_gate``
+wrapper holds ``sg13g2_slgcp_1``, with its test enable ``SCE`` driven from
+``test_mode``. There are five gates:
+
+.. list-table:: Root clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+   * - detector
+     - ``rotate``, ``cand_select``, ``cand_lane``, ``llr_maxlog``
+   * - channel
+     - ``chan_store`` and its macros
+   * - noise
+     - ``noise_track`` and its macros
+   * - copy
+     - ``copy_comb`` and its macro
+   * - tone map
+     - ``tonemap_est`` and its macro
+
+The always-on branch keeps ``frame_ctrl``, the core sides of both FIFOs, the
+``tx_link`` packer, ``spi_slave``, ``regs``, ``mbist`` and the clock and reset
+logic. Inside the two FIFOs each storage row has a gate of its own,
+opened only by a write to that row, so an idle FIFO clocks none of its
+storage.
+
+A gate's enable is ``unit_active`` or ``bist_mode_core``. ``unit_active`` is
+set when a carrier is due in the unit within one slot, when a carrier is still
+inside the unit's pipeline or a store write is pending, or when a host access
+or fill is pending on the unit's store. The middle term is the busy term (S2).
+Without it the detector's gate would close one slot after the last carrier of
+a symbol was issued, with that carrier still in rotation, and its LLRs and
+noise write would wait for the next symbol. The host term lets an access
+reach an idle store, and ``bist_mode_core`` lets MBIST clock all macros with
+no traffic (R3).
+
+A gated unit must tolerate its clock stopping between any two carriers. It
+holds no free-running counter whose value matters across a gap, and it takes
+the slot phase from ``frame_ctrl``.
+
+
+Resets
+------
+
+The rst_n pad asserts reset asynchronously in all domains and is released
+through one ``reset_sync`` per domain (core_clk and link_clk). The TAP uses
+rst_n asynchronously as its TRST, with the release synchronized to tck. Two
+level bits in ``CONTROL`` reset part of the chip alone. ``link_reset`` covers
+the link domain, both sides of both FIFOs and the parse state of
+``frame_ctrl``. ``datapath_reset`` covers the core pipeline and both sides of
+both FIFOs. The table of what each reset does is in `the interface
+<interface.rst#resets>`__.
+
+Two rules make a reset safe in mid-traffic. First, a FIFO's reset request is
+synchronized into each side's domain, and each side holds its pointers at
+zero and refuses writes or reads until it has seen, through a synchronizer,
+that the other side is out of reset. Both FIFOs are therefore empty on
+release. With only the core sides reset, a link-side write pointer left at 9
+would have shown nine stale words to a reader restarting at zero (S1).
+Second, after any reset ends, ``rx_link`` drops every word until the first
+word with ``rx_frame`` set, so that no carrier or symbol is split across a
+reset. This covers datapath_reset held in mid-frame (R11) and link_reset in
+mid-symbol, where a carrier counter kept in ``frame_ctrl`` would have parsed
+the next symbol as the rest of the old one (S5).
+
+In test mode the reset pins are held inactive and the register-bit resets are
+masked, so that a pattern bit cannot clear a chain (R4).
+
+
+Modes and test
+--------------
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 16 28 30 26
+
+   * - Mode
+     - Entered by
+     - Clocks
+     - Held by case analysis
+   * - func
+     - reset
+     - core_clk, link_clk, tck (TAP only)
+     - ``test_mode = 0``, ``bist_mode = 0``
+   * - bist
+     - TAP instruction MBIST
+     - core_clk to MBIST and the macros
+     - ``bist_mode = 1``, ``A_BIST_EN = 1``
+   * - scan_shift
+     - TAP instruction SCAN, Shift-DR
+     - tck at every flop through the root muxes
+     - ``test_mode = 1``, ``scan_en = 1``
+   * - scan_capture
+     - TAP instruction SCAN, Capture-DR
+     - tck at every flop
+     - ``test_mode = 1``, ``scan_en`` left free so that its paths are timed
+
+``test_mode`` and ``bist_mode`` are TAP registers in the tck domain. They are
+set on Update-IR with SCAN or MBIST and cleared only by rst_n, because the
+root muxes switch while core_clk runs and only a reset makes that switch safe
+(R15). The root mux select and the gate test enables come straight from the
+``test_mode`` flop. The TAP, the test controller and its synchronizers stay
+off the chains (R4).
+
+In the scan modes ``scan_clk`` is tck through a clock gate whose enable,
+``scan_clock_enable``, is a flop on the falling edge of tck. It is set when
+SCAN is the current instruction and the TAP is in Capture-DR or Shift-DR. The
+chains therefore see one capture edge per load, the edge that leaves
+Capture-DR, followed by the shift edges. Without the gate, tck would also
+reach the chains in Exit1-DR, Update-DR and Select-DR-Scan with ``scan_en``
+low, which makes four capture edges per load (S3). ``scan_en`` is also a
+falling-edge flop, set in Shift-DR, which gives it half a tck period (25 ns)
+to spread through its tree before the next rising edge (R5).
+
+Chains are balanced, with a lockup latch wherever a chain crosses from one
+clock tree to another, and no chain ends on a synchronizer's first stage. The
+chains are joined between TDI and TDO, and the scan insertion stage sets their
+number and length.
+
+In bist mode, ``bist_mode`` is synchronized into core_clk as
+``bist_mode_core``. It opens all clock gates, sets ``A_BIST_EN`` on the
+macros and starts the MBIST controller once. The controller runs March C- on
+all twelve macros in parallel through their ``A_BIST`` ports. Scan and BIST
+are shown by simulation on the final netlist.
+
+
+Pad ring
+--------
+
+The ring holds 92 pads: 74 signal pads, 5 core VDD, 5 core VSS, 4 IOVDD and 4
+IOVSS. The die is wider than it is tall, so the north and south sides hold 26
+pads and the west and east sides 20. Inputs use ``sg13g2_IOPadIn`` and
+outputs ``sg13g2_IOPadOut16mA``, whose strength is a parameter of the
+``pad_out`` wrapper and is chosen by timing at the board load.
+
+.. list-table:: Pads per side
+   :header-rows: 1
+   :widths: 10 50 30 10
+
+   * - Side
+     - Signals
+     - Supplies
+     - Pads
+   * - West
+     - 16 of the input link, rx_clk among them
+     - VDD, VSS, IOVDD, IOVSS
+     - 20
+   * - North
+     - 12 of the input link, core_clk, rst_n, four SPI pins, irq
+     - 2 VDD, 2 VSS, 2 IOVDD, IOVSS
+     - 26
+   * - East
+     - 17 of the output link, tx_clk among them
+     - VDD, VSS, IOVSS
+     - 20
+   * - South
+     - 18 of the output link, four JTAG pins
+     - VDD, VSS, IOVDD, IOVSS
+     - 26
+
+Each side has a core VDD and a core VSS pad, spread along the side rather
+than grouped. Signal pads are named ``u_pad_<port>`` or ``u_pad_<port>_<bit>``
+and the flow finds them by their port net. The supply pads are named by side
+(``u_vdd_west``, ``u_vdd_north_0`` and so on).
+
+The output link's data must lag the forwarded clock at the pads by 1.0 to
+5.5 ns. Clock and data leave through the same pad type at the same load, so
+the pad delays cancel and hold repair adds the lag. The kit's output pads
+allow 0.7 to 2.6 pF in their Liberty limits, below any board load, while
+their delay tables reach 15 pF. Each output pad's pad pin is therefore listed
+as a macro pin with its board load (8 pF on the output link, 5 pF on spi_miso
+and irq) and held to its table range (R7).
+
+The SPI and interrupt budget of 4.0 ns counts from the registers' mean clock
+arrival, which is still core_clk. The SPI is oversampled, so its pins have no
+timing relation to the core_clk pad. Port registers must sit within 500 ps of
+that mean arrival, about 3 ns after the pad, and an output pad alone takes 2.6
+to 3.9 ns at the slow corner, so timing from the pin would leave nothing (R8).
+
+
+Floorplan
+---------
+
+The twelve macros stand in four rows of three. Two rows are flush with the
+north and south core edges, with one inner row beside each, and the pins of
+each pair of rows face a memory band between them.
+
+.. list-table:: Macro rows
+   :header-rows: 1
+
+   * - Row
+     - Macros
+     - Pins face
+   * - N1, north edge
+     - channel 0A, channel 0B, noise 0
+     - south, into band N
+   * - N2
+     - channel 1A, channel 1B, noise 1
+     - north, into band N
+   * - S2
+     - channel 2A, channel 2B, tone map
+     - south, into band S
+   * - S1, south edge
+     - channel 3A, channel 3B, copy sums
+     - north, into band S
+
+The flow finds the macros by their instance paths:
+``u_core.u_chan_store.u_bank<n>_<a|b>.u_macro``,
+``u_core.u_noise_track.u_store<n>.u_macro``,
+``u_core.u_tonemap_est.u_store.u_macro`` and
+``u_core.u_copy_comb.u_store.u_macro``.
+
+Band N holds the read captures and the first 2:1 mux of banks 0 and 1, and
+the noise tracker's store port. Band S holds the same for banks 2 and 3, with
+the tone map port and the copy combiner. The centre band, between the backs
+of rows N2 and S2, holds the datapath from west to east: rx FIFO and
+``frame_ctrl`` beside the west pads, the last bank mux and rotation, selection
+and lanes, LLR, and the tx FIFO beside the east pads. The 80 um gaps between
+the macros of a row, and the row ends, carry the traffic between the bands and
+the centre. Row S2 is 2,146 um wide, because the tone map macro is narrower,
+and the floorplan stage decides where its 504 um of spare width goes.
+
+Each channel read goes through a four-way bank mux into the rotation
+multipliers, with 96 bits leaving one macro edge beside macros that block
+Metal1 to Metal4. Placing the first mux level in the bands halves the bits
+that cross into the centre.
+
+Signals route on Metal1 to Metal5. Metal5, TopMetal1 and TopMetal2 carry the
+grid, and the core ring on TopMetal1 and TopMetal2 takes the supply pads.
+Metal5 straps cross each macro's ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins on
+Metal4.
+
+
+Sizes and margins
+-----------------
+
+Core
+~~~~
+
+A row of three 512x64 macros with two 80 um gaps is 3 x 784.48 + 2 x 80 =
+2,513 um wide. With about 68 um at each end for band traffic, the core is
+2,650 um wide (R6). The height comes from the starting utilization of 52%. A
+core of 2,650 by 1,720 um is 4.56 mm2, of which 52% is 2.37 mm2. The macros
+take 1.73 mm2, which leaves 0.64 mm2 for standard cells, about 20 um2 per
+cell at 32,000 cells. The four macro rows take 765 um of the height, leaving
+955 um for bands N and S and the centre band. The height is set after the
+first synthesis, and the split between the bands by the floorplan stage.
+
+Die
+~~~
+
+A pad is 180 um deep, and the bond pad and seal ring take another 140 um
+outside it. With about 30 um on each side between the pads and the core for
+the core ring, the die is 2,650 + 2 x (180 + 140) + 2 x 30 = 3,350 um wide
+and 1,720 + 640 + 60 = 2,420 um tall, about 3.35 by 2.42 mm (R20). Between
+the 180 um corner cells, a long side has 2,710 um for 26 pads of 80 um (2,080
+um) and a short side 1,780 um for 20 pads (1,600 um), and I/O fillers take
+the rest. The ring margin and the final die size are set by the floorplan
+stage.
+
+Timing and throughput
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Budgets
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - Plan
+   * - core_clk 115 MHz, slow corner, 5% OCV
+     - SRAM reads captured at the macro, leaving 1.8 ns of the period. Placed
+       timing within 5% of the period before the clock tree
+   * - Latency at most 40 core cycles
+     - 38.2 cycles (332 ns) with the copy combiner's four cycles
+   * - Throughput 48.5 M carriers/s
+     - 57.5 M in the core, 50 M on the input link for data symbols (3%
+       headroom). A preamble's 8,192 record words take 82 us of link time,
+       which the baseband buffers or leaves before data (R13)
+   * - Output link
+     - At most two words per carrier, so 50 M carriers/s need at most the
+       link's 100 M words/s
+
+Power
+~~~~~
+
+Static drop is linear in current, so the limit of 2% per core rail at 1.25
+times the full-band load becomes 1.6% at the full-band workload itself, the
+figure in the specification's limits. The drop figure is set by the power
+grid stage.
+
+Idle standard-cell power must stay within 15% of the full-band frame's
+standard-cell power. Idle means link_clk running and no frames. Then the
+root gates are closed, and only the always-on branch, its part of the tree and
+the link domain toggle. The figure comes from the power run with the idle and
+workload activities.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+core_clk insertion must stay within 3.5 ns from its pad. The path is the
+input pad, the root mux, a root gate and a buffer tree of fanout 8. Four tree
+levels serve up to 4,096 sinks and five up to 32,768.
+
+.. list-table:: Insertion estimate (slow-corner Liberty tables, estimated loads, not a run)
+   :header-rows: 1
+
+   * - Stage
+     - ns
+   * - Input pad (rising)
+     - 0.2
+   * - Root mux (``sg13g2_mux2_2``)
+     - 0.35
+   * - Root gate (``sg13g2_slgcp_1``)
+     - 0.3
+   * - Five levels of ``sg13g2_buf_8`` at fanout 8
+     - 1.25
+   * - Cells in all
+     - 2.1
+
+That leaves about 1.4 ns for wire across a 2,650 um core. The clock tree stage
+gives the real figure.
+
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+Spare groups total about 2% of the instances, some 640 cells at 32,000. On a
+square grid of groups, the point farthest from any group lies in the middle of
+a square, one grid pitch away by Manhattan distance. The groups therefore
+stand on a grid of at most 250 um over the logic areas (R18). Those areas cover about 2.8 mm2,
+which gives about 45 groups of about 14 cells. The count is set by the
+floorplan stage.
+
+Decap must fill at least half of the free row space. With 0.64 mm2 of cells in
+about 2.7 mm2 of rows outside the macros and their halos, about 2.1 mm2 is
+free, so about 1.0 mm2 of decap is placed before detailed routing. These are
+estimates from the planned sizes, and the placed database gives the figures.
+
+Size
+~~~~
+
+The size is about 32,000 cells, with K set after the first synthesis. The
+specification's limits put the ceiling at 64,000.
+
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - Synthesized cell count
+     - not yet synthesized
+   * - K
+     - 4 as planned, to be set from the first synthesis
+   * - RTL freeze
+     - not declared yet
