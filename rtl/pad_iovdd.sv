@@ -1,0 +1,8 @@
+// I/O supply pad
+(* keep *)
+module pad_iovdd ();
+
+  (* keep *)
+  sg13g2_IOPadIOVdd u_cell ();
+
+endmodule

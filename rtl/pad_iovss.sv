@@ -1,0 +1,8 @@
+// I/O ground pad
+(* keep *)
+module pad_iovss ();
+
+  (* keep *)
+  sg13g2_IOPadIOVss u_cell ();
+
+endmodule

@@ -1,0 +1,8 @@
+// Core supply pad
+(* keep *)
+module pad_vdd ();
+
+  (* keep *)
+  sg13g2_IOPadVdd u_cell ();
+
+endmodule

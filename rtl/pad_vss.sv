@@ -1,0 +1,8 @@
+// Core ground pad
+(* keep *)
+module pad_vss ();
+
+  (* keep *)
+  sg13g2_IOPadVss u_cell ();
+
+endmodule
