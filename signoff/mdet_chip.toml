@@ -37,16 +37,105 @@ sdc = ["flow/constraints/scan_capture.sdc"]
 name = "jtag_tms"
 input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_8"
-against = "pin"
 
 [[timing.port]]
 name = "jtag_tdi"
 input_ns = [0.0, 10.0]
 driver = "sg13g2_buf_8"
-against = "pin"
 
 [[timing.port]]
 name = "jtag_tdo"
 output_ns = [0.0, 10.0]
 load_ff = 5000
-against = "pin"
+
+# Corners: the pad ring's Liberty joins each of the kit's corners
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Scan modes: every flop runs on tck, so the functional pins are timed against it
+[[timing.port]]
+name = "rx_data*"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "rx_frame"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "rx_valid"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "rx_impulse"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "spi_sclk"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 10.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["scan_shift", "scan_capture"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "tx_data*"
+modes = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 10.0]
+load_ff = 8000
+
+[[timing.port]]
+name = "tx_frame"
+modes = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 10.0]
+load_ff = 8000
+
+[[timing.port]]
+name = "tx_valid"
+modes = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 10.0]
+load_ff = 8000
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 10.0]
+load_ff = 5000
+
+[[timing.port]]
+name = "irq"
+modes = ["scan_shift", "scan_capture"]
+output_ns = [0.0, 10.0]
+load_ff = 5000

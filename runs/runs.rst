@@ -1,0 +1,38 @@
+Runs
+====
+
+One row per flow run that decided something. Slack is setup at the slow corner
+in the functional mode, hold at the fast corner, both in ns. Area is the
+standard-cell area in mm2 at the stage reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 9 9 8 10 8 10 10
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - First synthesis, K = 4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1.90
+     - first_synthesis.rst
+   * - First placement, K = 4
+     - placement
+     - -2.815
+     - -771.05
+     - not run
+     - not run
+     - not run
+     - 2.44
+     - first_placement.rst
