@@ -38,20 +38,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "rx_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "jtag_tck", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": null,
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "mdet_chip_tb",
+    "files": [
+      "tb/mdet_chip_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 13,
+    "plusargs": [
+      "+test=workload",
+      "+test=loadings",
+      "+test=copies_spread",
+      "+test=copies_adjacent",
+      "+test=impulse",
+      "+test=resets",
+      "+test=host_access",
+      "+test=short_symbols",
+      "+test=snr_step",
+      "+test=idle_rotation",
+      "+test=mbist",
+      "+test=scan_exit"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/mdet_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/func.sdc"]},
-  "goal": {"figure": "bench_carriers_per_ms", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "List Sequential MIMO Detection: Noise Bias Term and Partial Path Augmentation",
-    "Complexity Reduction in Iterative MIMO Receivers Based on EXIT Chart Analysis"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_carriers_per_ms",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "List Sequential MIMO Detection: Noise Bias Term and Partial Path Augmentation",
+      "Complexity Reduction in Iterative MIMO Receivers Based on EXIT Chart Analysis"
+    ]
+  }
 }

@@ -32,6 +32,8 @@ module noise_track_tb;
   logic [3:0]  update_load_row1;
   logic [19:0] update_gain_row2;
   logic [19:0] update_gain_row1;
+  logic [16:0] update_threshold_row2;
+  logic [16:0] update_threshold_row1;
   logic [15:0] update_noise_row2;
   logic [15:0] update_noise_row1;
   logic        host_start = 1'b0;
@@ -46,14 +48,15 @@ module noise_track_tb;
   logic [63:0] bist_read_data_1;
 
   noise_track #(.RESIDUAL_LATENCY(LATENCY)) dut (
-    .clk, .rst_n, .slot_phase, .issue_valid, .issue_carrier, .issue_impulse,
+    .clk, .rst_n, .test_mode(1'b0), .slot_phase, .issue_valid, .issue_carrier, .issue_impulse,
     .record_order, .record_load0, .record_load1, .record_r11, .record_r22_re, .record_r22_im,
     .corr_1(corr[1]), .corr_2(corr[2]), .corr_4(corr[4]), .corr_6(corr[6]), .corr_8(corr[8]),
     .sat_1(sat[1]), .sat_2(sat[2]), .sat_4(sat[4]), .sat_6(sat[6]), .sat_8(sat[8]),
     .noise_shift, .noise_fill, .scale_row2, .scale_row1,
     .residual_valid, .residual_row2, .residual_row1,
     .update_valid, .update_carrier, .update_order, .update_load_row2, .update_load_row1,
-    .update_gain_row2, .update_gain_row1, .update_noise_row2, .update_noise_row1,
+    .update_gain_row2, .update_gain_row1, .update_threshold_row2, .update_threshold_row1,
+    .update_noise_row2, .update_noise_row1,
     .host_start, .host_write, .host_index, .host_write_data, .host_done, .host_read_data,
     .fill_start, .fill_done,
     .bist_enable(1'b0), .bist_select(1'b0), .bist_write(1'b0), .bist_read(1'b0),
@@ -281,6 +284,32 @@ module noise_track_tb;
         if (!current.impulse && !repeated && load_row1 != 0) begin
           expected_row1 = expected_row1 + ((current.residual_row1 - expected_row1) >>> noise_shift);
           expected_row1 = expected_row1 < 1 ? 1 : expected_row1;
+        end
+        // gains and saturation thresholds passed on to the tone map
+        begin
+          longint gain_row2;
+          longint gain_row1;
+          longint threshold_row2;
+          longint threshold_row1;
+          int signed_re;
+          int signed_im;
+          signed_re = current.r22_re >= 512 ? current.r22_re - 1024 : current.r22_re;
+          signed_im = current.r22_im >= 512 ? current.r22_im - 1024 : current.r22_im;
+          gain_row2 = signed_re * signed_re + signed_im * signed_im;
+          gain_row1 = current.r11 * current.r11;
+          threshold_row2 = (gain_row2 * (load_row2 == 0 ? 0 : sat[load_row2]) + 255) / 256;
+          threshold_row1 = (gain_row1 * (load_row1 == 0 ? 0 : sat[load_row1]) + 255) / 256;
+          if (threshold_row2 > 65536) threshold_row2 = 65536;
+          if (threshold_row1 > 65536) threshold_row1 = 65536;
+          checks++;
+          if (update_gain_row2 != 20'(gain_row2) || update_gain_row1 != 20'(gain_row1)
+              || update_threshold_row2 != 17'(threshold_row2) || update_threshold_row1 != 17'(threshold_row1)) begin
+            errors++;
+            if (errors < 10)
+              $display("gain or threshold of carrier %0d: %0d %0d %0d %0d, expected %0d %0d %0d %0d",
+                       current.carrier, update_gain_row2, update_gain_row1, update_threshold_row2,
+                       update_threshold_row1, gain_row2, gain_row1, threshold_row2, threshold_row1);
+          end
         end
         checks++;
         if (!update_valid || update_carrier != 11'(current.carrier)
