@@ -312,9 +312,14 @@ Rotation and scales
 Each component of ``z1`` and ``z2`` is ``sat13(rnd8(sum))`` of the rotation
 above. The noise tracker supplies a 13-bit unsigned scale per row, ``s1`` for
 row 2 (stream p) and ``s2`` for row 1 (stream q). A complex residual e is
-scaled per component as ``e' = sat10(rnd10(e * s))``. Because
-``(x - r L) s = x s - (r s) L``, the scaling may be done before the
-subtraction without changing a result.
+scaled per component as ``e' = sat8(rnd10(e * s))``, in the range -128 to
+127. Because ``(x - r L) s = x s - (r s) L``, the scaling may be done before
+the subtraction without changing a result.
+
+The scale keeps the normalized noise at about 22.6 rms per component, so 127
+is 5.6 standard deviations. A residual that clips is far enough away to clip
+its LLR anyway. With 8-bit components a squared distance ``D1`` is at most
+32,768 and fits 16 bits, and every lane distance saturates at 65,535.
 
 First stream
 ~~~~~~~~~~~~
@@ -341,13 +346,14 @@ A lane with candidate p forms ``t = z1 - r12 p`` at full precision. It slices
 q on each axis against ``r11`` with the same rule, ``k_hat`` being the number
 of j with ``t_axis >= (j * 2^(5-m) - 16) * r11``, where m comes from q's
 loading. Then ``e2 = t - r11 q``, ``e2'`` is scaled with ``s2``, and the
-lane's distance is ``d = D1 + e2'_re^2 + e2'_im^2`` (20 bits unsigned).
+lane's distance is ``d = min(65535, D1 + e2'_re^2 + e2'_im^2)`` (16 bits
+unsigned).
 
 For each bit j of q, on axis A, the flipped level ``k'`` is the level on A
 whose label differs from that of ``k_hat`` in bit j and which is nearest to t
 in ``|t_A - r11 L_k'|`` (a tie goes to the lower ``k'``). ``d_flip[j]`` is
 ``D1`` plus the square of the scaled ``t_A - r11 L_k'`` plus the square of the
-other axis's component of ``e2'``.
+other axis's component of ``e2'``, saturated at 65,535 like d.
 
 A lane passes on p's bits, q's bits, and the unscaled residuals ``sat10(e1)``
 and ``sat10(e2)`` per component for the noise tracker.
@@ -357,7 +363,8 @@ As an example, take q on 16-QAM, ``r11 = 100``, ``t = 530 - 470j`` and
 -800, 0 and 800 on both axes. The I axis slices to ``k_hat = 2`` (level 4,
 label 11) with a residual of 130, and the Q axis to ``k_hat = 1`` (level -4,
 label 01) with a residual of -70. Scaled, these are 32 and -17, so the lane
-adds 1,313 to ``D1``. q's bits are 1, 1, 0, 1. The flipped levels are:
+adds 1,313 to ``D1``. q's bits are 1, 1, 0, 1. The flipped levels are far
+enough away that all four of their scaled residuals clip to 8 bits:
 
 .. list-table:: Flipped levels in the example
    :header-rows: 1
@@ -370,23 +377,23 @@ adds 1,313 to ``D1``. q's bits are 1, 1, 0, 1. The flipped levels are:
    * - I, MSB
      - -4
      - 930
-     - 232
-     - 54,113
+     - 127
+     - 16,418
    * - I, LSB
      - 12
      - -670
-     - -167
-     - 28,178
+     - -128
+     - 16,673
    * - Q, MSB
      - 4
      - -870
-     - -217
-     - 48,113
+     - -128
+     - 17,408
    * - Q, LSB
      - -12
      - 730
-     - 182
-     - 34,148
+     - 127
+     - 17,153
 
 LLRs
 ~~~~
@@ -398,13 +405,13 @@ all have a 0. For a bit j of q, ``M_v`` is the minimum over the valid
 lanes of d when the lane's q bit j equals v, and of ``d_flip[j]`` when it
 does not.
 
-``LLR_raw = M_0 - M_1``, so a positive value favors a 1. The shift is
+``LLR_raw = M_0 - M_1`` is 17 bits signed, and a positive value favors a 1. The shift is
 ``sh = LLR_SHIFT``, plus ``IMPULSE_SHIFT`` for an impulse-flagged carrier, and
 the LLR is ``clamp(rnd_sh(LLR_raw), -7, 7)`` as 4-bit two's complement (with
 ``sh = 0`` there is no rounding). With the default shift of 9, a raw value of
 3,000 gives (3,000 + 256) >>> 9 = 6. If the lane of the example above were
 the only one, its I MSB would have ``M_1 = d`` and ``M_0 = d_flip``, a raw
-value of 52,800, which saturates at +7.
+value of 15,105, which saturates at +7.
 
 The LLRs of a carrier are stream 0's bits (``load0`` of them) followed by
 stream 1's. Stream 0 is p when ``order`` is 0.

@@ -209,7 +209,7 @@ def slice_axis(value, gain, m):
 
 
 def scaled(value, scale):
-    return sat(rnd(value * scale, 10), 10)
+    return sat(rnd(value * scale, 10), 8)
 
 
 def cmul(x, y):
@@ -266,12 +266,12 @@ def cand_select(z2, r22, loading, scale, lanes=K_DEFAULT):
 Lane = collections.namedtuple(
     "Lane", "distance p_bits q_bits flip_distance p_residual q_residual")
 
-DISTANCE_MAX = (1 << 20) - 1
+DISTANCE_MAX = (1 << 16) - 1
 
 
 def cand_lane(candidate, z1, record, loading_p, loading_q, scale):
-    # Four scaled components of -512 sum to 2^20, one more than the 20 bits
-    # of d hold, so d and every d_flip saturate at 2^20 - 1.
+    # Four scaled components of -128 sum to 2^16, one more than the 16 bits
+    # of d hold, so d and every d_flip saturate at 2^16 - 1.
     m_pi, m_pq = axis_bits(loading_p)
     p_point = (level(m_pi, candidate.k_i), level(m_pq, candidate.k_q))
     p_bits = label_bits(candidate.k_i, m_pi) + label_bits(candidate.k_q, m_pq)

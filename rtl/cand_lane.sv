@@ -16,7 +16,7 @@ module cand_lane #(
   input  logic                   cand_valid,
   input  logic [3:0]             cand_gray_i,
   input  logic [3:0]             cand_gray_q,
-  input  logic [19:0]            cand_d1,
+  input  logic [15:0]            cand_d1,
   input  logic [4:0]             cand_level_a,
   input  logic [4:0]             cand_level_b,
   input  logic signed [12:0]     row_z1,
@@ -33,8 +33,8 @@ module cand_lane #(
   output logic                   out_valid,
   output logic [TAG_WIDTH-1:0]   out_tag,
   output logic                   lane_valid,
-  output logic [19:0]            d,
-  output logic [3:0][19:0]       d_flip,
+  output logic [15:0]            d,
+  output logic [3:0][15:0]       d_flip,
   output logic [3:0]             p_gray,
   output logic [3:0]             q_gray,
   output logic signed [9:0]      e2_re,
@@ -42,15 +42,15 @@ module cand_lane #(
 );
 
   localparam int LATENCY = 5;
-  localparam logic [20:0] DISTANCE_MAX = 21'((1 << 20) - 1);
+  localparam logic [16:0] DISTANCE_MAX = 17'((1 << 16) - 1);
 
-  function automatic logic [18:0] square(input logic [9:0] magnitude);
-    logic [18:0] sum;
+  function automatic logic [14:0] square(input logic [7:0] magnitude);
+    logic [14:0] sum;
     sum = '0;
-    for (int i = 0; i < 10; i++) begin
-      sum = sum + (19'(magnitude[i]) << (2 * i));
-      for (int j = i + 1; j < 10; j++) begin
-        sum = sum + (19'(magnitude[i] & magnitude[j]) << (i + j + 1));
+    for (int i = 0; i < 8; i++) begin
+      sum = sum + (15'(magnitude[i]) << (2 * i));
+      for (int j = i + 1; j < 8; j++) begin
+        sum = sum + (15'(magnitude[i] & magnitude[j]) << (i + j + 1));
       end
     end
     return sum;
@@ -64,12 +64,19 @@ module cand_lane #(
     return value[19] ? -10'sd512 : 10'sd511;
   endfunction
 
-  function automatic logic [9:0] magnitude10(input logic signed [9:0] value);
-    return value[9] ? 10'(-value) : 10'(value);
+  // Scaled residual: sat8 of the rounded value, as a magnitude (128 at most)
+  function automatic logic [7:0] scaled_magnitude(input logic signed [19:0] value);
+    logic signed [7:0] clipped;
+    if (value[19:7] == '0 || value[19:7] == '1) begin
+      clipped = value[7:0];
+    end else begin
+      clipped = value[19] ? -8'sd128 : 8'sd127;
+    end
+    return clipped[7] ? 8'(-clipped) : 8'(clipped);
   endfunction
 
-  function automatic logic [19:0] sat20(input logic [20:0] value);
-    return (value > DISTANCE_MAX) ? 20'(DISTANCE_MAX) : value[19:0];
+  function automatic logic [15:0] sat16(input logic [16:0] value);
+    return (value > DISTANCE_MAX) ? 16'(DISTANCE_MAX) : value[15:0];
   endfunction
 
   function automatic logic [3:0] gray(input logic [3:0] k);
@@ -105,7 +112,7 @@ module cand_lane #(
   assign out_tag = tag_pipe[LATENCY - 1];
 
   // Candidate fields ride along to the last stage
-  logic [19:0] d1_pipe [3];
+  logic [15:0] d1_pipe [3];
   logic [8:0] label_pipe [4];
 
   always_ff @(posedge clk) begin
@@ -205,7 +212,7 @@ module cand_lane #(
   logic [26:0] term [5];
   logic [13:0] term_unscaled;
   logic signed [29:0] residual [5];
-  logic [4:0][9:0] magnitude;
+  logic [4:0][7:0] magnitude;
   logic signed [16:0] residual_unscaled;
 
   always_comb begin
@@ -219,14 +226,14 @@ module cand_lane #(
       subtract[r] = (m_s3 != 3'd0) && !entry[r][3];
       term[r] = (m_s3 == 3'd0) ? 27'd0 : 27'(row_level_scaled[entry[r][2:0]] ^ {27{subtract[r]}});
       residual[r] = 30'(scaled_t_s3) + {{3{subtract[r]}}, term[r]} + 30'(subtract[r]);
-      magnitude[r] = magnitude10(sat10(20'(residual[r] >>> 10)));
+      magnitude[r] = scaled_magnitude(20'(residual[r] >>> 10));
     end
 
     term_unscaled = (m_s3 == 3'd0) ? 14'd0 : row_level_unscaled[entry[0][2:0]] ^ {14{subtract[0]}};
     residual_unscaled = 17'(t_s3) + {{3{subtract[0]}}, term_unscaled} + 17'(subtract[0]);
   end
 
-  logic [4:0][9:0] magnitude_s4;
+  logic [4:0][7:0] magnitude_s4;
   logic signed [9:0] e2_s4;
   logic [3:0] k_hat_s4;
 
@@ -238,14 +245,14 @@ module cand_lane #(
 
   // Stage 4: the I axis leaves D1 + its squares, the Q axis completes every sum
   logic first_axis;
-  logic [18:0] square_nominal;
-  logic [18:0] square_flip [4];
-  logic [20:0] base;
-  logic [20:0] sum_nominal;
-  logic [3:0][20:0] sum_flip;
-  logic [20:0] sum_cross [4];
-  logic [20:0] first_nominal;
-  logic [3:0][20:0] first_flip;
+  logic [14:0] square_nominal;
+  logic [14:0] square_flip [4];
+  logic [16:0] base;
+  logic [16:0] sum_nominal;
+  logic [3:0][16:0] sum_flip;
+  logic [16:0] sum_cross [4];
+  logic [16:0] first_nominal;
+  logic [3:0][16:0] first_flip;
   logic [3:0] first_k_hat;
   logic signed [9:0] first_e2;
 
@@ -253,12 +260,12 @@ module cand_lane #(
 
   always_comb begin
     square_nominal = square(magnitude_s4[0]);
-    base = first_axis ? 21'(d1_pipe[2]) : first_nominal;
-    sum_nominal = base + 21'(square_nominal);
+    base = first_axis ? 17'(d1_pipe[2]) : first_nominal;
+    sum_nominal = base + 17'(square_nominal);
     for (int i = 0; i < 4; i++) begin
       square_flip[i] = square(magnitude_s4[i + 1]);
-      sum_flip[i] = base + 21'(square_flip[i]);
-      sum_cross[i] = first_flip[i] + 21'(square_nominal);
+      sum_flip[i] = base + 17'(square_flip[i]);
+      sum_cross[i] = first_flip[i] + 17'(square_nominal);
     end
   end
 
@@ -271,7 +278,7 @@ module cand_lane #(
 
   // Outputs: I-axis bits first, the Q-axis bits wait one cycle
   logic last_axis;
-  logic [3:0][19:0] second_flip;
+  logic [3:0][15:0] second_flip;
   logic [3:0] second_q_gray;
   logic [3:0] second_p_gray;
 
@@ -279,8 +286,8 @@ module cand_lane #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      second_flip[i] <= sat20(sum_flip[i]);
-      d_flip[i] <= last_axis ? sat20(sum_cross[i]) : second_flip[i];
+      second_flip[i] <= sat16(sum_flip[i]);
+      d_flip[i] <= last_axis ? sat16(sum_cross[i]) : second_flip[i];
     end
     second_q_gray <= gray(k_hat_s4);
     second_p_gray <= label_pipe[3][3:0];
@@ -289,7 +296,7 @@ module cand_lane #(
     e2_re <= first_e2;
     e2_im <= e2_s4;
     if (last_axis) begin
-      d <= sat20(sum_nominal);
+      d <= sat16(sum_nominal);
       lane_valid <= label_pipe[3][8];
     end
   end

@@ -30,7 +30,7 @@ module cand_select #(
   output logic [K-1:0]                 lane_valid,
   output logic [K-1:0][3:0]            lane_gray_i,
   output logic [K-1:0][3:0]            lane_gray_q,
-  output logic [K-1:0][19:0]           lane_d1,
+  output logic [K-1:0][15:0]           lane_d1,
   output logic [K-1:0][4:0]            lane_level_a,
   output logic [K-1:0][4:0]            lane_level_b,
   output logic signed [12:0]           row_z1,
@@ -71,9 +71,28 @@ module cand_select #(
     endcase
   endfunction
 
-  // a^2 + b^2 of two 10-bit values, from the symmetric partial products of both in one sum
-  function automatic logic [19:0] square_sum(input logic signed [9:0] a,
-                                             input logic signed [9:0] b);
+  // a^2 + b^2 of two 8-bit values, from the symmetric partial products of both in one sum
+  function automatic logic [15:0] square_sum(input logic signed [7:0] a,
+                                             input logic signed [7:0] b);
+    logic [7:0] magnitude_a;
+    logic [7:0] magnitude_b;
+    logic [15:0] sum;
+    magnitude_a = a[7] ? 8'(-a) : 8'(a);
+    magnitude_b = b[7] ? 8'(-b) : 8'(b);
+    sum = '0;
+    for (int i = 0; i < 8; i++) begin
+      sum = sum + (16'(magnitude_a[i]) << (2 * i)) + (16'(magnitude_b[i]) << (2 * i));
+      for (int j = i + 1; j < 8; j++) begin
+        sum = sum + (16'(magnitude_a[i] & magnitude_a[j]) << (i + j + 1))
+              + (16'(magnitude_b[i] & magnitude_b[j]) << (i + j + 1));
+      end
+    end
+    return sum;
+  endfunction
+
+  // |r22|^2 of two 10-bit values
+  function automatic logic [19:0] gain_of(input logic signed [9:0] a,
+                                          input logic signed [9:0] b);
     logic [9:0] magnitude_a;
     logic [9:0] magnitude_b;
     logic [19:0] sum;
@@ -90,12 +109,12 @@ module cand_select #(
     return sum;
   endfunction
 
-  // sat10 by a sign-extension check, which is shorter than two comparisons
-  function automatic logic signed [9:0] sat10(input logic signed [19:0] value);
-    if (value[19:9] == '0 || value[19:9] == '1) begin
-      return value[9:0];
+  // sat8 by a sign-extension check, which is shorter than two comparisons
+  function automatic logic signed [7:0] sat8(input logic signed [18:0] value);
+    if (value[18:7] == '0 || value[18:7] == '1) begin
+      return value[7:0];
     end
-    return value[19] ? -10'sd512 : 10'sd511;
+    return value[18] ? -8'sd128 : 8'sd127;
   endfunction
 
   // Level of index k on an axis of m bits, as 2k + 1 - 2^m (odd) before the spacing shift
@@ -214,7 +233,7 @@ module cand_select #(
   end
 
   // |r22|^2 and its odd multiples serve both axes, so they are held for the slot
-  assign gain = square_sum(r22_re, r22_im);
+  assign gain = gain_of(r22_re, r22_im);
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -385,7 +404,7 @@ module cand_select #(
   end
 
   // Stage 4: D1 of every slot; the saturation is done here to keep stage 3 short
-  logic [19:0] distance [SLOTS];
+  logic [15:0] distance [SLOTS];
   logic [3:0] start_i_s5;
   logic [3:0] start_q_s5;
   logic [2:0] mp_i_s5;
@@ -393,7 +412,7 @@ module cand_select #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      distance[s] <= square_sum(sat10(20'(shifted_re[s])), sat10(20'(shifted_im[s])));
+      distance[s] <= square_sum(sat8(shifted_re[s]), sat8(shifted_im[s]));
     end
     start_i_s5 <= start_i_s4;
     start_q_s5 <= start_q_s4;
@@ -406,7 +425,7 @@ module cand_select #(
   logic [SLOTS-1:0] precedes [SLOTS];
   logic [3:0] rank [SLOTS];
   logic [K-1:0] pick_valid;
-  logic [K-1:0][19:0] pick_d1;
+  logic [K-1:0][15:0] pick_d1;
   logic [1:0] pick_step_i [K];
   logic [1:0] pick_step_q [K];
   logic [3:0] pick_k_i [K];

@@ -16,8 +16,8 @@ module llr_maxlog #(
   input  logic                        in_valid,
   input  logic [TAG_WIDTH-1:0]        in_tag,
   input  logic [K-1:0]                lane_valid,
-  input  logic [K-1:0][19:0]          lane_d,
-  input  logic [K-1:0][3:0][19:0]     lane_d_flip,
+  input  logic [K-1:0][15:0]          lane_d,
+  input  logic [K-1:0][3:0][15:0]     lane_d_flip,
   input  logic [K-1:0][3:0]           lane_p_gray,
   input  logic [K-1:0][3:0]           lane_q_gray,
   input  logic [K-1:0][9:0]           lane_e2_re,
@@ -43,7 +43,7 @@ module llr_maxlog #(
   localparam int LATENCY = 3;
 
   // Invalid lanes enter the minima above every saturated distance
-  localparam logic [20:0] ABSENT = 21'(1 << 20);
+  localparam logic [16:0] ABSENT = 17'(1 << 16);
 
   function automatic logic [3:0] effective(input logic [3:0] code);
     case (code)
@@ -102,7 +102,7 @@ module llr_maxlog #(
     return (m == 3'd0) ? 5'sd0 : 5'(odd <<< (3'd4 - m));
   endfunction
 
-  function automatic logic [20:0] minimum(input logic [20:0] a, input logic [20:0] b);
+  function automatic logic [16:0] minimum(input logic [16:0] a, input logic [16:0] b);
     return (b < a) ? b : a;
   endfunction
 
@@ -153,7 +153,7 @@ module llr_maxlog #(
   // Stage 1: order the lanes by d, then the four p bits and four q bits of the axis at hand
   logic [3:0] p_label [K];
   logic [3:0] q_label [K];
-  logic [79:0] flip [K];
+  logic [63:0] flip [K];
   logic [K-1:0] precedes [K];
 
   for (genvar l = 0; l < K; l++) begin : g_lane
@@ -163,7 +163,7 @@ module llr_maxlog #(
   end
 
   logic [K-1:0] best;
-  logic [19:0] best_d;
+  logic [15:0] best_d;
   logic [3:0] best_p_bit;
   logic [19:0] best_e2;
 
@@ -199,11 +199,11 @@ module llr_maxlog #(
     end
   end
 
-  logic [19:0] best_d_s2;
+  logic [15:0] best_d_s2;
   logic [3:0] best_p_bit_s2;
   logic [3:0] has_other_s2;
-  logic [19:0] other_d_s2 [4];
-  logic [20:0] side_min_s2 [4][2];
+  logic [15:0] other_d_s2 [4];
+  logic [16:0] side_min_s2 [4][2];
 
   always_ff @(posedge clk) begin
     best_d_s2 <= best_d;
@@ -213,9 +213,9 @@ module llr_maxlog #(
   for (genvar c = 0; c < 4; c++) begin : g_bit
     logic [K-1:0] other;
     logic [K-1:0] first_other;
-    logic [19:0] other_d;
-    logic [20:0] offer [2][K];
-    logic [20:0] level_min [2][K];
+    logic [15:0] other_d;
+    logic [16:0] offer [2][K];
+    logic [16:0] level_min [2][K];
 
     always_comb begin
       // p: the first lane in d order whose bit differs from the best lane's
@@ -240,8 +240,8 @@ module llr_maxlog #(
         offer[0][l] = ABSENT;
         offer[1][l] = ABSENT;
         if (lane_valid[l]) begin
-          offer[q_label[l][c]][l] = 21'(lane_d[l]);
-          offer[!q_label[l][c]][l] = 21'(flip[l][20 * c +: 20]);
+          offer[q_label[l][c]][l] = 17'(lane_d[l]);
+          offer[!q_label[l][c]][l] = 17'(flip[l][16 * c +: 16]);
         end
       end
       for (int v = 0; v < 2; v++) begin
@@ -290,27 +290,27 @@ module llr_maxlog #(
   end
 
   // Stage 2: D0 - D1, rounding and clamping of the eight bits of one axis
-  logic signed [20:0] raw [8];
-  logic signed [21:0] shifted [8];
-  logic signed [21:0] rounded [8];
+  logic signed [16:0] raw [8];
+  logic signed [17:0] shifted [8];
+  logic signed [17:0] rounded [8];
   logic [3:0] value [8];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       if (best_p_bit_s2[c]) begin
-        raw[c] = 21'(other_d_s2[c]) - 21'(best_d_s2);
+        raw[c] = 17'(other_d_s2[c]) - 17'(best_d_s2);
       end else begin
-        raw[c] = 21'(best_d_s2) - 21'(other_d_s2[c]);
+        raw[c] = 17'(best_d_s2) - 17'(other_d_s2[c]);
       end
       raw[c + 4] = side_min_s2[c][0] - side_min_s2[c][1];
     end
     for (int c = 0; c < 8; c++) begin
       // Doubling first makes a shift of 0 come out unrounded
-      shifted[c] = (22'(raw[c]) <<< 1) >>> shift_held;
-      rounded[c] = (shifted[c] + 22'sd1) >>> 1;
-      if (rounded[c] > 22'sd7) begin
+      shifted[c] = (18'(raw[c]) <<< 1) >>> shift_held;
+      rounded[c] = (shifted[c] + 18'sd1) >>> 1;
+      if (rounded[c] > 18'sd7) begin
         value[c] = 4'd7;
-      end else if (rounded[c] < -22'sd7) begin
+      end else if (rounded[c] < -18'sd7) begin
         value[c] = 4'b1001;
       end else begin
         value[c] = rounded[c][3:0];

@@ -676,7 +676,7 @@ module mdet_core #(
   logic [K-1:0]              cand_valid;
   logic [K-1:0][3:0]         cand_gray_i;
   logic [K-1:0][3:0]         cand_gray_q;
-  logic [K-1:0][19:0]        cand_d1;
+  logic [K-1:0][15:0]        cand_d1;
   logic [K-1:0][4:0]         cand_level_a;
   logic [K-1:0][4:0]         cand_level_b;
   logic signed [12:0]        row_z1;
@@ -736,8 +736,8 @@ module mdet_core #(
   // Lanes
   logic [K-1:0]                      lane_out_valid;
   logic [K-1:0]                      lane_valid;
-  logic [K-1:0][19:0]                lane_d;
-  logic [K-1:0][3:0][19:0]           lane_d_flip;
+  logic [K-1:0][15:0]                lane_d;
+  logic [K-1:0][3:0][15:0]           lane_d_flip;
   logic [K-1:0][3:0]                 lane_p_gray;
   logic [K-1:0][3:0]                 lane_q_gray;
   logic [K-1:0][9:0]                 lane_e2_re;

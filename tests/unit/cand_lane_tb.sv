@@ -15,7 +15,7 @@ module cand_lane_tb #(
   logic [15:0] in_tag = '0;
   logic cand_valid;
   logic [3:0] cand_gray_i, cand_gray_q;
-  logic [19:0] cand_d1;
+  logic [15:0] cand_d1;
   logic [4:0] cand_level_a, cand_level_b;
   logic signed [12:0] row_z1;
   logic signed [9:0] row_r12_re, row_r12_im;
@@ -29,8 +29,8 @@ module cand_lane_tb #(
   logic out_valid;
   logic [15:0] out_tag;
   logic lane_valid;
-  logic [19:0] d;
-  logic [3:0][19:0] d_flip;
+  logic [15:0] d;
+  logic [3:0][15:0] d_flip;
   logic [3:0] p_gray, q_gray;
   logic signed [9:0] e2_re, e2_im;
 

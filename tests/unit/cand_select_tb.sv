@@ -24,7 +24,7 @@ module cand_select_tb #(
   logic [K-1:0] lane_valid;
   logic [K-1:0][3:0] lane_gray_i;
   logic [K-1:0][3:0] lane_gray_q;
-  logic [K-1:0][19:0] lane_d1;
+  logic [K-1:0][15:0] lane_d1;
   logic [K-1:0][4:0] lane_level_a;
   logic [K-1:0][4:0] lane_level_b;
   logic signed [12:0] row_z1;

@@ -47,7 +47,7 @@ module detector_chain_tb #(
   logic [15:0] select_out_tag;
   logic [K-1:0] lane_valid_c;
   logic [K-1:0][3:0] lane_gray_i, lane_gray_q;
-  logic [K-1:0][19:0] lane_d1;
+  logic [K-1:0][15:0] lane_d1;
   logic [K-1:0][4:0] lane_level_a, lane_level_b;
   logic signed [12:0] row_z1;
   logic signed [9:0] row_r12_re, row_r12_im;
@@ -94,8 +94,8 @@ module detector_chain_tb #(
   logic [K-1:0] lanes_out_valid;
   logic [15:0] lane_out_tag [K];
   logic [K-1:0] lane_valid;
-  logic [K-1:0][19:0] lane_d;
-  logic [K-1:0][3:0][19:0] lane_d_flip;
+  logic [K-1:0][15:0] lane_d;
+  logic [K-1:0][3:0][15:0] lane_d_flip;
   logic [K-1:0][3:0] lane_p_gray, lane_q_gray;
   logic [K-1:0][9:0] lane_e2_re, lane_e2_im;
 

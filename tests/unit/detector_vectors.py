@@ -241,7 +241,7 @@ def main():
                     lane_inputs += lane_fields(result["candidates"][index], result["lanes"][index],
                                                result["loading_p"], result["loading_q"])
                 else:
-                    lane_inputs += [0] + [rng.randrange(1 << 20) for _ in range(9)] \
+                    lane_inputs += [0] + [rng.randrange(1 << 16) for _ in range(9)] \
                         + [rng.randrange(16) for _ in range(4)] \
                         + [rng.randrange(-512, 512) for _ in range(2)]
             # Entries above an axis' bit count are don't-care: fill them with noise
@@ -249,9 +249,9 @@ def main():
             for index in range(min(lanes, len(result["lanes"]))):
                 base = 16 * index
                 for position in range(m_qi, 4):
-                    lane_inputs[base + 2 + position] = rng.randrange(1 << 20)
+                    lane_inputs[base + 2 + position] = rng.randrange(1 << 16)
                 for position in range(m_qq, 4):
-                    lane_inputs[base + 6 + position] = rng.randrange(1 << 20)
+                    lane_inputs[base + 6 + position] = rng.randrange(1 << 16)
             side = (list(result["z2"]) + list(record.r22)
                     + [record.load0, record.load1, record.order, c["impulse"],
                        c["llr_shift"], c["impulse_shift"]])

@@ -16,8 +16,8 @@ module llr_maxlog_tb #(
   logic in_valid = 1'b0;
   logic [15:0] in_tag = '0;
   logic [K-1:0] lane_valid;
-  logic [K-1:0][19:0] lane_d;
-  logic [K-1:0][3:0][19:0] lane_d_flip;
+  logic [K-1:0][15:0] lane_d;
+  logic [K-1:0][3:0][15:0] lane_d_flip;
   logic [K-1:0][3:0] lane_p_gray, lane_q_gray;
   logic [K-1:0][9:0] lane_e2_re, lane_e2_im;
   logic signed [12:0] z2_re, z2_im;
@@ -59,8 +59,8 @@ module llr_maxlog_tb #(
   task automatic scramble();
     for (int l = 0; l < K; l++) begin
       lane_valid[l] = $urandom;
-      lane_d[l] = 20'($urandom);
-      lane_d_flip[l] = 80'({$urandom, $urandom, $urandom});
+      lane_d[l] = 16'($urandom);
+      lane_d_flip[l] = 64'({$urandom, $urandom});
       {lane_p_gray[l], lane_q_gray[l]} = 8'($urandom);
       {lane_e2_re[l], lane_e2_im[l]} = 20'($urandom);
     end
@@ -85,8 +85,8 @@ module llr_maxlog_tb #(
       for (int l = 0; l < K; l++) begin
         lane_valid[l] = 1'(field(v, LANE_FIELDS * l));
         lane_d[l] = field(v, LANE_FIELDS * l + 1);
-        lane_d_flip[l] = {20'(field(v, LANE_FIELDS * l + 5)), 20'(field(v, LANE_FIELDS * l + 4)),
-                          20'(field(v, LANE_FIELDS * l + 3)), 20'(field(v, LANE_FIELDS * l + 2))};
+        lane_d_flip[l] = {16'(field(v, LANE_FIELDS * l + 5)), 16'(field(v, LANE_FIELDS * l + 4)),
+                          16'(field(v, LANE_FIELDS * l + 3)), 16'(field(v, LANE_FIELDS * l + 2))};
         lane_p_gray[l] = field(v, LANE_FIELDS * l + 10);
         lane_q_gray[l] = field(v, LANE_FIELDS * l + 12);
         lane_e2_re[l] = field(v, LANE_FIELDS * l + 14);
@@ -109,8 +109,8 @@ module llr_maxlog_tb #(
       for (int l = 0; l < K; l++) begin
         lane_valid[l] = 1'(field(v, LANE_FIELDS * l));
         lane_d[l] = field(v, LANE_FIELDS * l + 1);
-        lane_d_flip[l] = {20'(field(v, LANE_FIELDS * l + 9)), 20'(field(v, LANE_FIELDS * l + 8)),
-                          20'(field(v, LANE_FIELDS * l + 7)), 20'(field(v, LANE_FIELDS * l + 6))};
+        lane_d_flip[l] = {16'(field(v, LANE_FIELDS * l + 9)), 16'(field(v, LANE_FIELDS * l + 8)),
+                          16'(field(v, LANE_FIELDS * l + 7)), 16'(field(v, LANE_FIELDS * l + 6))};
         lane_p_gray[l] = field(v, LANE_FIELDS * l + 11);
         lane_q_gray[l] = field(v, LANE_FIELDS * l + 13);
       end
