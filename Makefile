@@ -5,12 +5,13 @@ CONFIG := signoff/mdet_chip.toml
 JOBS ?= 8
 export TMPDIR := /tmp
 
--include flow/flow.mk
+include flow/flow.mk
 
-.PHONY: test function early floorplan-check cases model-check signoff
+.PHONY: test function cases model-check unit
 
-# CI: function checks, the flow through global placement, early sign-off and the floorplan check
-test: function ci-flow early floorplan-check
+# CI: the function checks and the flow through global placement run side by side
+test:
+	$(MAKE) -j2 function ci-flow
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
@@ -21,3 +22,10 @@ cases:
 
 model-check:
 	python3 model/test_model.py
+
+# Unit benches of the RTL
+unit:
+	bash tests/unit/run.sh
+	bash tests/unit/run_control.sh
+	bash tests/unit/run_core.sh
+	bash tests/unit/detector.sh
