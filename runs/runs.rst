@@ -36,3 +36,12 @@ standard-cell area in mm2 at the stage reached.
      - not run
      - 2.44
      - first_placement.rst
+   * - Detector unit synthesis, 8-bit residuals, K = 4
+     - unit synthesis
+     - 0.29
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1.14
+     - detector_area.rst
