@@ -2,12 +2,14 @@ Hayle-MDET design review
 ========================
 
 The plan was reviewed before design work by readers who had no part in it and
-who had only the requirements and the plan. Each finding below was shown by a
-concrete case worked through the plan by arithmetic, and no flow was run. The
-first reading gave R1 to R19, and a second reading gave S1 to S6. R20 was
-found while the floorplan sizes were derived. All fixes are part of `the plan <plan.rst>`__ and `the interface
-<interface.rst>`__. Runs named "bench run" are runs of the top-level
-testbench, and runs marked "not yet run" are future work.
+who had only the requirements and the plan. Each finding of those readings
+was shown by a concrete case worked through the plan by arithmetic, and no
+flow was run. The first reading gave R1 to R19, and a second reading gave S1
+to S6. R20 was found while the floorplan sizes were derived. R21 was found at
+the first synthesis, and R22 is a weakness of the noise tracker's schedule
+that is left open. The fixes of R1 to R20 are part of `the plan <plan.rst>`__
+and `the interface <interface.rst>`__. Runs named "bench run" are runs of the
+top-level testbench, and runs marked "not yet run" are future work.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +71,8 @@ testbench, and runs marked "not yet run" are future work.
      - high
      - A row of three 784.48 um macros with two 80 um gaps is 2,513 um wide,
        against a planned core of 2,500 um, so the rows could not be placed.
-     - Core about 2,650 by 1,720 um, with about 68 um at each row end.
+     - Core 2,653 um wide, with 70 um at each row end. Its height follows
+       the cell area (R21).
      - floorplan stage in CI (fails on an illegal macro)
    * - R7
      - high
@@ -132,7 +135,7 @@ testbench, and runs marked "not yet run" are future work.
      - low
      - The latency table counted the tx crossing in core cycles, though its
        synchronizer runs on 10 ns link cycles.
-     - The budget is kept in ns, 38.2 cycles with the copy combiner, against
+     - The budget is kept in ns, 38.8 cycles with the copy combiner, against
        40.
      - latency_cycles in every bench run without copies
    * - R15
@@ -223,6 +226,36 @@ testbench, and runs marked "not yet run" are future work.
      - A 2,650 by 1,720 um core inside 180 um pads and 140 um of bond pad
        and seal needs at least 3,290 by 2,360 um, more than the planned 3.2
        by 2.25 mm die.
-     - Die about 3.35 by 2.42 mm, with about 30 um a side for the core ring.
-       26 and 20 pads still fit the sides.
+     - The die is the core plus 360 um a side, 40 um of it for the core
+       ring, so it grows with the core height (R21). 26 and 20 pads still
+       fit the sides.
      - floorplan stage in CI
+   * - R21
+     - high
+     - The plan's 32,000 cells left out most of the arithmetic, and IHP
+       SG13G2 has no full-adder cell, so every adder is built from small
+       gates. The first synthesis at K = 4 gave 144,769 cells, about 100,000
+       of them in ``cand_select``, the lanes and ``llr_maxlog``, against a
+       ceiling of 64,000 (``runs/first_synthesis.rst``). Its placement needed
+       a core of 2,653 by 2,865 um and a die of 3.374 by 3.586 mm
+       (``runs/first_placement.rst``).
+     - In progress: narrower distances, shared candidate evaluation and a
+       leaner synthesis recipe (figures in ``runs/``). K stays at 4, because
+       K = 2 would still leave about 120,000 cells and a count pointing below
+       4 calls for a new size estimate rather than a shorter list. The core
+       height and the die follow the synthesized area.
+     - cell count in ``runs/runs.rst`` at each synthesis, floorplan stage in
+       CI
+   * - R22
+     - medium
+     - A data carrier that comes back within 12 data carriers of an earlier
+       one reads its noise before or after the earlier update lands,
+       depending on link timing. 8-carrier symbols on the same carriers read
+       the old estimate at line rate and may read the new one when rx_valid
+       gaps delay the issue. The repeat's LLRs and tone map entry are then
+       not fixed by the specification.
+     - Open. The repeat's own update is skipped (R10), so the noise store
+       stays deterministic. Stalling the repeat until the earlier write has
+       landed would fix it, and is not built.
+     - bench run short_symbols (such words carry bit 35 in
+       ``tx_words.hex`` and their data is not compared)

@@ -13,5 +13,5 @@ estimates a tone map for the host.
   access and test access.
 * `Integration notes <integration.rst>`__: pad ring, supplies, link timing and
   what the baseband and host must do.
-* `Design review <design_review.rst>`__: the faults found in the plan, their
-  fixes and the runs that cover them.
+* `Design review <design_review.rst>`__: the faults found in the plan and
+  since, their fixes or why they stay open, and the runs that cover them.

@@ -11,12 +11,12 @@ specified in `the interface <interface.rst>`__.
 Pad ring and supplies
 ---------------------
 
-The die is about 3.35 by 2.42 mm, with 92 pads. The final size is set by the
-floorplan stage and given by the hand-off views. The input link enters on the
-west side and spills onto the north side next to the north-west corner. The
-output link leaves on the east side and spills onto the south side. The
-clocks, reset, SPI and interrupt are on the north side, and JTAG is on the
-south side. Bond pads are 70 by 70 um.
+The die has 92 pads. Its size follows the synthesized cell area, the current
+figure is in ``runs/``, and the hand-off views give the final size. The input
+link enters on the west side and spills onto the north side next to the
+north-west corner. The output link leaves on the east side and spills onto
+the south side. The clocks, reset, SPI and interrupt are on the north side,
+and JTAG is on the south side. Bond pads are 70 by 70 um.
 
 .. list-table:: Supplies
    :header-rows: 1
@@ -130,19 +130,25 @@ DROP_COUNT shows dropped words on both links.
 Test modes
 ----------
 
-JTAG runs at up to 20 MHz. TDI and TMS must be stable from 10 ns before to 10
-ns after each rising edge of ``jtag_tck`` at the pins, and TDO is valid at
-most 20 ns after the falling edge. There is no TRST pin, and rst_n also
-resets the TAP. A board that does not use JTAG ties ``jtag_tck`` low and
-``jtag_tms`` and ``jtag_tdi`` high.
+JTAG runs at up to 20 MHz, with 10 ns budgets against ``jtag_tck`` at the
+pins. TMS and TDI may change only in the first 10 ns after a rising edge of
+``jtag_tck`` and must then stay stable until the next rising edge, which
+samples them. TDO changes after a falling edge and is valid at least 10 ns
+before the next rising edge, on which the tester samples it. There is no TRST
+pin, and rst_n also resets the TAP. A board that does not use JTAG ties
+``jtag_tck`` low and ``jtag_tms`` and ``jtag_tdi`` high.
 
 Memory BIST is started with the MBIST instruction. The link must be idle,
 and the host must not issue store commands until rst_n. After about 45 us the
 done and fail bits can be read with the STATUS instruction, or over SPI in
 BIST_STATUS. BIST leaves zeros in all macros.
 
-SCAN switches all flops to tck through the root clock muxes. Scan patterns
-leave the core in an arbitrary state.
+SCAN switches all flops to tck through the root clock muxes, so the tester
+drives and samples the functional pins against ``jtag_tck`` with the same
+10 ns budgets. Functional inputs may change only in the first 10 ns after a
+rising edge, and functional outputs, launched on a rising edge, are valid at
+least 10 ns before the next one. Scan patterns leave the core in an arbitrary
+state.
 
 The chip leaves a test mode only through rst_n, which clears ``test_mode``
 and ``bist_mode``. For SCAN this keeps the root muxes from switching while the

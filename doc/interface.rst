@@ -97,7 +97,8 @@ outputs.
      - out
      - 1
      - north
-     - SPI data out, 0 while ``spi_cs_n`` is high
+     - SPI data out. It returns to 0 within 3 core cycles after
+       ``spi_cs_n`` rises and stays 0 while ``spi_cs_n`` is high
    * - ``irq``
      - out
      - 1
@@ -183,7 +184,7 @@ reset and writing 0 releases it.
      - rx words ignored, tx outputs, ``spi_miso``, ``irq`` and ``jtag_tdo``
        at 0, SPI ignored, TAP held in Test-Logic-Reset
    * - ``CONTROL.link_reset``
-     - rx capture, tx output registers, both sides of both FIFOs, parse
+     - rx framing, tx output registers, both sides of both FIFOs, parse
        state of ``frame_ctrl`` (partial carrier, symbol and carrier counts)
      - Registers, stores, noise estimates. Carriers already issued finish
        and update noise and tone map, but their output words are dropped
@@ -210,9 +211,14 @@ every word until the first valid word with ``rx_frame`` set, which starts a
 new symbol. A reset ends when rst_n rises at the pin, or for a register bit
 at the last sclk rising edge of the SPI write that clears it. Each port
 accepts a transfer that starts 320 ns (32 link cycles) or more after the
-reset ends. A transfer that starts earlier may be dropped (rx words), ignored
-(an SPI transaction) or find the TAP still in Test-Logic-Reset. The testbench
-makes its first access after a reset at that point.
+reset ends. An rx word that arrives earlier may be dropped, and a TAP access
+may find the TAP still in Test-Logic-Reset.
+
+The SPI slave is ready much sooner. Its pin synchronizers have no reset and
+sample the pins during rst_n as well. A transaction whose ``spi_cs_n`` is
+already low when rst_n rises is therefore ignored, and one whose ``spi_cs_n``
+falls two core cycles or more after rst_n rises is accepted. A transaction
+that starts in between is either accepted or ignored as a whole.
 
 
 Input link
@@ -297,21 +303,24 @@ Output link
 -----------
 
 Each data carrier with ``n = load0 + load1`` greater than 0 starts a new
-word. It takes one word for n up to 8 and two words for 9 to 16. LLR i is in
-bits ``[4i+3:4i]`` of the first word, and LLRs 8 to 15 are in the second word
-at ``[4(i-8)+3:4(i-8)]``. Unused nibbles are 0. The LLR order is given in the
-plan: stream 0's bits, then stream 1's, each I bits before Q bits.
+word, with reserved loading codes counted as 0. It takes one word for n up
+to 8 and two words for 9 to 16. LLR i is in bits ``[4i+3:4i]`` of the first
+word, and LLRs 8 to 15 are in the second word at ``[4(i-8)+3:4(i-8)]``.
+Unused nibbles are 0. The LLR order is given in the plan: stream 0's bits,
+then stream 1's, each I bits before Q bits.
 
 Take a carrier with ``load0 = 4`` and ``load1 = 6`` whose LLRs are 7, -3, 1, 0,
 -7, 5, 2, -1, 6 and -4. It takes two words, ``0xF25901D7`` and
 ``0x000000C6``.
 
-``tx_valid`` is set on all words, and ``tx_frame`` on the first word of each
-data symbol's output. A symbol whose carriers produce no word has no
-``tx_frame``. Carriers with n = 0, preamble carriers, and copies other than
-the last of their group produce no word. In copy mode the last copy's word
-holds the four combined LLRs and zeros. ``tx_data`` and ``tx_frame`` are 0
-whenever ``tx_valid`` is 0. Words leave in carrier order.
+``tx_valid`` is set on all words, and ``tx_frame`` on the first word that
+each data symbol produces, which need not come from its first carrier. A
+symbol whose carriers produce no word has no ``tx_frame``. Carriers with
+n = 0, preamble carriers, and copies other than the last of their group
+produce no word. The word of a group's last copy holds that carrier's own n
+LLRs, with the combined values as LLRs 0 to 3 and 0 beyond, so a combined sum
+beyond its n is not sent. ``tx_data`` and ``tx_frame`` are 0 whenever
+``tx_valid`` is 0. Words leave in carrier order.
 
 The output cannot be stalled. The tx FIFO holds 32 words, and a word that
 finds it full is dropped and sets ``overflow``. At the input link's rate this
@@ -536,8 +545,7 @@ ignore writes, and writes to read-only registers are ignored.
      - bist_done
      - Read-only copy of BIST_STATUS[0]
 
-Bits 1 to 6 stay set until written with 1. When an event and a clearing write
-of the same bit fall in one cycle, the bit stays set. A data symbol completes
+Bits 1 to 6 stay set until written with 1. A data symbol completes
 when the noise and tone map writes of its last carrier have landed, so a
 tone map read after ``symbol_done`` sees the whole symbol. ``SYMBOL_COUNT``
 counts the same event. ``DROP_COUNT`` counts the dropped words described
@@ -630,9 +638,12 @@ Where requests meet
        when it is issued, so a record sent before the data symbol is used,
        and one sent after it is not
    * - Noise store
-     - Update of carrier c against a later read of c within 12 issued
+     - Update of carrier c against a read of c by one of the next 12 data
        carriers
-     - The later carrier keeps N unchanged (its read may be stale)
+     - The later carrier's own update is skipped, so N ends as the earlier
+       update left it. Whether the later carrier reads N before or after
+       that update depends on link timing, so its LLRs and tone map entry
+       are not fixed by this specification
    * - Noise store
      - New record for carrier c
      - The estimates of c are kept
@@ -678,7 +689,9 @@ TAP
 
 The TAP follows IEEE 1149.1 without TRST, and rst_n resets it. TDI and TMS
 are sampled on the rising edge of tck, and TDO changes on the falling edge.
-The instruction register is 4 bits and captures 0001.
+The instruction register is 4 bits and captures 0001. The instruction,
+``test_mode`` and ``bist_mode`` change on the falling edge of tck in
+Update-IR.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -744,5 +757,7 @@ macros hold zeros.
    * - 11
      - copy sums
 
-The results stay until rst_n, which also leaves bist mode. They must be read
+The macros stay on their BIST ports from the MBIST instruction until rst_n,
+so neither the datapath nor the host can reach a store in bist mode. The
+results stay until rst_n, which also leaves bist mode. They must be read
 before it, through the TAP or over SPI.

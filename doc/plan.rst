@@ -8,8 +8,8 @@ link. We detect the two spatial streams with a list detector, turn the list
 into 4-bit max-log LLRs and send them back over a 32-bit link. Around the
 detector we track the noise of every carrier and stream, combine copies in the
 robust modes, and estimate a tone map that the host reads over SPI. The die is
-IHP SG13G2, with a 115 MHz core clock, about 32,000 standard cells and twelve
-single-port SRAMs inside a ring of 92 pads.
+IHP SG13G2, with a 115 MHz core clock and twelve single-port SRAMs inside a
+ring of 92 pads.
 
 The design is one flat level, ``mdet_chip``. It holds the pad ring and
 instantiates the core logic ``mdet_core`` as ``u_core``, which is a module and
@@ -64,13 +64,13 @@ loading estimate.
    * - ``frame_ctrl``
      - core_clk
      - Symbol and carrier counters, slot phase, preamble and data routing,
-       history of issued carriers
+       clock gate windows, host access decisions
      - issue
    * - ``chan_store``
      - core_clk
      - Eight macros, record write, read capture at each bank, four-way bank
        mux
-     - 4, with the noise read
+     - 3
    * - ``rotate``
      - core_clk
      - ``z = Q^H y`` for both receive ports
@@ -85,16 +85,18 @@ loading estimate.
      - 5
    * - ``llr_maxlog``
      - core_clk
-     - Per-bit minima, clipping, 4-bit LLRs
+     - Per-bit minima, clipping, 4-bit LLRs, the best lane's residual
+       energies (it recomputes the row-2 residual from ``z2`` and ``r22``)
      - 3
    * - ``copy_comb``
      - core_clk
      - Saturating copy sums in one macro
-     - at most 4, also with copies off
+     - 2, also with copies off
    * - ``noise_track``
      - core_clk
-     - Two macros, scale per row, update with the best residual
-     - in parallel with the detector
+     - Two macros, scale per row, history of the last 12 data carriers,
+       update with the best residual
+     - scales 9 and 10 after issue
    * - ``tonemap_est``
      - core_clk
      - One macro, loading estimate per carrier and stream
@@ -112,11 +114,17 @@ loading estimate.
      - TAP, test-mode control, scan clock, memory BIST of all twelve macros
      -
 
-Each detector module passes a tag (``in_tag`` to ``out_tag``) through a
-delay equal to its latency, so the side-band data of a carrier (index,
-loadings, order, impulse flag, copy position) is not rebuilt in
-``mdet_core``. K is a parameter of ``mdet_core``, ``cand_select`` and
-``llr_maxlog``, with a default of 4.
+The schedule is fixed and counted in core cycles from the issue, which is
+cycle 0 on slot phase 0. The record arrives in cycle 3, and rotation runs
+from there. The noise scales are ready in cycle 9 for row 2 and in cycle 10
+for row 1, so ``cand_select`` starts in cycle 10 and the rotated samples wait
+four cycles for it. The lanes start in cycle 16 and ``llr_maxlog`` in cycle
+21, the LLRs and residual energies leave in cycle 24, and ``copy_comb`` hands
+the carrier to the packer in cycle 26. The side-band data of a carrier (its
+words, record fields and flags) follows it in ``rotate``'s tag and in delay
+lines in ``mdet_core`` and ``noise_track`` that advance once per slot. K is a
+parameter of ``mdet_core``, ``cand_select`` and ``llr_maxlog``, with a default
+of 4.
 
 The latency target is 40 core cycles (347.8 ns) from the rx_clk edge that
 captures a carrier's last word to the tx_clk edge that launches the word with
@@ -130,15 +138,15 @@ budget is kept in ns.
    * - Stage
      - Cycles
      - ns
-   * - rx capture, FIFO write, two-flop synchronizer, slot alignment
+   * - rx capture, FIFO write, synchronizer, carrier assembly, slot alignment
      -
-     - about 55
-   * - Record and noise read, bank capture, bank mux
-     - 4
-     - 34.8
-   * - Rotation
+     - 53.5
+   * - Record read, bank capture, bank muxes
      - 3
      - 26.1
+   * - Rotation and the wait for both noise scales
+     - 7
+     - 60.9
    * - First-stream selection
      - 6
      - 52.2
@@ -149,19 +157,26 @@ budget is kept in ns.
      - 3
      - 26.1
    * - Copy combiner, also with copies off
-     - 4
-     - 34.8
-   * - Packer, tx FIFO, synchronizer on link_clk, output register
+     - 2
+     - 17.4
+   * - Packer register, tx FIFO write
+     - 2
+     - 17.4
+   * - Synchronizer on link_clk, output register
      -
-     - about 60
+     - 40.0
    * - Total
-     - 38.2
-     - 332
+     - 38.8
+     - 337
 
-The copy combiner keeps its latency when copies are off, so its four cycles
-count in all runs. That leaves 1.8 cycles (15 ns) of the 40. Each carrier
-starts a new output word, so no word waits for the next carrier. The bench
-prints ``FIGURE latency_cycles`` in each run without copies.
+Both crossings are counted at their worst, with one synchronizer edge missed.
+On the rx side that is 10 ns to the FIFO write, four core cycles to the pop
+of the carrier's last word and one for slot alignment. On the tx side it is
+four link cycles from the FIFO write to the launch. The copy combiner keeps its
+latency when copies are off, so its two cycles count in all runs. That leaves
+1.2 cycles (11 ns) of the 40. Each carrier starts a new output word, so no
+word waits for the next carrier. The bench prints ``FIGURE latency_cycles`` in
+each run without copies.
 
 
 Detection
@@ -200,10 +215,11 @@ value in all list entries has no counter-hypothesis and gets the clipped
 magnitude.
 
 K sets the number of lanes and the width of the minimum trees, and nothing
-else. It may lie between 2 and 8 and is planned at 4. After the first
-synthesis K is set to the value whose cell count lies nearest 32,000. Below 4
-the share of clipped p bits roughly doubles, so a count that points below 4
-is a reason to re-estimate the size rather than to shorten the list.
+else. It may lie between 2 and 8. The plan was to take the value whose cell
+count lies nearest 32,000 after the first synthesis. Below 4 the share of
+clipped p bits roughly doubles, so a count that points below 4 calls for a new
+size estimate rather than a shorter list. The first synthesis pointed there,
+and even K = 2 would leave about 120,000 cells (R21), so K stays at 4.
 
 
 Channel record
@@ -467,16 +483,25 @@ residual of 600 gives 950.
 
 A row keeps its N (the mask leaves it) when the carrier is impulse-flagged,
 when the row's stream is unloaded, or when the same carrier index is among the
-previous 12 data carriers issued to the detector since the last datapath
-reset or rst_n. The last rule exists because the tracker writes a carrier
-about 20 cycles after it reads it. A carrier seen again within that distance
-read a stale estimate, and its write-back would drop the earlier update
-(R10). Counting carriers rather than symbols covers short symbols and
-overlapping carrier ranges alike. Carriers are issued at most one per slot,
-so 12 carriers span at least 24 cycles, and the tracker's distance from read
-to write must stay below 24 cycles. As an example, 8-carrier symbols sent
-back to back on carriers 0 to 7 update only in the first symbol, while a
-full-band symbol does not meet the rule.
+previous 12 data carriers issued to the detector. That history is kept in
+``noise_track`` and counts every data carrier, flagged, unloaded and skipped
+ones included. datapath_reset and rst_n clear it, while link_reset and the
+noise fill do not. The rule exists because a carrier's estimates are read in
+its issue cycle and its update is written in cycle 25. Carriers are issued at
+most one per slot, so the 13th later data carrier reads in cycle 26 at the
+earliest and always sees the update. A carrier seen again sooner may have read
+the old estimate, and its write-back would drop the earlier update (R10).
+Counting carriers rather than symbols covers short symbols and overlapping
+carrier ranges alike. As an example, 8-carrier symbols sent back to back on
+carriers 0 to 7 update only in the first symbol, while a full-band symbol does
+not meet the rule.
+
+Whether such a repeat reads the old or the updated estimate depends on link
+timing, because gaps on the link or a held symbol delay its issue. The noise
+store ends the same either way, since the repeat's own update is skipped. The
+repeat's scales, and with them its LLRs and tone map entry, are not fixed by
+the specification, though. Stalling the repeat until the earlier write has
+landed would fix this, and it is not built (R22).
 
 Bias and saturation
 ~~~~~~~~~~~~~~~~~~~
@@ -508,7 +533,9 @@ Tone map estimator
 The estimator writes a byte for each data carrier on slot phase 1, with 4
 bits per stream. It uses the updated noise of the row that carries the
 stream (``N_new``, or N when the update was skipped), and computes ``N_eff``
-and the saturation flag as above with the stream's current loading b. The
+and the saturation flag as above with the stream's current loading b. An
+unloaded stream still gets an estimate, from its row's unchanged N with
+``CORR[0] = 16`` and without the saturation test. The
 estimate is the largest b' in {8, 6, 4, 2, 1} with
 ``g * 128 >= N_eff * TH[b']``, or 0 when there is none. A saturated row's
 estimate is then capped at 4 for b = 8, 2 for b = 6 and b = 4, and 1 for
@@ -527,15 +554,18 @@ Robust modes repeat bits across carriers. With ``COPY_CTRL.enable`` set, the
 carrier at position i of a data symbol (counting from 0) belongs to group
 ``i mod G`` with copy index ``i div G``, where ``G`` is 1 to 1,024 and the
 number of copies C is 2 to 15. Positions from ``C * G`` on, and every carrier
-when copies are off, pass their LLRs through unchanged.
+when copies are off, pass their LLRs through unchanged. The position restarts
+at the carrier that ``frame_ctrl`` flags as its symbol's first.
 
 The baseband loads at most 4 bits per carrier in copy mode, so a group needs
 four 8-bit sums and a 64-bit word holds two groups (S6). For copy index k the
 base is 0 when k = 0 and the stored sums otherwise. The combiner forms
 ``sum_j = sat8(base_j + LLR_j)`` and writes it back into its half of the word.
-Only the last copy (k = C - 1) produces output, as
-``clamp(rnd_COPY_SHIFT(sum_j), -7, 7)`` for LLRs 0 to 3 and 0 for the rest.
-Because the first copy adds to zero, the store needs no clearing.
+A sum of at most 15 LLRs of -7 to 7 stays within -105 to 105, so the
+saturation never acts. Only the last copy (k = C - 1) produces output, with
+``clamp(rnd_COPY_SHIFT(sum_j), -7, 7)`` as its LLRs 0 to 3 and no rounding when
+``COPY_SHIFT`` is 0. The interface gives the word it makes. Because the first
+copy adds to zero, the store needs no clearing.
 
 The combiner reads a group on phase 0, captures it on phase 1, spends one
 cycle on the saturating add and the forward mux, and writes on phase 1 of the
@@ -590,11 +620,35 @@ A request presented before edge T is performed at T, and the wrapper captures
 ``A_DOUT`` in a register at T+1, so logic sees read data one cycle after the
 request. The register is placed at the macro's pin edge, because the
 slow-corner read access of 6.4 to 6.6 ns leaves only 1.8 ns of the 8.695 ns
-period after the 0.26 ns setup uncertainty. ``A_DLY`` is tied high. The
-inputs need up to 1.05 ns of hold at the slow corner. ``A_BM`` is therefore
-tied high on the channel macros, which write whole words, so that only their
-data and address pins need hold buffers. Those buffers, and the ones on the
-mask pins of the other four macros, are counted in the size (R17).
+period after the 0.26 ns setup uncertainty. The BIST read data is the same
+capture register, so MBIST compares a read two cycles after presenting it
+and no path runs from ``A_DOUT`` to the controller. ``A_DLY`` is tied high.
+The inputs need up to 1.05 ns of hold at the slow corner. ``A_BM`` is
+therefore tied high on the channel macros, which write whole words, so that
+only their data and address pins need hold buffers. Those buffers, and the
+ones on the mask pins of the other four macros, are counted in the size (R17).
+
+
+Host access
+-----------
+
+``regs`` turns a STORE_CMD write into a one-cycle request pulse,
+``store_request`` for a read or write and ``fill_request`` for a noise fill.
+The datapath answers every request with exactly one pulse, done or refused.
+``frame_ctrl`` decides one cycle after the request. It accepts a tone map
+access at any time and the others only while the datapath is idle, and it
+holds the next symbol's header back while an accepted access or fill runs.
+An accepted read or write answers within 6 core cycles of its request, and
+a fill after 512 cycles of writes.
+
+``regs`` refuses a command on its own, with no pulse to the datapath, when
+the command would be refused whatever the datapath's state. The interface
+lists these cases under Store access. When datapath_reset is set while a
+request is pending, ``regs`` ends the request as refused and ignores a done
+pulse that still comes, because the unit that would answer is being reset.
+The store address, write data and fill value go to the datapath straight from
+their registers. They hold still from the request to its answer, because
+``regs`` ignores host writes to them meanwhile.
 
 
 Clocks
@@ -632,23 +686,23 @@ Clocks
 
 Each root is a mux: ``core_clk root = test_mode ? scan_clk : core_clk pad``
 and ``link_clk root = test_mode ? scan_clk : rx_clk pad``. ``tx_clk`` is the
-link_clk root forwarded as data through the ``clock_forward`` wrapper, and it
-is held at 0 in the scan modes.
+link_clk root forwarded as data through the ``clock_forward`` wrapper.
 
 All crossings go through wrappers: the two FIFOs with Gray pointers,
 their reset handshakes, two-flop synchronizers for single bits between the
 TAP and the core, and the SPI pins, which are synchronized and oversampled.
-The crossings get a ``set_max_delay`` of 8.695 ns and no hold check.
-``test_mode`` is the exception. It is static during a mode and held by case
-analysis, so it drives the root muxes and gate test enables without a
-synchronizer.
+In the func and bist modes the crossings get a ``set_max_delay`` of 8.695 ns
+and no hold check. The scan modes have no crossings, because every flop runs
+on tck there, so they keep every hold check. ``test_mode`` is the exception.
+It is static during a mode and held by case analysis, so it drives the root
+muxes and gate test enables without a synchronizer.
 
 Clock gates
 ~~~~~~~~~~~
 
 The idle target needs gates near the core_clk root. The ``clock_gate``
 wrapper holds ``sg13g2_slgcp_1``, with its test enable ``SCE`` driven from
-``test_mode``. There are five gates:
+``test_mode``. Five gates sit at the root:
 
 .. list-table:: Root clock gates
    :header-rows: 1
@@ -668,19 +722,25 @@ wrapper holds ``sg13g2_slgcp_1``, with its test enable ``SCE`` driven from
 
 The always-on branch keeps ``frame_ctrl``, the core sides of both FIFOs, the
 ``tx_link`` packer, ``spi_slave``, ``regs``, ``mbist`` and the clock and reset
-logic. Inside the two FIFOs each storage row has a gate of its own,
-opened only by a write to that row, so an idle FIFO clocks none of its
-storage.
+logic. Smaller gates keep idle storage still. Each storage row of both FIFOs
+has a gate of its own, opened only by a write to that row, and the packer's
+carrier register has one that only an arriving carrier opens, so an idle link
+clocks none of that storage. The long delay lines that carry a carrier at slot
+rate tick once per slot, on the edge that ends slot phase 0, behind two more
+gates: ``u_detector_slot_gate`` behind the detector gate and
+``u_noise_track.u_slot_gate`` behind the noise gate.
 
-A gate's enable is ``unit_active`` or ``bist_mode_core``. ``unit_active`` is
-set when a carrier is due in the unit within one slot, when a carrier is still
-inside the unit's pipeline or a store write is pending, or when a host access
-or fill is pending on the unit's store. The middle term is the busy term (S2).
-Without it the detector's gate would close one slot after the last carrier of
-a symbol was issued, with that carrier still in rotation, and its LLRs and
-noise write would wait for the next symbol. The host term lets an access
-reach an idle store, and ``bist_mode_core`` lets MBIST clock all macros with
-no traffic (R3).
+A root gate's enable is the OR of three terms. ``frame_ctrl`` opens an
+activity window at each issue that lasts up to the edge which clears the
+unit's last output for that carrier: 3 edges for the channel store (preamble
+records included), 25 for the detector, 26 for the noise tracker, 27 for the
+copy combiner and 44 for the tone map estimator. A pending host access or fill
+on the unit's store is the second term, and ``bist_mode_core`` the third. The
+windows are the busy term of S2. Without them the detector's gate would close
+one slot after the last carrier of a symbol was issued, with that carrier
+still in rotation, and its LLRs and noise write would wait for the next
+symbol. The host term lets an access reach an idle store, and
+``bist_mode_core`` lets MBIST clock all macros with no traffic (R3).
 
 A gated unit must tolerate its clock stopping between any two carriers. It
 holds no free-running counter whose value matters across a gap, and it takes
@@ -711,8 +771,11 @@ reset. This covers datapath_reset held in mid-frame (R11) and link_reset in
 mid-symbol, where a carrier counter kept in ``frame_ctrl`` would have parsed
 the next symbol as the rest of the old one (S5).
 
-In test mode the reset pins are held inactive and the register-bit resets are
-masked, so that a pattern bit cannot clear a chain (R4).
+In test mode every reset but the TAP's is held inactive, against rst_n and
+the register bits alike, so that a pattern bit cannot clear a chain (R4). The
+TAP's reset (``tck_rst_n``) is left unmasked, because rst_n is the only way
+out of a test mode. It clears ``test_mode`` and with it the mask, so an rst_n
+still held then resets the rest of the chip as well.
 
 
 Modes and test
@@ -733,7 +796,7 @@ Modes and test
    * - bist
      - TAP instruction MBIST
      - core_clk to MBIST and the macros
-     - ``bist_mode = 1``, ``A_BIST_EN = 1``
+     - ``test_mode = 0``, ``bist_mode = 1``
    * - scan_shift
      - TAP instruction SCAN, Shift-DR
      - tck at every flop through the root muxes
@@ -743,12 +806,13 @@ Modes and test
      - tck at every flop
      - ``test_mode = 1``, ``scan_en`` left free so that its paths are timed
 
-``test_mode`` and ``bist_mode`` are TAP registers in the tck domain. They are
-set on Update-IR with SCAN or MBIST and cleared only by rst_n, because the
-root muxes switch while core_clk runs and only a reset makes that switch safe
-(R15). The root mux select and the gate test enables come straight from the
-``test_mode`` flop. The TAP, the test controller and its synchronizers stay
-off the chains (R4).
+Each mode holds ``test_mode`` and ``bist_mode`` also at the outputs of the
+synchronizer that brings them into core_clk. Both are TAP registers in the
+tck domain. They are set on Update-IR with SCAN or MBIST and cleared only by
+rst_n, because the root muxes switch while core_clk runs and only a reset
+makes that switch safe (R15). The root mux select and the gate test enables
+come straight from the ``test_mode`` flop. The TAP, the test controller and
+its synchronizers stay off the chains (R4).
 
 In the scan modes ``scan_clk`` is tck through a clock gate whose enable,
 ``scan_clock_enable``, is a flop on the falling edge of tck. It is set when
@@ -776,10 +840,13 @@ Pad ring
 --------
 
 The ring holds 92 pads: 74 signal pads, 5 core VDD, 5 core VSS, 4 IOVDD and 4
-IOVSS. The die is wider than it is tall, so the north and south sides hold 26
-pads and the west and east sides 20. Inputs use ``sg13g2_IOPadIn`` and
-outputs ``sg13g2_IOPadOut16mA``, whose strength is a parameter of the
-``pad_out`` wrapper and is chosen by timing at the board load.
+IOVSS. The north and south sides hold 26 pads and the west and east sides
+20. Inputs use ``sg13g2_IOPadIn``. Output strength is a parameter of the
+``pad_out`` wrapper and is chosen by timing at the board load. The output link
+and ``jtag_tdo`` use ``sg13g2_IOPadOut16mA``, and ``spi_miso`` and ``irq`` use
+``sg13g2_IOPadOut30mA``, because the 16 mA pad took 3.97 ns into 5 pF at the
+first placement and left ``spi_miso`` 0.32 ns short of its budget
+(``runs/first_placement.rst``).
 
 .. list-table:: Pads per side
    :header-rows: 1
@@ -866,7 +933,7 @@ of rows N2 and S2, holds the datapath from west to east: rx FIFO and
 and lanes, LLR, and the tx FIFO beside the east pads. The 80 um gaps between
 the macros of a row, and the row ends, carry the traffic between the bands and
 the centre. Row S2 is 2,146 um wide, because the tone map macro is narrower,
-and the floorplan stage decides where its 504 um of spare width goes.
+and the floorplan stage decides where its 507 um of spare width goes.
 
 Each channel read goes through a four-way bank mux into the rotation
 multipliers, with 96 bits leaving one macro edge beside macros that block
@@ -886,25 +953,29 @@ Core
 ~~~~
 
 A row of three 512x64 macros with two 80 um gaps is 3 x 784.48 + 2 x 80 =
-2,513 um wide. With about 68 um at each end for band traffic, the core is
-2,650 um wide (R6). The height comes from the starting utilization of 52%. A
-core of 2,650 by 1,720 um is 4.56 mm2, of which 52% is 2.37 mm2. The macros
-take 1.73 mm2, which leaves 0.64 mm2 for standard cells, about 20 um2 per
-cell at 32,000 cells. The four macro rows take 765 um of the height, leaving
-955 um for bands N and S and the centre band. The height is set after the
-first synthesis, and the split between the bands by the floorplan stage.
+2,513 um wide. With 70 um at each end for band traffic, the core is 2,653 um
+wide (R6). The height then sets the starting utilization of 52%::
+
+   height = (standard-cell area + 1.73 mm2 of macros) / (0.52 x 2,653 um)
+
+The cell area is taken after scan replacement and tie insertion, so the height
+follows the synthesized area (R21). For example, 2.0 mm2 of cells gives a core
+about 2,700 um tall. The four macro rows take 765 um of it and the two memory
+bands 160 um each, and the centre band gets the rest. The centre band must be
+at least as tall as a memory band, so the core is at least 1,245 um tall. The
+current figures are in ``runs/``.
 
 Die
 ~~~
 
-A pad is 180 um deep, and the bond pad and seal ring take another 140 um
-outside it. With about 30 um on each side between the pads and the core for
-the core ring, the die is 2,650 + 2 x (180 + 140) + 2 x 30 = 3,350 um wide
-and 1,720 + 640 + 60 = 2,420 um tall, about 3.35 by 2.42 mm (R20). Between
-the 180 um corner cells, a long side has 2,710 um for 26 pads of 80 um (2,080
-um) and a short side 1,780 um for 20 pads (1,600 um), and I/O fillers take
-the rest. The ring margin and the final die size are set by the floorplan
-stage.
+A pad is 180 um deep, and the bond pad and the seal-ring offset take 70 um
+each outside it. With 40 um between the pads and the core for the core ring,
+the die is the core plus 360 um on each side, so its height grows with the
+core (R20, R21). Between the 180 um corner cells a side has its length less
+640 um for pads. The north and south sides are 3,374 um long, which leaves
+2,734 um for 26 pads of 80 um (2,080 um). The west and east sides fit their 20
+pads (1,600 um) whenever the core is at least 1,520 um tall, which takes only
+0.37 mm2 of cells. I/O fillers take the rest.
 
 Timing and throughput
 ~~~~~~~~~~~~~~~~~~~~~
@@ -919,7 +990,7 @@ Timing and throughput
      - SRAM reads captured at the macro, leaving 1.8 ns of the period. Placed
        timing within 5% of the period before the clock tree
    * - Latency at most 40 core cycles
-     - 38.2 cycles (332 ns) with the copy combiner's four cycles
+     - 38.8 cycles (337 ns) with the copy combiner's two cycles
    * - Throughput 48.5 M carriers/s
      - 57.5 M in the core, 50 M on the input link for data symbols (3%
        headroom). A preamble's 8,192 record words take 82 us of link time,
@@ -965,29 +1036,36 @@ levels serve up to 4,096 sinks and five up to 32,768.
    * - Cells in all
      - 2.1
 
-That leaves about 1.4 ns for wire across a 2,650 um core. The clock tree stage
+That leaves about 1.4 ns for wire across the core. The clock tree stage
 gives the real figure.
 
 Spare cells and decap
 ~~~~~~~~~~~~~~~~~~~~~
 
-Spare groups total about 2% of the instances, some 640 cells at 32,000. On a
-square grid of groups, the point farthest from any group lies in the middle of
-a square, one grid pitch away by Manhattan distance. The groups therefore
-stand on a grid of at most 250 um over the logic areas (R18). Those areas cover about 2.8 mm2,
-which gives about 45 groups of about 14 cells. The count is set by the
-floorplan stage.
+Spare groups total about 2% of the instances, so their cell count follows the
+synthesized size. On a square grid of groups, the point farthest from any
+group lies in the middle of a square, one grid pitch away by Manhattan
+distance. The groups therefore stand on a grid of at most 250 um over the
+logic areas (R18), one group per 0.0625 mm2 of logic area, and each group
+holds the spare count divided by the number of groups. The floorplan stage
+sets both.
 
-Decap must fill at least half of the free row space. With 0.64 mm2 of cells in
-about 2.7 mm2 of rows outside the macros and their halos, about 2.1 mm2 is
-free, so about 1.0 mm2 of decap is placed before detailed routing. These are
-estimates from the planned sizes, and the placed database gives the figures.
+Decap must fill at least half of the free row space. The core is sized for
+52% utilization, so the free row space is 48% of the core area less the
+macro halos, and decap takes a little under a quarter of the core area. It is
+placed before detailed routing, and the placed database gives the figures.
 
 Size
 ~~~~
 
-The size is about 32,000 cells, with K set after the first synthesis. The
-specification's limits put the ceiling at 64,000.
+The plan estimated about 32,000 cells, and the specification's limits put the
+ceiling at 64,000. The estimate left out most of the arithmetic, which the kit
+builds from small gates because it has no full-adder cell, and the first
+synthesis came out at more than twice the ceiling (R21). The work that brings
+the count down is listed under R21 in `the design review
+<design_review.rst>`__. The cell count and standard-cell area, and with them
+the core height and the die, follow from synthesis, and ``runs/runs.rst``
+gives the current figures.
 
 
 Status
@@ -999,8 +1077,9 @@ Status
    * - Item
      - State
    * - Synthesized cell count
-     - not yet synthesized
+     - Above the plan and the specification's ceiling (R21), current figures
+       in ``runs/runs.rst``
    * - K
-     - 4 as planned, to be set from the first synthesis
+     - 4, kept (see Detection)
    * - RTL freeze
-     - not declared yet
+     - Not declared
