@@ -19,7 +19,6 @@ FRAME = 1 << 24
 IMPULSE = 1 << 25
 OUTPUT_FOLLOWS = 1 << 26
 MARKER = 1 << 27
-NOT_COMPARED = 1 << 35
 TX_TERMINATOR = 0x3FFFFFFFF
 
 # deep fades below this |r| (unit-power channel) are redrawn where a case needs noise-free decisions
@@ -82,10 +81,10 @@ class Case:
         if produced:
             word |= OUTPUT_FOLLOWS
             for tx_word in produced:
-                entry = tx_word.data | tx_word.frame << 32 | tx_word.first << 33
                 if tx_word.uncertain:
-                    entry |= NOT_COMPARED
-                self.tx.append(entry)
+                    sys.exit("%s: output word %d depends on timing and would need bit 35"
+                             % (self.name, len(self.tx)))
+                self.tx.append(tx_word.data | tx_word.frame << 32 | tx_word.first << 33)
         self.rx.append(word)
 
     def mark(self):
@@ -176,9 +175,7 @@ class Case:
 
     # files
 
-    def write(self, readme, allow_uncertain=False):
-        uncertain = sum(1 for entry in self.tx if entry & NOT_COMPARED)
-        assert allow_uncertain or uncertain == 0, "%s: timing-dependent output words" % self.name
+    def write(self, readme):
         folder = os.path.join(ROOT, self.name)
         os.makedirs(folder, exist_ok=True)
         for stale in os.listdir(folder):
@@ -219,8 +216,8 @@ class Case:
             handle.write("\n\n".join(text) + "\n")
 
         link_us = len(self.rx) * 0.01
-        print("%-16s rx %6d  tx %6d  not compared %3d  markers %d  host %2d  link time %6.1f us"
-              % (self.name, len(self.rx), len(self.tx), uncertain, self.markers, len(self.host), link_us))
+        print("%-16s rx %6d  tx %6d  markers %d  host %2d  link time %6.1f us"
+              % (self.name, len(self.rx), len(self.tx), self.markers, len(self.host), link_us))
         for check in self.checks:
             print("%-16s %s" % ("", check))
 
@@ -555,10 +552,9 @@ def short_symbols():
         "and every carrier updates its noise, with a step from 27 dB to 20 dB after four rounds. "
         "Then symbols repeat the same range back to back, overlap by a few carriers, wrap at "
         "2047, and a single carrier is sent several times in a row. A carrier seen among the "
-        "previous 12 data carriers skips its update. When its earlier update may still be on "
-        "the way, its read and so its LLRs depend on timing: those words carry bit 35 in "
-        "tx_words.hex and only their presence and framing are compared. After the traffic the "
-        "noise entries below are read back and compared with noise.hex."], allow_uncertain=True)
+        "previous 12 data carriers takes the estimates that the newest of them used and skips "
+        "its own update, so every word is compared whatever the link timing. After the traffic "
+        "the noise entries below are read back and compared with noise.hex."])
 
 
 def snr_step():

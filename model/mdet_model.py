@@ -511,7 +511,6 @@ class Die:
         for address, data in self.setup:
             self.write_register(address, data)
         self.history = collections.deque(maxlen=HISTORY_DEPTH)
-        self.pending = {}
         self.issued = 0
         self.ambiguous = {}
         self.symbol = None
@@ -550,15 +549,16 @@ class Die:
     def reset_datapath(self):
         self.cut()
         self.history.clear()
-        self.pending = {}
         self.ambiguous = {}
 
     def busy(self):
         return self.state == "symbol"
 
     def drain(self):
-        """The pipeline is empty, so every store write has landed."""
-        self.pending = {}
+        """The pipeline is empty and the store is about to change, so repeats no longer
+        take their estimates from the history."""
+        self.history.clear()
+        self.ambiguous = {}
 
     def fill(self):
         value = self.config.noise_fill
@@ -577,8 +577,6 @@ class Die:
             return True, None
         if store != STORE_TONEMAP and self.busy():
             return False, None
-        if store != STORE_TONEMAP:
-            self.drain()
 
         if store == STORE_CHANNEL:
             carrier = index & 0x7FF
@@ -588,6 +586,7 @@ class Die:
         if store == STORE_NOISE:
             carrier = index & 0x7FF
             if operation == "write":
+                self.drain()
                 self.noise[carrier] = [data & 0xFFFF, (data >> 16) & 0xFFFF]
                 self.noise_unknown.discard(carrier)
             if carrier in self.noise_unknown:
@@ -659,10 +658,10 @@ class Die:
     # one data carrier
 
     def detect(self, carrier, position, y1, y2, impulse):
-        # The skip history counts every data carrier issued, impulse-flagged and
-        # unloaded ones included, and survives link_reset and the fill. A carrier
-        # within 12 of an earlier one that wrote its noise may read either value,
-        # so its words and tone map entry are marked as timing-dependent.
+        # The history counts every data carrier issued, impulse-flagged and unloaded
+        # ones included, and survives link_reset. A fill or a host noise write clears
+        # it. A carrier found there takes the estimates of its newest namesake and
+        # skips its own update.
         # tx_frame goes on the first word that the symbol actually produces.
         config = self.config
         if self.channel[carrier] is None:
@@ -674,42 +673,36 @@ class Die:
         gain_row2 = record.r22[0] ** 2 + record.r22[1] ** 2
         gain_row1 = record.r11 ** 2
 
-        # skip rule and stale reads
+        # skip rule and the namesake's estimates
         if carrier in self.ambiguous and self.issued - self.ambiguous[carrier] < HISTORY_DEPTH:
             raise UnknownState("carrier %d follows a link reset too closely" % carrier)
-        repeated = carrier in self.history
-        stale = carrier in self.pending and self.issued - self.pending[carrier][0] < HISTORY_DEPTH
-        self.history.append(carrier)
+        namesakes = [estimate for index, estimate in self.history if index == carrier]
+        repeated = len(namesakes) > 0
+        if repeated:
+            noise_row2, noise_row1 = namesakes[-1]
+        else:
+            noise_row2, noise_row1 = self.noise[carrier]
+        self.history.append((carrier, (noise_row2, noise_row1)))
         self.recent.append(carrier)
         self.issued += 1
 
-        noise_row2, noise_row1 = self.noise[carrier]
         result = detect(record, y1, y2, noise_row2, noise_row1, impulse, config, self.lanes, self.seed)
         self.last = result
         llrs = result.llrs
         energy_row2, energy_row1 = result.energy_row2, result.energy_row1
 
-        # a stale read matters only where it changes the results
         uncertain = carrier in self.noise_unknown
-        if stale:
-            old_row2, old_row1 = self.pending[carrier][1]
-            other = detect(record, y1, y2, old_row2, old_row1, impulse, config, self.lanes, self.seed)
-            uncertain = uncertain or other.llrs != llrs or any(
-                tonemap_est(new, gain, loading, config) != tonemap_est(old, gain, loading, config)
-                for new, old, gain, loading in ((noise_row2, old_row2, gain_row2, loading_p),
-                                                (noise_row1, old_row1, gain_row1, loading_q)))
 
-        # noise update
+        # noise update, masked per row
         skip = impulse or repeated
         new_row2 = noise_row2
         new_row1 = noise_row1
         if not skip and loading_p:
             new_row2 = noise_update(noise_row2, energy_row2, config.noise_shift)
+            self.noise[carrier][0] = new_row2
         if not skip and loading_q:
             new_row1 = noise_update(noise_row1, energy_row1, config.noise_shift)
-        if not skip and (loading_p or loading_q):
-            self.pending[carrier] = (self.issued - 1, (noise_row2, noise_row1))
-        self.noise[carrier] = [new_row2, new_row1]
+            self.noise[carrier][1] = new_row1
 
         # tone map
         estimate_p = tonemap_est(new_row2, gain_row2, loading_p, config)

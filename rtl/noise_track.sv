@@ -4,8 +4,9 @@
 // runs. Both rows share one pipeline on alternate cycles, row 2 first. When the best residual
 // comes back from the detector, the estimates move toward it and are written on slot phase 1,
 // except for impulse-flagged carriers, unloaded rows, and carriers whose index was among the
-// previous 12 data carriers, whose read may have missed an update still in flight. What the
-// update needs is carried there at slot rate, on a clock that ticks once per slot.
+// previous 12 data carriers. Such a repeat takes the estimates that the newest of those read
+// from the history instead of the store, whose update may still be in flight. What the update
+// needs is carried there at slot rate, on a clock that ticks once per slot.
 module noise_track #(
   // Cycles from issue to residual_valid. The write lands RESIDUAL_LATENCY + 2 edges after the
   // issue, and must come before the read of the 13th later carrier at edge 27, so at most 24.
@@ -222,34 +223,48 @@ module noise_track #(
   // Estimates of the issued carrier, two cycles after the read
   logic [63:0] read_word;
   logic [31:0] read_half;
+  logic [31:0] estimate_c2;
   logic [15:0] noise_row2_c3;
   logic [15:0] noise_row1_c3;
 
   assign read_word = carrier_c2[10] ? store_read_data_1 : store_read_data_0;
   assign read_half = carrier_c2[0] ? read_word[63:32] : read_word[31:0];
 
-  always_ff @(posedge clk) begin
-    noise_row2_c3 <= read_half[15:0];
-    noise_row1_c3 <= read_half[31:16];
-  end
-
-  // History of the last 12 data carriers
+  // History of the last 12 data carriers and the estimates they used, newest in entry 0
   logic [11:0]       history_valid;
   logic [11:0][10:0] history_carrier;
+  logic [11:0][31:0] history_estimate;
   logic              recent_c2;
+  logic [31:0]       recent_estimate_c2;
   logic              recent_c3;
+  logic              history_clear;
 
   always_comb begin
     recent_c2 = 1'b0;
-    for (int entry = 0; entry < 12; entry++) begin
+    recent_estimate_c2 = '0;
+    for (int entry = 11; entry >= 0; entry--) begin
       if (history_valid[entry] && history_carrier[entry] == carrier_c2) begin
         recent_c2 = 1'b1;
+        recent_estimate_c2 = history_estimate[entry];
       end
     end
   end
 
+  assign estimate_c2 = recent_c2 ? recent_estimate_c2 : read_half;
+
+  always_ff @(posedge clk) begin
+    noise_row2_c3 <= estimate_c2[15:0];
+    noise_row1_c3 <= estimate_c2[31:16];
+  end
+
+  // A fill or host write only comes with the pipeline empty, and the store then holds what the
+  // next carriers must use, so the history is dropped rather than left to override it.
+  assign history_clear = fill_start || (host_start && host_write);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      history_valid <= '0;
+    end else if (history_clear) begin
       history_valid <= '0;
     end else if (valid_c2) begin
       history_valid <= {history_valid[10:0], 1'b1};
@@ -259,6 +274,7 @@ module noise_track #(
   always_ff @(posedge clk) begin
     if (valid_c2) begin
       history_carrier <= {history_carrier[10:0], carrier_c2};
+      history_estimate <= {history_estimate[10:0], estimate_c2};
     end
     recent_c3 <= recent_c2;
   end

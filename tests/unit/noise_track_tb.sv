@@ -130,6 +130,20 @@ module noise_track_tb;
     while (!host_done) tick();
     read = host_read_data;
     tick();
+    if (write) history.delete();
+  endtask
+
+  task automatic fill();
+    while (slot_phase) tick();
+    fill_start = 1'b1;
+    tick();
+    fill_start = 1'b0;
+    while (!fill_done) tick();
+    history.delete();
+    for (int carrier = 0; carrier < 2048; carrier++) begin
+      stored_row2[carrier] = 1024;
+      stored_row1[carrier] = 1024;
+    end
   endtask
 
   // One carrier per slot with random record and noise, or a gap
@@ -148,13 +162,14 @@ module noise_track_tb;
     int noise_row2;
     int noise_row1;
     bit impulse;
+    bit repeated;
   } carrier_t;
 
   carrier_t pending [$];
   carrier_t in_flight [int];
   int cycle = 0;
   int issued = 0;
-  int history [$];
+  carrier_t history [$];
 
   always @(posedge clk) begin
     slot_phase <= ~slot_phase;
@@ -189,8 +204,18 @@ module noise_track_tb;
         current.impulse = $urandom_range(0, 7) == 0;
         current.residual_row2 = $urandom_range(0, 65535) >> $urandom_range(0, 15);
         current.residual_row1 = $urandom_range(0, 65535) >> $urandom_range(0, 15);
+        current.repeated = 1'b0;
         current.noise_row2 = stored_row2[current.carrier];
         current.noise_row1 = stored_row1[current.carrier];
+        foreach (history[entry]) begin
+          if (history[entry].carrier == current.carrier) begin
+            current.repeated = 1'b1;
+            current.noise_row2 = history[entry].noise_row2;
+            current.noise_row1 = history[entry].noise_row1;
+          end
+        end
+        history.push_back(current);
+        if (history.size() > 12) void'(history.pop_front());
         issue_valid = 1'b1;
         issue_carrier = 11'(current.carrier);
         issue_impulse = current.impulse;
@@ -264,10 +289,7 @@ module noise_track_tb;
         int expected_row2;
         int expected_row1;
         current = in_flight[cycle - LATENCY - 1];
-        repeated = 1'b0;
-        foreach (history[entry]) if (history[entry] == current.carrier) repeated = 1'b1;
-        history.push_back(current.carrier);
-        if (history.size() > 12) void'(history.pop_front());
+        repeated = current.repeated;
         load_row2 = current.order ? current.load1 : current.load0;
         load_row1 = current.order ? current.load0 : current.load1;
         expected_row2 = current.noise_row2;
@@ -389,15 +411,7 @@ module noise_track_tb;
     repeat (2) tick();
 
     // fill, then every host-written entry read back
-    while (slot_phase) tick();
-    fill_start = 1'b1;
-    tick();
-    fill_start = 1'b0;
-    while (!fill_done) tick();
-    for (int carrier = 0; carrier < 2048; carrier++) begin
-      stored_row2[carrier] = 1024;
-      stored_row1[carrier] = 1024;
-    end
+    fill();
     host_access(1'b0, 1234, 0, read);
     checks++;
     if (read != 32'h04000400) begin
@@ -435,6 +449,14 @@ module noise_track_tb;
 
     run_carriers(400, 64, 1'b0);
     run_carriers(200, 13, 1'b0);
+
+    // a host write and a fill drop the history, so carrier 0 reads the store and updates
+    host_access(1'b1, 0, 32'h0123_4567, read);
+    stored_row2[0] = 32'h4567;
+    stored_row1[0] = 32'h0123;
+    run_carriers(40, 13, 1'b0);
+    fill();
+    run_carriers(40, 13, 1'b0);
     run_carriers(400, 64, 1'b1);
     corr[8] = 255; corr[1] = 0; sat[8] = 4095; sat[2] = 0; noise_shift = 3'd0;
     run_carriers(400, 16, 1'b0);
