@@ -6,9 +6,9 @@ who had only the requirements and the plan. Each finding of those readings
 was shown by a concrete case worked through the plan by arithmetic, and no
 flow was run. The first reading gave R1 to R19, and a second reading gave S1
 to S6. R20 was found while the floorplan sizes were derived. R21 was found at
-the first synthesis, and R22 is a weakness of the noise tracker's schedule
-that is left open. The fixes of R1 to R20 are part of `the plan <plan.rst>`__
-and `the interface <interface.rst>`__. Runs named "bench run" are runs of the
+the first synthesis, and R22 is a weakness of the noise tracker's schedule.
+The fixes of R1 to R20 and R22 are part of `the plan <plan.rst>`__ and
+`the interface <interface.rst>`__. Runs named "bench run" are runs of the
 top-level testbench, and runs marked "not yet run" are future work.
 
 .. list-table::
@@ -254,8 +254,10 @@ top-level testbench, and runs marked "not yet run" are future work.
        the old estimate at line rate and may read the new one when rx_valid
        gaps delay the issue. The repeat's LLRs and tone map entry are then
        not fixed by the specification.
-     - Open. The repeat's own update is skipped (R10), so the noise store
-       stays deterministic. Stalling the repeat until the earlier write has
-       landed would fix it, and is not built.
-     - bench run short_symbols (such words carry bit 35 in
-       ``tx_words.hex`` and their data is not compared)
+     - Fixed. The repeat uses its namesake's estimate, which is the value
+       that the newest earlier carrier with its index used, kept in the
+       12-entry history of ``noise_track``. Its own update is still skipped
+       (R10). A stall until the earlier write has landed was rejected,
+       because it breaks the 40-cycle latency target for repeated short
+       symbols.
+     - bench run short_symbols, every word compared; ``noise_track_tb``

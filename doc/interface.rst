@@ -640,10 +640,12 @@ Where requests meet
    * - Noise store
      - Update of carrier c against a read of c by one of the next 12 data
        carriers
-     - The later carrier's own update is skipped, so N ends as the earlier
-       update left it. Whether the later carrier reads N before or after
-       that update depends on link timing, so its LLRs and tone map entry
-       are not fixed by this specification
+     - The later carrier uses the estimates that the newest earlier carrier
+       with index c used, not its own store read, and its own update is
+       skipped. N ends as the earlier update left it, and the later
+       carrier's LLRs and tone map entry do not depend on link timing. A
+       noise fill or a host write to the noise store clears the history, so
+       the next carrier with index c reads the store
    * - Noise store
      - New record for carrier c
      - The estimates of c are kept

@@ -492,8 +492,9 @@ A row keeps its N (the mask leaves it) when the carrier is impulse-flagged,
 when the row's stream is unloaded, or when the same carrier index is among the
 previous 12 data carriers issued to the detector. That history is kept in
 ``noise_track`` and counts every data carrier, flagged, unloaded and skipped
-ones included. datapath_reset and rst_n clear it, while link_reset and the
-noise fill do not. The rule exists because a carrier's estimates are read in
+ones included. datapath_reset and rst_n clear it, and so do a noise fill and a
+host write to the noise store, which only run with the pipeline empty.
+link_reset does not. The rule exists because a carrier's estimates are read in
 its issue cycle and its update is written in cycle 25. Carriers are issued at
 most one per slot, so the 13th later data carrier reads in cycle 26 at the
 earliest and always sees the update. A carrier seen again sooner may have read
@@ -503,12 +504,17 @@ carrier ranges alike. As an example, 8-carrier symbols sent back to back on
 carriers 0 to 7 update only in the first symbol, while a full-band symbol does
 not meet the rule.
 
-Whether such a repeat reads the old or the updated estimate depends on link
-timing, because gaps on the link or a held symbol delay its issue. The noise
-store ends the same either way, since the repeat's own update is skipped. The
-repeat's scales, and with them its LLRs and tone map entry, are not fixed by
-the specification, though. Stalling the repeat until the earlier write has
-landed would fix this, and it is not built (R22).
+Such a repeat does not use its store read, because that read may come before
+or after the earlier update lands, depending on gaps on the link or a held
+symbol. Each history entry also keeps the two estimates its carrier used, and
+a repeat takes those of the newest entry with its index (its namesake) in
+place of the store read. The correction, the saturation check, the scales and
+the tone map input all use that value. Because a namesake that is itself a
+repeat passed on what it used, the 8-carrier symbols of the example all use
+the estimates that the first symbol read. The history costs 12 x 32 flops
+beside the indices. A stall until the namesake's write has landed would also
+fix the read, but it was rejected because it breaks the 40-cycle latency for
+repeated short symbols (R22).
 
 Bias and saturation
 ~~~~~~~~~~~~~~~~~~~
