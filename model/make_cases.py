@@ -263,6 +263,71 @@ def pick_carriers(case, candidates, count=32):
     return sorted(chosen)
 
 
+# non-unitary records
+
+SATURATED_LOADS = [(8, 8), (6, 6), (4, 4), (8, 4), (4, 8), (2, 2)]
+
+
+def detect_moved(record, y1, y2, noise, config, port, axis, step):
+    """Detection with one rotated component moved by step, as a wrong saturation value would."""
+    rotate = model.rotate
+
+    def moved(*arguments):
+        z = [list(value) for value in rotate(*arguments)]
+        z[port][axis] += step
+        return tuple(z[0]), tuple(z[1])
+
+    model.rotate = moved
+    try:
+        return model.detect(record, y1, y2, noise[0], noise[1], 0, config, LANES)
+    finally:
+        model.rotate = rotate
+
+
+def saturating_carrier(rng, port, axis, sign, noise, config):
+    """Record and full-scale inputs whose z component (port, axis) saturates with the given sign.
+
+    The LLRs must change when the saturated value moves one or two steps toward zero, so that a
+    wrong limit reaches the output words.
+    """
+    limit = 4095 if sign > 0 else -4096
+
+    def draw_pair(bits):
+        return tuple(int(value) for value in rng.integers(-(1 << (bits - 1)), 1 << (bits - 1), 2))
+
+    while True:
+        load0, load1 = SATURATED_LOADS[rng.integers(0, len(SATURATED_LOADS))]
+        record = model.Record(a=draw_pair(9), b=draw_pair(9), r11=int(rng.integers(32, 1024)),
+                              r12=draw_pair(10), r22=draw_pair(10), order=int(rng.integers(0, 2)),
+                              load0=load0, load1=load1, reserved=0)
+        y1 = draw_pair(12)
+        y2 = draw_pair(12)
+        z = model.rotate(y1, y2, record)
+        if z[port][axis] != limit:
+            continue
+        plain = model.detect(record, y1, y2, noise[0], noise[1], 0, config, LANES).llrs
+        if all(detect_moved(record, y1, y2, noise, config, port, axis, -sign * step).llrs != plain
+               for step in (1, 2)):
+            return record, y1, y2
+
+
+def send_saturating(case, first):
+    """Preamble and one data symbol of eight carriers, one per saturated z component and sign."""
+    config = case.die.config
+    noise = (config.noise_fill, config.noise_fill)
+    targets = [(port, axis, sign) for port in (0, 1) for axis in (0, 1) for sign in (1, -1)]
+    inputs = []
+    for position, (port, axis, sign) in enumerate(targets):
+        record, y1, y2 = saturating_carrier(case.rng, port, axis, sign, noise, config)
+        case.channels[first + position] = (None, model.pack_record(record))
+        inputs.append((y1, y2))
+    case.send_preamble(first, len(targets))
+    case.send(case.header(0, first, len(targets)))
+    for y1, y2 in inputs:
+        case.send(channel.input_word(y1))
+        case.send(channel.input_word(y2))
+
+
 # cases
 
 def workload():
@@ -298,6 +363,7 @@ def loadings():
     case.send_preamble(first, count)
     case.send_data(first, count, check_bits=True)
     case.send_data(first, count, snr_db=snr)
+    send_saturating(case, 512)
     case.write([
         "Carriers 1920 to 2047 and 0 to 127 (one 256-carrier range that wraps) get mixed "
         "loadings: BPSK, QPSK, 16-, 64- and 256-QAM, one stream or both unloaded, and reserved "
@@ -305,7 +371,12 @@ def loadings():
         "channel columns, so r12 = 0 (mostly 256-QAM on both streams). Channels are random "
         "Rayleigh with random det phase, redrawn only for fades below |r| = 0.5. The first data "
         "symbol has no noise and the generator asserts that the hard decisions equal the sent "
-        "bits. The second is at %d dB." % snr])
+        "bits. The second is at %d dB." % snr,
+        "A last preamble and data symbol cover carriers 512 to 519 with records that are not "
+        "unitary (|a|^2 + |b|^2 above 1) and inputs near full scale. On each carrier one rotated "
+        "component saturates, in the order z1 re, z1 im, z2 re, z2 im, each high and then low. "
+        "Each carrier is drawn so that its LLRs change if the saturated value moves one or two "
+        "steps toward zero."])
 
 
 def copies_spread():
@@ -400,7 +471,7 @@ def impulse():
 
 def resets():
     snr = 24
-    setup = [(model.NOISE_FILL, channel.noise_estimate(snr)), (model.LLR_CTRL, llr_ctrl(llr_shift=8))]
+    setup = [(model.NOISE_FILL, channel.noise_estimate(snr)), (model.LLR_CTRL, llr_ctrl(llr_shift=7))]
     case = Case("resets", 6, setup)
     pool = [(8, 8), (6, 6), (4, 4), (2, 2)]
     loads = [pool[case.rng.integers(0, len(pool))] for _ in range(1024)]
@@ -433,7 +504,8 @@ def resets():
         "CONTROL.link_reset, CONTROL.datapath_reset and the TAP reset (five TCK cycles with TMS "
         "high), in that order. Every cut symbol is followed by a fresh symbol on a disjoint "
         "range (256, 512, 768 and 0, each 128 carriers) and the traffic ends with a symbol on "
-        "128 to 255." % snr,
+        "128 to 255. LLR_SHIFT is 7, one step below the other cases, so that differences of "
+        "distances reach the LLRs from bit 6 up." % snr,
         "For each of the first three markers the testbench asserts the reset before it sends "
         "the marker word. link_reset must be held for at least 1 us, so that every carrier "
         "already issued has left the pipeline while the tx FIFO is still in reset. After rst_n "
@@ -454,7 +526,8 @@ def resets():
 
 def host_access():
     snr = 24
-    case = Case("host_access", 7, [(model.NOISE_FILL, channel.noise_estimate(snr))])
+    case = Case("host_access", 7, [(model.NOISE_FILL, channel.noise_estimate(snr)),
+                                   (model.COPY_CTRL, copy_ctrl(2, 4, 1))])
     pool = [(8, 8), (6, 4), (4, 4), (2, 2)]
     loads = [pool[case.rng.integers(0, len(pool))] for _ in range(256)]
     case.draw_channels(range(256), loads)
@@ -510,6 +583,8 @@ def host_access():
     case.access("read", model.STORE_TONEMAP, 300)
     case.access("read", model.STORE_NOISE, 300)
     case.access("read", model.STORE_TONEMAP, 450)
+    for group in range(4):
+        case.access("read", model.STORE_COPY, group)
     case.send_data(200, 56, snr_db=snr)
     case.write([
         "Store accesses over SPI, with the expected results in host.hex. Before any traffic the "
@@ -519,7 +594,11 @@ def host_access():
         "testbench pauses the link there, and every access except those to the tone map must be "
         "refused, the fill included. The second and third markers sit on headers, where the "
         "link is idle again. Reads there show that the refused writes changed nothing and that "
-        "the traffic, including two one-carrier symbols on carrier 300, has updated the stores.",
+        "the traffic, including two one-carrier symbols on carrier 300, has updated the stores. "
+        "Copy mode is on with G = 4 and C = 2, so the first eight carriers of every data symbol "
+        "are combined in pairs and the one-carrier symbols give no output. The reads of copy "
+        "groups 0 to 3 at the third marker show the sums that the symbols before it left "
+        "behind.",
         "host.hex holds one access per line in the order made, as 32 hex digits: [127:120] the "
         "phase marker number (0 before the first rx word, n before the n-th marked word is "
         "sent), [119:116] the operation (1 read, 2 write, 3 fill), [113] idle (the testbench "
