@@ -367,26 +367,34 @@ module llr_maxlog #(
   end
 
   // e1 of the best lane, once both of its labels are known
+  // The products are registered and summed in the output cycle, so that the label mux, the
+  // level decode and the multiplies do not share one cycle with the add and the saturation.
   logic signed [4:0] level_i;
   logic signed [4:0] level_q;
-  logic signed [16:0] e1_re;
-  logic signed [16:0] e1_im;
-  logic signed [9:0] e1_re_s3;
-  logic signed [9:0] e1_im_s3;
   logic [3:0] loading_p;
+  logic signed [16:0] part_re_s3;
+  logic signed [16:0] part_im_s3;
+  logic signed [16:0] cross_re_s3;
+  logic signed [16:0] cross_im_s3;
 
   always_comb begin
     loading_p = order_held ? load1_held : load0_held;
     level_i = gray_level(best_p_label_i, axis_bits_i(loading_p));
     level_q = gray_level(best_p_label_q, axis_bits_q(loading_p));
-    e1_re = 17'(17'(z2_re_held) - r22_re_held * level_i + r22_im_held * level_q);
-    e1_im = 17'(17'(z2_im_held) - r22_re_held * level_q - r22_im_held * level_i);
   end
 
   always_ff @(posedge clk) begin
-    e1_re_s3 <= sat10(e1_re);
-    e1_im_s3 <= sat10(e1_im);
+    part_re_s3 <= 17'(17'(z2_re_held) - r22_re_held * level_i);
+    part_im_s3 <= 17'(17'(z2_im_held) - r22_im_held * level_i);
+    cross_re_s3 <= 17'(r22_im_held * level_q);
+    cross_im_s3 <= 17'(r22_re_held * level_q);
   end
+
+  logic signed [16:0] e1_re;
+  logic signed [16:0] e1_im;
+
+  assign e1_re = part_re_s3 + cross_re_s3;
+  assign e1_im = part_im_s3 - cross_im_s3;
 
   // Stage 3: both halves meet and take their output places
   logic [3:0] canonical [16];
@@ -405,7 +413,7 @@ module llr_maxlog #(
   always_ff @(posedge clk) begin
     llr <= packed_llr;
     llr_count <= 5'(load0_held) + 5'(load1_held);
-    e_row2 <= energy(e1_re_s3, e1_im_s3);
+    e_row2 <= energy(sat10(e1_re), sat10(e1_im));
     e_row1 <= energy(best_e2_s2[9:0], best_e2_s2[19:10]);
   end
 
