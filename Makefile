@@ -6,6 +6,7 @@ JOBS ?= 8
 export TMPDIR := /tmp
 
 include flow/flow.mk
+include flow/test.mk
 
 .PHONY: test function cases model-check unit
 

@@ -7,6 +7,9 @@ if {[info exists ::env(TIMING_SDC)]} {
   set sdc $::env(TIMING_SDC)
 }
 set report_dir build/flow/reports
+if {[info exists ::env(TIMING_REPORTS)]} {
+  set report_dir $::env(TIMING_REPORTS)
+}
 file mkdir $report_dir
 
 define_corners slow

@@ -33,12 +33,18 @@ export CORNERS = slow fast
 export LIB_FILES = $(PLATFORM_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 
 # Synthesis
-# Kept hierarchy gives the cell count of every unit.
+# Kept hierarchy gives the cell count of every unit and the register names that
+# the SDCs look for. Booth multipliers, Yosys's own Brent-Kung carry chains
+# (ORFS would add Kogge-Stone ones) and no generic ABC pass ahead of mapping
+# gave the fewest cells that kept the timing of the first synthesis.
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
 export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_booth.tcl
+export SYNTH_OPERATIONS_ARGS = -extra-map +/techmap.v
+export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 
 # The platform reads the period from the SDC's first create_clock, which

@@ -98,8 +98,9 @@ proc signal_pad {port} {
     error "no top port $port"
   }
   foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "pad"} {
-      return [[$iterm getInst] getName]
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      return [$inst getName]
     }
   }
   error "no pad cell drives port $port"
@@ -258,6 +259,57 @@ foreach {y orientation patterns} $macro_rows {
     set gap_right [expr {$row_x + $gap * $pitch}]
     create_blockage -region "$gap_left $y $gap_right [expr {$y + $macro_height}]" -soft
   }
+}
+
+# Output registers of spi_miso and irq
+# Each pad takes about 3.8 ns into 5 pF of the 4.435 ns left after the output
+# delay, so its register must stand next to it. The placer put them south of
+# the north macro rows, over a millimetre away, so they are fixed here on the
+# free row nearest their pad.
+set occupied {}
+foreach port {spi_miso irq} {
+  set pin [[$block findInst [signal_pad $port]] findITerm c2p]
+  set register {}
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set register [$iterm getInst]
+    }
+  }
+  if {$register eq {} || ![string match sg13g2_sdf* [[$register getMaster] getName]]} {
+    error "$port is not driven straight from a scan flop"
+  }
+  set width [[$register getMaster] getWidth]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set best {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set step [[$row getSite] getWidth]
+    set x [expr {min(max($pin_x - $width / 2, [$row_box xMin]), [$row_box xMax] - $width)}]
+    set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $step) * $step}]
+    if {$x < [$row_box xMin]} continue
+    set free 1
+    foreach box $occupied {
+      lassign $box left bottom right
+      if {$bottom == [$row_box yMin] && $x < $right && $x + $width > $left} {
+        set free 0
+      }
+    }
+    if {!$free} continue
+    set distance [expr {abs($x + $width / 2 - $pin_x) + abs([$row_box yMin] - $pin_y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $x [$row_box yMin] [$row getOrient]]
+    }
+  }
+  lassign $best distance x y orientation
+  $register setOrient $orientation
+  $register setLocation $x $y
+  $register setPlacementStatus FIRM
+  lappend occupied [list $x $y [expr {$x + $width}]]
+  puts [format "%s register %s at (%.2f, %.2f), %.0f um from its pad" \
+    $port [$register getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($distance) / $dbu}]]
 }
 
 write_db build/flow/2_floorplan.odb

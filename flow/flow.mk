@@ -13,16 +13,17 @@ FLOW_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 FLOW_SDC := $(wildcard flow/constraints/*.sdc)
 TIMING_MODES = func bist scan_shift scan_capture
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-timing flow-image check-floorplan check-floorplan-case check-timing-case ci-flow flow-clean
+.PHONY: flow-synth flow-synth-timing flow-floorplan flow-pdn flow-global-place flow-place flow-timing flow-global-timing flow-image check-floorplan check-floorplan-case check-timing-case ci-flow flow-clean
 
 flow-synth: $(FLOW_BUILD)/1_synth.v
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
 flow-pdn: $(FLOW_BUILD)/3_pdn.odb
+flow-global-place: $(FLOW_BUILD)/4_1_global_place.odb
 flow-place: $(FLOW_BUILD)/4_place.odb
 
 # Synthesis
 # ORFS does not see a change of settings, so its netlist is cleared first.
-$(FLOW_BUILD)/1_synth.v: design.json $(FLOW_RTL) flow/config.mk
+$(FLOW_BUILD)/1_synth.v: design.json $(FLOW_RTL) flow/config.mk flow/synth_booth.tcl
 	mkdir -p $(FLOW_BUILD)
 	$(ORFS) clean_synth
 	$(STAGE_TIMER) $(ORFS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
@@ -36,11 +37,20 @@ $(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl flow/l
 $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl
 	$(STAGE_TIMER) $(FLOW_STAGE)=flow/pdn.tcl RUN_LOG_NAME_STEM=3_pdn
 
-$(FLOW_BUILD)/4_1_global_place.odb: $(FLOW_BUILD)/3_pdn.odb flow/global_place.tcl $(FLOW_SDC)
+$(FLOW_BUILD)/4_1_global_place.odb: $(FLOW_BUILD)/3_pdn.odb flow/global_place.tcl flow/supplies.tcl $(FLOW_SDC)
 	$(STAGE_TIMER) $(FLOW_STAGE)=flow/global_place.tcl RUN_LOG_NAME_STEM=4_1_global_place
 
-$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_1_global_place.odb flow/place.tcl
+$(FLOW_BUILD)/4_2_scan.odb: $(FLOW_BUILD)/4_1_global_place.odb flow/scan.tcl
+	$(STAGE_TIMER) $(FLOW_STAGE)=flow/scan.tcl RUN_LOG_NAME_STEM=4_2_scan
+
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_2_scan.odb flow/place.tcl flow/supplies.tcl
 	$(STAGE_TIMER) $(FLOW_STAGE)=flow/place.tcl RUN_LOG_NAME_STEM=4_2_place
+
+# Slack of the synthesized netlist, register to register with ideal wires
+flow-synth-timing: $(FLOW_BUILD)/reports/synth.slack
+
+$(FLOW_BUILD)/reports/synth.slack: $(FLOW_BUILD)/1_synth.v flow/synth_timing.tcl $(FLOW_SDC)
+	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(TIMING_THREADS) run RUN_SCRIPT=flow/synth_timing.tcl RUN_LOG_NAME_STEM=synth_timing
 
 # Constraint checks in every mode, with placed slack
 # The four modes can run side by side (make -j 4) on two threads each.
@@ -53,13 +63,27 @@ $(FLOW_BUILD)/reports/%.slack: $(FLOW_BUILD)/4_place.odb flow/check_timing.tcl $
 	  RUN_SCRIPT=flow/check_timing.tcl RUN_LOG_NAME_STEM=timing_$* \
 	  TIMING_MODE=$* TIMING_DATABASE=$(FLOW_BUILD)/4_place.odb
 
+# The same checks on the globally placed database, for CI
+GLOBAL_TIMING_REPORTS = $(foreach mode,$(TIMING_MODES),$(FLOW_BUILD)/reports/global/$(mode).slack)
+flow-global-timing: $(GLOBAL_TIMING_REPORTS)
+
+$(FLOW_BUILD)/reports/global/%.slack: $(FLOW_BUILD)/4_1_global_place.odb flow/check_timing.tcl $(FLOW_SDC)
+	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(TIMING_THREADS) run \
+	  RUN_SCRIPT=flow/check_timing.tcl RUN_LOG_NAME_STEM=timing_global_$* \
+	  TIMING_MODE=$* TIMING_DATABASE=$(FLOW_BUILD)/4_1_global_place.odb \
+	  TIMING_REPORTS=$(FLOW_BUILD)/reports/global
+
 # Floorplan and scan targets
-check-floorplan: $(FLOW_BUILD)/4_place.odb
-	openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
+# CHECK_DATABASE is the full placement by default. CI sets the globally placed
+# one, which already holds every macro, pad, blockage and scan flop.
+CHECK_DATABASE ?= $(FLOW_BUILD)/4_place.odb
+check-floorplan: $(CHECK_DATABASE)
+	$(STAGE_TIMER) env PLACED_DB=$(CHECK_DATABASE) openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 # A flipped macro must fail the floorplan check, and for the right reason
-check-floorplan-case: $(FLOW_BUILD)/4_place.odb
-	openroad -exit -no_init tests/cases/flipped_macro/flip_macro.tcl
+check-floorplan-case: $(CHECK_DATABASE)
+	mkdir -p $(FLOW_BUILD)/cases
+	PLACED_DB=$(CHECK_DATABASE) openroad -exit -no_init tests/cases/flipped_macro/flip_macro.tcl
 	if PLACED_DB=$(FLOW_BUILD)/cases/flipped_macro.odb openroad -exit -no_init scripts/check_floorplan.tcl \
 	    > $(FLOW_BUILD)/cases/flipped_macro.log; then \
 	  echo "check_floorplan passed a flipped macro"; exit 1; \
@@ -67,11 +91,12 @@ check-floorplan-case: $(FLOW_BUILD)/4_place.odb
 	grep "MISS N1: .*u_bank0_a/u_macro stands MX" $(FLOW_BUILD)/cases/flipped_macro.log
 
 # A constraint that matches nothing must fail the timing checks
-check-timing-case: $(FLOW_BUILD)/4_place.odb
+check-timing-case: $(CHECK_DATABASE)
 	mkdir -p $(FLOW_BUILD)/cases
 	if $(ORFS) NUM_CORES=$(TIMING_THREADS) run RUN_SCRIPT=flow/check_timing.tcl RUN_LOG_NAME_STEM=timing_case \
 	    TIMING_MODE=case TIMING_SDC=tests/cases/unmatched_constraint/func.sdc \
-	    TIMING_DATABASE=$(FLOW_BUILD)/4_place.odb > $(FLOW_BUILD)/cases/unmatched_constraint.log 2>&1; then \
+	    TIMING_DATABASE=$(CHECK_DATABASE) TIMING_REPORTS=$(FLOW_BUILD)/cases \
+	    > $(FLOW_BUILD)/cases/unmatched_constraint.log 2>&1; then \
 	  echo "check_timing passed a constraint that matches nothing"; exit 1; \
 	fi
 	grep "matches nothing: .*test_mod\*/QQ" $(FLOW_BUILD)/cases/unmatched_constraint.log
@@ -81,11 +106,13 @@ FLOW_IMAGE ?= runs/placement.png
 flow-image: $(FLOW_BUILD)/4_place.odb
 	$(FLOW_STAGE)=flow/image.tcl RUN_LOG_NAME_STEM=image IMAGE_FILE=$(CURDIR)/$(FLOW_IMAGE)
 
-# CI: synthesis to placement, checks, early sign-off
-ci-flow: $(FLOW_BUILD)/4_place.odb
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j 4 flow-timing
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan check-floorplan-case check-timing-case
-	signoff run signoff/mdet_chip.toml --early $(FLOW_BUILD)/4_place.odb -j $(FLOW_THREADS)
+# CI: synthesis to global placement, then the checks and the early sign-off
+# run on that database. Detailed placement and repair stay with flow-place.
+CI_DATABASE = $(FLOW_BUILD)/4_1_global_place.odb
+ci-flow: $(CI_DATABASE)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j 4 CHECK_DATABASE=$(CI_DATABASE) \
+	  flow-global-timing check-floorplan check-floorplan-case check-timing-case
+	$(STAGE_TIMER) signoff run signoff/mdet_chip.toml --early $(CI_DATABASE) -j $(FLOW_THREADS)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/reports $(FLOW_BUILD)/stage_times.txt

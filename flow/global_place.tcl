@@ -21,5 +21,6 @@ if {$::env(DONT_BUFFER_PORTS)} {
 set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
 set routability_driven [expr {$::env(GPL_ROUTABILITY_DRIVEN) ? "-routability_driven" : ""}]
 global_placement -density $::env(PLACE_DENSITY) {*}$timing_driven {*}$routability_driven
+source flow/supplies.tcl
 
 write_db build/flow/4_1_global_place.odb

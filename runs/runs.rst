@@ -45,3 +45,21 @@ standard-cell area in mm2 at the stage reached.
      - not run
      - 1.14
      - detector_area.rst
+   * - Synthesis recipe trials, K = 4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1.90
+     - synthesis_recipe.rst
+   * - Re-pipelined detector, K = 4
+     - placement
+     - -1.945
+     - -59.58
+     - not run
+     - not run
+     - not run
+     - 2.02
+     - detector_placement.rst

@@ -133,24 +133,50 @@ foreach {row y orientation units} $macro_rows {
 }
 
 # Keep-outs
-# No cell lies within the halo of a macro, and a blockage covers every gap
-# between two macros of a row.
+# No row lies within the halo of a macro, so no legal cell can, and a blockage
+# covers every gap between two macros of a row. The global placer still lets
+# cells overlap a halo, so cells are held to it only once they stand on rows.
 set halo_dbu [expr {round($halo * $dbu)}]
-set intruders {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isCore]} continue
-  set box [$inst getBBox]
-  foreach macro $macros {
+proc in_keepout {box} {
+  foreach macro $::macros {
     set keepout [$macro getBBox]
-    if {[$box xMax] > [$keepout xMin] - $halo_dbu && [$box xMin] < [$keepout xMax] + $halo_dbu &&
-        [$box yMax] > [$keepout yMin] - $halo_dbu && [$box yMin] < [$keepout yMax] + $halo_dbu} {
-      lappend intruders [$inst getName]
-      break
+    if {[$box xMax] > [$keepout xMin] - $::halo_dbu && [$box xMin] < [$keepout xMax] + $::halo_dbu &&
+        [$box yMax] > [$keepout yMin] - $::halo_dbu && [$box yMin] < [$keepout yMax] + $::halo_dbu} {
+      return 1
     }
   }
+  return 0
 }
-if {[llength $intruders]} {
+
+set row_bottoms {}
+set rows_inside 0
+foreach row [$block getRows] {
+  dict set row_bottoms [[$row getBBox] yMin] 1
+  if {[in_keepout [$row getBBox]]} {
+    incr rows_inside
+  }
+}
+if {$rows_inside} {
+  miss "$rows_inside rows within $halo um of a macro"
+} else {
+  pass "no row within $halo um of a macro"
+}
+
+set legal 1
+set intruders {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore]} continue
+  set box [$inst getBBox]
+  if {![dict exists $row_bottoms [$box yMin]]} {
+    set legal 0
+  }
+  if {[in_keepout $box]} {
+    lappend intruders [$inst getName]
+  }
+}
+if {!$legal} {
+  puts "note cells are not on rows yet, so [llength $intruders] of them within the halos are left to legalization"
+} elseif {[llength $intruders]} {
   miss "[llength $intruders] cells within $halo um of a macro, first [lindex $intruders 0]"
 } else {
   pass "no cell within $halo um of a macro"
