@@ -240,6 +240,26 @@ foreach inst $tied_flops {
   incr index
 }
 
+# A net that reaches a pad, directly or through repair buffers
+proc drives_pad {net} {
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_IOPad* $master]} {
+      return 1
+    }
+    if {[string match sg13g2_buf_* $master] && [$iterm isInputSignal]} {
+      set next [[[$iterm getInst] findITerm X] getNet]
+      if {$next ne "NULL" && [drives_pad $next]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set branch_buffer [$db findMaster sg13g2_buf_1]
+set branches {}
+
 # Stitching
 # A lockup latch, open while the launching clock is low, joins each domain to
 # the next. It holds the last bit of one tree through the high phase, so the
@@ -269,6 +289,14 @@ foreach inst $chain {
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block scan_chain_$position]
     [$inst findITerm Q] connect $previous
+  } elseif {[drives_pad $previous]} {
+    # A port register sits beside its pad and has no time to spare, so its
+    # chain branch goes through a buffer that hides the wire to the next flop.
+    set buffer [add_cell $branch_buffer scan_branch_$position $inst]
+    lappend branches [$inst getName]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block scan_branch_${position}_x]
+    [$buffer findITerm X] connect $previous
   }
   set previous_flop $inst
   incr position
@@ -312,6 +340,7 @@ foreach lockup $lockups {
   puts $report "lockup $latch from $from to $to"
 }
 puts $report "off_chain [llength $tied_flops] flops with scan inputs tied low"
+puts $report "branch_buffers [llength $branches] [join $branches { }]"
 puts $report "first_stages [llength $first_stages] on the chain, none at a segment end"
 close $report
 
