@@ -146,6 +146,8 @@ module cand_lane #(
   logic has_lower;
   logic has_upper;
   logic [3:0] crossing_fine;
+  logic [3:0] level_k [5];
+  logic [3:0] entry [5];
 
   always_comb begin
     threshold_unit[0] = '0;
@@ -189,26 +191,38 @@ module cand_lane #(
         flip_k[i] = 4'(crossing - unit - 5'd1);
       end
     end
+
+    // Table entries of the sliced and flipped levels
+    level_k[0] = k_hat;
+    for (int i = 0; i < 4; i++) begin
+      level_k[i + 1] = flip_k[i];
+    end
+    for (int r = 0; r < 5; r++) begin
+      entry[r] = level_entry(level_k[r], row_m);
+    end
   end
 
+  // The entries are registered here rather than decoded from m in stage 3, because stage 3
+  // already holds the 30-bit residual add and the saturation.
   logic signed [28:0] scaled_t_s3;
   logic signed [15:0] t_s3;
-  logic [2:0] m_s3;
+  logic axis_used_s3;
   logic [3:0] k_hat_s3;
-  logic [3:0][3:0] flip_k_s3;
+  logic [2:0] entry_s3 [5];
+  logic [4:0] subtract_s3;
 
   always_ff @(posedge clk) begin
     scaled_t_s3 <= 29'(t_s2 * signed'({1'b0, row_s2}) + 29'sd512);
     t_s3 <= t_s2;
-    m_s3 <= row_m;
+    axis_used_s3 <= row_m != 3'd0;
     k_hat_s3 <= k_hat;
-    flip_k_s3 <= flip_k;
+    for (int r = 0; r < 5; r++) begin
+      entry_s3[r] <= entry[r][2:0];
+      subtract_s3[r] <= (row_m != 3'd0) && !entry[r][3];
+    end
   end
 
   // Stage 3: scaled residuals of the sliced level and of the four flipped levels
-  logic [3:0] entry [5];
-  logic [3:0] level_k [5];
-  logic [4:0] subtract;
   logic [26:0] term [5];
   logic [13:0] term_unscaled;
   logic signed [29:0] residual [5];
@@ -216,21 +230,15 @@ module cand_lane #(
   logic signed [16:0] residual_unscaled;
 
   always_comb begin
-    level_k[0] = k_hat_s3;
-    for (int i = 0; i < 4; i++) begin
-      level_k[i + 1] = flip_k_s3[i];
-    end
     // A positive level subtracts its table entry: one's complement here, the carry at the adder
     for (int r = 0; r < 5; r++) begin
-      entry[r] = level_entry(level_k[r], m_s3);
-      subtract[r] = (m_s3 != 3'd0) && !entry[r][3];
-      term[r] = (m_s3 == 3'd0) ? 27'd0 : 27'(row_level_scaled[entry[r][2:0]] ^ {27{subtract[r]}});
-      residual[r] = 30'(scaled_t_s3) + {{3{subtract[r]}}, term[r]} + 30'(subtract[r]);
+      term[r] = axis_used_s3 ? 27'(row_level_scaled[entry_s3[r]] ^ {27{subtract_s3[r]}}) : 27'd0;
+      residual[r] = 30'(scaled_t_s3) + {{3{subtract_s3[r]}}, term[r]} + 30'(subtract_s3[r]);
       magnitude[r] = scaled_magnitude(20'(residual[r] >>> 10));
     end
 
-    term_unscaled = (m_s3 == 3'd0) ? 14'd0 : row_level_unscaled[entry[0][2:0]] ^ {14{subtract[0]}};
-    residual_unscaled = 17'(t_s3) + {{3{subtract[0]}}, term_unscaled} + 17'(subtract[0]);
+    term_unscaled = axis_used_s3 ? row_level_unscaled[entry_s3[0]] ^ {14{subtract_s3[0]}} : 14'd0;
+    residual_unscaled = 17'(t_s3) + {{3{subtract_s3[0]}}, term_unscaled} + 17'(subtract_s3[0]);
   end
 
   logic [4:0][7:0] magnitude_s4;
