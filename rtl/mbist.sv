@@ -21,6 +21,7 @@ module mbist (
 
     localparam int MACROS = 12;
     localparam int TONE_MAP = 10;
+    localparam logic [MACROS-1:0] SOUTH_BAND = 12'b1100_1111_0000;
     localparam logic [2:0] LAST_ELEMENT = 3'd5;
     localparam logic [8:0] TOP_ADDRESS = 9'd511;
 
@@ -43,7 +44,8 @@ module mbist (
     logic compare_1;
     logic compare_2;
     logic expect_1;
-    logic expect_2;
+    logic expect_north;
+    logic expect_south;
     logic [MACROS-1:0] mismatch;
 
     // Element decode
@@ -124,18 +126,34 @@ module mbist (
             compare_1 <= 1'b0;
             compare_2 <= 1'b0;
             expect_1 <= 1'b0;
-            expect_2 <= 1'b0;
         end else begin
             compare_1 <= bist_read;
             compare_2 <= compare_1;
             expect_1 <= pattern;
-            expect_2 <= expect_1;
         end
     end
 
+    // The last expect stage has one copy per macro band (north: banks 0 and 1 and the noise
+    // stores, south: banks 2 and 3, the tone map and the copy store), because one register
+    // cannot drive the comparators of all twelve macros in time. keep stops synthesis from
+    // merging the copies.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            expect_north <= 1'b0;
+            expect_south <= 1'b0;
+        end else begin
+            expect_north <= expect_1;
+            expect_south <= expect_1;
+        end
+    end
+
+    // Comparators
     for (genvar m = 0; m < MACROS; m++) begin : g_compare
         localparam int WIDTH = m == TONE_MAP ? 32 : 64;
-        assign mismatch[m] = |(bist_read_data[m][WIDTH-1:0] ^ {WIDTH{expect_2}});
+        logic expected;
+        assign expected = SOUTH_BAND[m] ? expect_south : expect_north;
+        assign mismatch[m] = |(bist_read_data[m][WIDTH-1:0] ^ {WIDTH{expected}});
     end
 
     // Result
