@@ -90,20 +90,27 @@ module cand_select #(
     return sum;
   endfunction
 
-  // |r22|^2 of two 10-bit values
-  function automatic logic [19:0] gain_of(input logic signed [9:0] a,
-                                          input logic signed [9:0] b);
-    logic [9:0] magnitude_a;
-    logic [9:0] magnitude_b;
-    logic [19:0] sum;
-    magnitude_a = a[9] ? 10'(-a) : 10'(a);
-    magnitude_b = b[9] ? 10'(-b) : 10'(b);
+  // A multiple (1, 3, 5 or 7) of |r22|^2 as one sum of partial products, so that each multiple
+  // gets its own adder tree and no carry chain precedes another. The magnitudes are taken as
+  // one's complements and the sign bit added back through (m + s)^2 = m^2 + s (2m + 1).
+  function automatic logic [22:0] gain_times(input logic signed [9:0] a,
+                                             input logic signed [9:0] b,
+                                             input logic [2:0] factor);
+    logic [1:0][8:0] magnitude;
+    logic [1:0] sign;
+    logic [22:0] sum;
+    sign = {b[9], a[9]};
+    magnitude[0] = a[8:0] ^ {9{sign[0]}};
+    magnitude[1] = b[8:0] ^ {9{sign[1]}};
     sum = '0;
-    for (int i = 0; i < 10; i++) begin
-      sum = sum + (20'(magnitude_a[i]) << (2 * i)) + (20'(magnitude_b[i]) << (2 * i));
-      for (int j = i + 1; j < 10; j++) begin
-        sum = sum + (20'(magnitude_a[i] & magnitude_a[j]) << (i + j + 1))
-              + (20'(magnitude_b[i] & magnitude_b[j]) << (i + j + 1));
+    for (int n = 0; n < 2; n++) begin
+      sum = sum + 23'(factor & {3{sign[n]}});
+      for (int i = 0; i < 9; i++) begin
+        sum = sum + (23'(factor & {3{magnitude[n][i]}}) << (2 * i))
+              + (23'(factor & {3{sign[n] & magnitude[n][i]}}) << (i + 1));
+        for (int j = i + 1; j < 9; j++) begin
+          sum = sum + (23'(factor & {3{magnitude[n][i] & magnitude[n][j]}}) << (i + j + 1));
+        end
       end
     end
     return sum;
@@ -220,7 +227,6 @@ module cand_select #(
   logic [21:0] gain_x3_s1;
   logic [22:0] gain_x5_s1;
   logic [22:0] gain_x7_s1;
-  logic [19:0] gain;
   logic [2:0] mp_i_s1;
   logic [2:0] mp_q_s1;
 
@@ -233,14 +239,12 @@ module cand_select #(
   end
 
   // |r22|^2 and its odd multiples serve both axes, so they are held for the slot
-  assign gain = gain_of(r22_re, r22_im);
-
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      gain_s1 <= gain;
-      gain_x3_s1 <= 22'(gain) + (22'(gain) << 1);
-      gain_x5_s1 <= 23'(gain) + (23'(gain) << 2);
-      gain_x7_s1 <= (23'(gain) << 3) - 23'(gain);
+      gain_s1 <= 20'(gain_times(r22_re, r22_im, 3'd1));
+      gain_x3_s1 <= 22'(gain_times(r22_re, r22_im, 3'd3));
+      gain_x5_s1 <= gain_times(r22_re, r22_im, 3'd5);
+      gain_x7_s1 <= gain_times(r22_re, r22_im, 3'd7);
     end
   end
 
