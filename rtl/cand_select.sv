@@ -372,9 +372,8 @@ module cand_select #(
   logic [27:0] im_times_q [3];
   logic [27:0] im_times_i [3];
   logic signed [28:0] error_re [SLOTS];
-  logic signed [28:0] error_im [SLOTS];
+  logic signed [28:0] im_part_q [3];
   logic signed [18:0] shifted_re [SLOTS];
-  logic signed [18:0] shifted_im [SLOTS];
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
@@ -385,9 +384,10 @@ module cand_select #(
     for (int s = 0; s < SLOTS; s++) begin
       error_re[s] = 29'(signed'(partial_re[s % 3])) + 29'(signed'(im_times_q[s / 3][26:0]))
                     + 29'(im_times_q[s / 3][27]);
-      error_im[s] = 29'(z_s2) + 29'sd512 + 29'(signed'(re_times_q[s / 3][26:0]))
-                    + 29'(signed'(im_times_i[s % 3][26:0]))
-                    + 29'(re_times_q[s / 3][27]) + 29'(im_times_i[s % 3][27]);
+    end
+    for (int q = 0; q < 3; q++) begin
+      im_part_q[q] = 29'(z_s2) + 29'sd512 + 29'(signed'(re_times_q[q][26:0]))
+                     + 29'(re_times_q[q][27]);
     end
   end
 
@@ -396,10 +396,18 @@ module cand_select #(
   logic [2:0] mp_i_s4;
   logic [2:0] mp_q_s4;
 
+  // The imaginary part keeps its last add for stage 4: the two table terms and
+  // a four-operand sum did not fit one cycle at the slow corner.
+  logic signed [28:0] im_part_q_s4 [3];
+  logic [27:0] im_times_i_s4 [3];
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       shifted_re[s] <= 19'(error_re[s] >>> 10);
-      shifted_im[s] <= 19'(error_im[s] >>> 10);
+    end
+    for (int n = 0; n < 3; n++) begin
+      im_part_q_s4[n] <= im_part_q[n];
+      im_times_i_s4[n] <= im_times_i[n];
     end
     start_i_s4 <= start_early;
     start_q_s4 <= start_late;
@@ -413,6 +421,17 @@ module cand_select #(
   logic [3:0] start_q_s5;
   logic [2:0] mp_i_s5;
   logic [2:0] mp_q_s5;
+
+  logic signed [28:0] error_im [SLOTS];
+  logic signed [18:0] shifted_im [SLOTS];
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      error_im[s] = im_part_q_s4[s / 3] + 29'(signed'(im_times_i_s4[s % 3][26:0]))
+                    + 29'(im_times_i_s4[s % 3][27]);
+      shifted_im[s] = 19'(error_im[s] >>> 10);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
