@@ -10,6 +10,12 @@ read_sdc flow/constraints/func.sdc
 estimate_parasitics -placement
 repair_design
 
+# Scan enable tree
+# func holds scan_en low, which hides its net from repair, so it is freed
+# here to give its 13,000 scan enables a buffer tree within the fanout limit.
+unset_case_analysis [get_pins {u_core/u_test/u_tap/scan_en*/Q}]
+repair_design
+
 # Legal placement
 detailed_placement
 check_placement -verbose
