@@ -15,6 +15,12 @@ repair_design
 # here to give its 13,000 scan enables a buffer tree within the fanout limit.
 unset_case_analysis [get_pins {u_core/u_test/u_tap/scan_en*/Q}]
 repair_design
+set_case_analysis 0 [get_pins {u_core/u_test/u_tap/scan_en*/Q}]
+
+# Setup repair
+# The register paths left after the RTL fixes miss by up to half a nanosecond,
+# which sizing and buffering can take back.
+repair_timing -setup -skip_pin_swap
 
 # Legal placement
 detailed_placement

@@ -63,3 +63,30 @@ standard-cell area in mm2 at the stage reached.
      - not run
      - 2.02
      - detector_placement.rst
+   * - Timing fixes, K = 4
+     - placement
+     - -1.583
+     - -96.32
+     - not run
+     - not run
+     - not run
+     - 1.95
+     - timing_fixes.rst
+   * - Stage 3b split, K = 4
+     - placement
+     - -1.266
+     - -34.84
+     - not run
+     - not run
+     - not run
+     - 1.95
+     - timing_fixes.rst
+   * - Setup repair at placement, K = 4
+     - placement
+     - -0.188
+     - -1.35
+     - not run
+     - not run
+     - not run
+     - 1.95
+     - timing_fixes.rst
