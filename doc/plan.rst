@@ -1090,8 +1090,12 @@ Status
    * - Item
      - State
    * - Synthesized cell count
-     - Above the plan and the specification's ceiling (R21), current figures
-       in ``runs/runs.rst``
+     - 121,490 cells without buffers and ties at K = 4, above the plan and
+       the specification's ceiling (R21); the placement run of
+       ``runs/timing_fixes.rst``
+   * - Placed setup slack, slow corner
+     - func and bist -0.188 ns against the -0.43 ns allowed at placement,
+       same run
    * - K
      - 4, kept (see Detection)
    * - RTL freeze
