@@ -35,6 +35,12 @@ def copy_ctrl(copies, groups, copy_shift):
     return 1 | copies << 1 | (groups - 1) << 5 | copy_shift << 15
 
 
+def threshold_writes(thresholds):
+    return [(model.TH_A, thresholds[1] | thresholds[2] << 16),
+            (model.TH_B, thresholds[4] | thresholds[6] << 16),
+            (model.TH_C, thresholds[8])]
+
+
 class Case:
     def __init__(self, name, seed, setup):
         self.name = name
@@ -244,6 +250,23 @@ def wrap(text, width=96):
 
 def carrier_list(carriers):
     return ", ".join(str(carrier) for carrier in sorted(carriers))
+
+
+def limit_cuts(case, carrier):
+    """Loadings of the carrier whose last tone map estimate the saturation limit lowered."""
+    config = case.die.config
+    record = model.unpack_record(case.die.channel[carrier])
+    loads = (model.effective_loading(record.load0), model.effective_loading(record.load1))
+    rows = [(loads[record.order], record.r22[0] ** 2 + record.r22[1] ** 2, case.die.noise[carrier][0]),
+            (loads[1 - record.order], record.r11 ** 2, case.die.noise[carrier][1])]
+    cuts = []
+    for loading, gain, noise in rows:
+        n_eff, saturated = model.noise_effective(noise, gain, loading, config)
+        passed = [candidate for candidate in (8, 6, 4, 2, 1)
+                  if gain * 128 >= n_eff * config.threshold[candidate]]
+        if saturated and passed and passed[0] > model.SATURATED_LOADING[loading]:
+            cuts.append(loading)
+    return cuts
 
 
 def pick_carriers(case, candidates, count=32):
@@ -523,18 +546,25 @@ def resets():
 
 def host_access():
     snr = 24
+    # tone map thresholds 12 dB below their reset values, so that saturated streams pass them
+    # and the saturation limit decides their loading
+    thresholds = {1: 1, 2: 2, 4: 9, 6: 39, 8: 157}
     case = Case("host_access", 7, [(model.NOISE_FILL, channel.noise_estimate(snr)),
-                                   (model.COPY_CTRL, copy_ctrl(2, 4, 1))])
+                                   (model.COPY_CTRL, copy_ctrl(2, 4, 1))]
+                + threshold_writes(thresholds))
     pool = [(8, 8), (6, 4), (4, 4), (2, 2)]
     loads = [pool[case.rng.integers(0, len(pool))] for _ in range(256)]
     case.draw_channels(range(256), loads)
     case.draw_channels([300], [(4, 2)])
+    case.draw_channels([301], [(8, 2)])
 
     # every store while idle, before any traffic
     case.access("write", model.STORE_CHANNEL, 300, case.record_value(300))
     case.access("read", model.STORE_CHANNEL, 300)
     case.access("write", model.STORE_NOISE, 300, 0x00400030)
     case.access("read", model.STORE_NOISE, 300)
+    case.access("write", model.STORE_CHANNEL, 301, case.record_value(301))
+    case.access("write", model.STORE_NOISE, 301, 0xFFFFFFFF)
     case.access("read", model.STORE_NOISE, 17)
     case.access("write", model.STORE_TONEMAP, 400, 0x64)
     case.access("read", model.STORE_TONEMAP, 400)
@@ -574,6 +604,7 @@ def host_access():
     case.access("read", model.STORE_TONEMAP, 3)
     case.access("read", model.STORE_COPY, 5)
     case.send_data(300, 1, snr_db=snr)
+    case.send_data(301, 1, snr_db=snr)
     case.send_data(0, 256, snr_db=snr)
     case.send_data(300, 1, snr_db=snr)
     case.mark()
@@ -582,6 +613,20 @@ def host_access():
     case.access("read", model.STORE_TONEMAP, 450)
     for group in range(4):
         case.access("read", model.STORE_COPY, group)
+
+    # full-scale noise on 301, and one carrier cut by each saturation limit
+    assert limit_cuts(case, 301), "carrier 301 needs a tone map estimate cut by its limit"
+    case.access("read", model.STORE_TONEMAP, 301)
+    case.access("read", model.STORE_NOISE, 301)
+    limited = {}
+    for carrier in range(256):
+        for loading in limit_cuts(case, carrier):
+            limited.setdefault(model.SATURATED_LOADING[loading], carrier)
+    for limit in (4, 2):
+        assert limit in limited, "no carrier of 0 to 255 has its estimate cut to %d" % limit
+        case.access("read", model.STORE_TONEMAP, limited[limit])
+    case.checks.append("saturation limit: carrier 301 cut on loading %s, carrier %d cut to 4, "
+                       "carrier %d cut to 2" % (limit_cuts(case, 301), limited[4], limited[2]))
     case.send_data(200, 56, snr_db=snr)
     case.write([
         "Store accesses over SPI, with the expected results in host.hex. Before any traffic the "
@@ -596,6 +641,14 @@ def host_access():
         "are combined in pairs and the one-carrier symbols give no output. The reads of copy "
         "groups 0 to 3 at the third marker show the sums that the symbols before it left "
         "behind.",
+        "The tone map thresholds are set 12 dB below their reset values (TH 1, 2, 9, 39 and "
+        "157), so streams that meet the saturation test still pass high thresholds, and the "
+        "saturation limit (4, 2, 2, 1 and 1 bits for loadings 8, 6, 4, 2 and 1) sets their "
+        "loading. Carrier 301 (256-QAM and QPSK) gets a record and a full-scale noise entry "
+        "before any traffic and one single-carrier symbol before the full symbol, so its "
+        "corrected noise saturates in the tracker and in the tone map estimator. At the third "
+        "marker its tone map and noise entries are read, and so are the tone map entries of carriers "
+        "%d and %d, whose estimates the limit cut to 4 and to 2 bits." % (limited[4], limited[2]),
         "host.hex holds one access per line in the order made, as 32 hex digits: [127:120] the "
         "phase marker number (0 before the first rx word, n before the n-th marked word is "
         "sent), [119:116] the operation (1 read, 2 write, 3 fill), [113] idle (the testbench "

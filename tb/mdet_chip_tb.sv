@@ -499,8 +499,12 @@ module mdet_chip_tb;
   endtask
 
   task automatic noise_fill();
-    logic [31:0] status;
     spi_write(REG_STORE_CMD, 32'h4);
+    noise_fill_wait();
+  endtask
+
+  task automatic noise_fill_wait();
+    logic [31:0] status;
     for (int poll = 0; poll < 10; poll++) begin
       read_status(status);
       if (status[ST_REFUSED]) fail("the noise fill was refused with the datapath idle");
@@ -1386,6 +1390,13 @@ module mdet_chip_tb;
     expect_register(REG_BIST_STATUS, 32'h8001, "BIST_STATUS after MBIST");
     read_status(value);
     if (!value[ST_BIST_DONE]) fail($sformatf("STATUS 0x%08h: bist_done is 0 after MBIST", value));
+
+    // datapath_reset alone keeps the results. bist_mode holds the branch clocks open, so the
+    // detector sees this reset with its clock running, which traffic never gives it.
+    spi_write(REG_CONTROL, 32'd1 << 1);
+    expect_register(REG_BIST_STATUS, 32'h8001, "BIST_STATUS with datapath_reset held in bist mode");
+    spi_write(REG_CONTROL, 32'd0);
+    expect_register(REG_BIST_STATUS, 32'h8001, "BIST_STATUS after datapath_reset in bist mode");
     jtag_ir_scan(IR_STATUS);
     read_tap_status(status);
     if (status !== 16'h8001) fail($sformatf("TAP STATUS reads 0x%04h after MBIST", status));
@@ -1469,6 +1480,68 @@ module mdet_chip_tb;
     expect_register(REG_STATUS, 32'd0, "STATUS after the reserved symbol");
   endtask
 
+  // Words sent during a noise fill wait in the rx FIFO, and the 17th finds it full
+  task automatic check_rx_overflow();
+    logic [31:0] status;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    logic [31:0] word;
+
+    spi_read(REG_DROP_COUNT, drops_before);
+    spi_write(REG_IRQ_ENABLE, 32'd1 << ST_OVERFLOW);
+
+    // A preamble of 128 records at line rate outlasts the fill's 512 core cycles. The FIFO keeps
+    // the header and 15 words, and the other 497 words are dropped, also those that come after
+    // the fill has drained the FIFO.
+    spi_write(REG_STORE_CMD, 32'h4);
+    @(posedge rx_clk);
+    drive_rx(1'b1, 32'h0100_0000 | (32'd1 << 22) | (32'd1800 << 11) | 32'd127);
+    for (int index = 0; index < 512; index++) begin
+      word = next_noise();
+      word[24] = 1'b0;
+      drive_rx(1'b1, word);
+    end
+    idle_word();
+    #(500.0);
+    if (irq !== 1'b1) fail("irq does not follow STATUS.overflow with its enable set");
+
+    // After the fill, the next header abandons the cut preamble and its partial record
+    noise_fill_wait();
+    @(posedge rx_clk);
+    drive_rx(1'b1, 32'h0100_0000 | (32'd1 << 22) | (32'd1810 << 11));
+    for (int index = 0; index < 4; index++) begin
+      word = next_noise();
+      word[24] = 1'b0;
+      drive_rx(1'b1, word);
+    end
+    idle_word();
+    #(2000.0);
+    read_status(status);
+    if (status[7:0] !== 8'h06)
+      fail($sformatf("STATUS 0x%08h after the overflow, expected frame_error and overflow alone", status));
+    spi_read(REG_DROP_COUNT, drops_after);
+    if (drops_after !== drops_before + 32'd500)
+      fail($sformatf("DROP_COUNT goes from %0d to %0d, expected 497 words from the full FIFO on and 3 of a partial record",
+                     drops_before, drops_after));
+    clear_status(32'h7E);
+    #(200.0);
+    if (irq !== 1'b0) fail("irq stays asserted after overflow was cleared");
+    spi_write(REG_IRQ_ENABLE, 32'h0);
+
+    // DROP_COUNT saturates: 65,536 more words with no header are all dropped
+    @(posedge rx_clk);
+    repeat (65536) begin
+      word = next_noise();
+      word[24] = 1'b0;
+      drive_rx(1'b1, word);
+    end
+    idle_word();
+    #(1000.0);
+    expect_register(REG_DROP_COUNT, 32'h0000_FFFF, "DROP_COUNT after 65,536 more dropped words");
+    clear_status(32'h7E);
+    expect_register(REG_STATUS, 32'd0, "STATUS after the dropped words");
+  endtask
+
   //--------------------------------------------------------------------------------------------
   // Runs
 
@@ -1524,7 +1597,10 @@ module mdet_chip_tb;
     end
 
     check_stores();
-    if (test_name == "loadings") check_framing_faults();
+    if (test_name == "loadings") begin
+      check_framing_faults();
+      check_rx_overflow();
+    end
     print_figures();
     $display("%0d tx words and %0d carriers checked, %0d latency samples", words_out, carriers_out, latency_samples);
     $display("BENCH PASS");
