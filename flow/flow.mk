@@ -13,13 +13,18 @@ FLOW_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 FLOW_SDC := $(wildcard flow/constraints/*.sdc)
 TIMING_MODES = func bist scan_shift scan_capture
 
-.PHONY: flow-synth flow-synth-timing flow-floorplan flow-pdn flow-global-place flow-place flow-timing flow-global-timing flow-image check-floorplan check-floorplan-case check-timing-case ci-flow flow-clean
+.PHONY: flow-synth flow-synth-timing flow-floorplan flow-pdn flow-global-place flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-views flow-timing flow-global-timing flow-image check-floorplan check-floorplan-case check-timing-case ci-flow flow-clean
 
 flow-synth: $(FLOW_BUILD)/1_synth.v
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
 flow-pdn: $(FLOW_BUILD)/3_pdn.odb
 flow-global-place: $(FLOW_BUILD)/4_1_global_place.odb
 flow-place: $(FLOW_BUILD)/4_place.odb
+flow-cts: $(FLOW_BUILD)/5_1_cts.odb
+flow-grt: $(FLOW_BUILD)/5_2_grt.odb
+flow-route: $(FLOW_BUILD)/5_3_route.odb
+flow-final: $(FLOW_BUILD)/6_final.odb
+flow-eco: $(FLOW_BUILD)/5_4_eco.odb
 
 # Synthesis
 # ORFS does not see a change of settings, so its netlist is cleared first.
@@ -45,6 +50,52 @@ $(FLOW_BUILD)/4_2_scan.odb: $(FLOW_BUILD)/4_1_global_place.odb flow/scan.tcl
 
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/4_2_scan.odb flow/place.tcl flow/supplies.tcl
 	$(STAGE_TIMER) $(FLOW_STAGE)=flow/place.tcl RUN_LOG_NAME_STEM=4_2_place
+
+# Clock trees and hold repair
+# The tree and the functional repair come first; hold is then repaired in
+# bist and scan_capture, where the MBIST paths and the scan shift paths are
+# timed, and last at the output link with the fast corner alone, each in a
+# session of its own.
+$(FLOW_BUILD)/5_0_cts.odb: $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/clock_cells.tcl flow/spares.tcl flow/supplies.tcl flow/flow_exceptions.sdc $(FLOW_SDC)
+	$(STAGE_TIMER) $(FLOW_STAGE)=flow/cts.tcl RUN_LOG_NAME_STEM=5_0_cts
+
+$(FLOW_BUILD)/5_0_bist.odb: $(FLOW_BUILD)/5_0_cts.odb flow/hold.tcl
+	$(STAGE_TIMER) $(FLOW_STAGE)=flow/hold.tcl RUN_LOG_NAME_STEM=5_0_hold_bist \
+	  HOLD_MODE=bist HOLD_INPUT=$< HOLD_OUTPUT=$@
+
+$(FLOW_BUILD)/5_0_scan.odb: $(FLOW_BUILD)/5_0_bist.odb flow/hold.tcl
+	$(STAGE_TIMER) $(FLOW_STAGE)=flow/hold.tcl RUN_LOG_NAME_STEM=5_0_hold_scan_capture \
+	  HOLD_MODE=scan_capture HOLD_INPUT=$< HOLD_OUTPUT=$@
+
+$(FLOW_BUILD)/5_1_cts.odb: $(FLOW_BUILD)/5_0_scan.odb flow/port_hold.tcl
+	$(STAGE_TIMER) $(FLOW_STAGE)=flow/port_hold.tcl RUN_LOG_NAME_STEM=5_0_port_hold \
+	  HOLD_INPUT=$< HOLD_OUTPUT=$@
+
+# Routing
+$(FLOW_BUILD)/5_2_grt.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
+	mkdir -p $(FLOW_BUILD)/reports
+	$(STAGE_TIMER) $(FLOW_STAGE)=flow/global_route.tcl RUN_LOG_NAME_STEM=5_2_grt
+
+$(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_grt.odb flow/detail_route.tcl
+	$(STAGE_TIMER) $(FLOW_STAGE)=flow/detail_route.tcl RUN_LOG_NAME_STEM=5_3_route
+
+# ECO and final views
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl
+	$(STAGE_TIMER) $(FLOW_STAGE)=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl
+	$(STAGE_TIMER) $(FLOW_STAGE)=flow/final.tcl RUN_LOG_NAME_STEM=6_final FINAL_INPUT=$<
+
+# Hand-off views
+VIEW_STAGE = $(ORFS) NUM_CORES=$(TIMING_THREADS) run RUN_SCRIPT=flow/views.tcl
+VIEW_MODES = func bist scan_shift scan_capture
+flow-views: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.gds flow/views.tcl
+	mkdir -p build/views
+	$(VIEW_STAGE) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow
+	$(VIEW_STAGE) RUN_LOG_NAME_STEM=views_typ VIEW_CORNER=typ
+	$(VIEW_STAGE) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast
+	$(foreach mode,$(VIEW_MODES),$(VIEW_STAGE) RUN_LOG_NAME_STEM=views_$(mode) VIEW_CORNER=typ VIEW_MODE=$(mode) &&) true
+	cp $(FLOW_BUILD)/6_final.gds build/views/mdet_chip.gds
 
 # Slack of the synthesized netlist, register to register with ideal wires
 flow-synth-timing: $(FLOW_BUILD)/reports/synth.slack

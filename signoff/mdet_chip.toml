@@ -139,3 +139,50 @@ name = "irq"
 modes = ["scan_shift", "scan_capture"]
 output_ns = [0.0, 10.0]
 load_ff = 5000
+
+# Output pads
+# The 16 mA pads' Liberty caps their pad pins at about 2 pF and 1.2 ns, under
+# every board load of the specification (5 and 8 pF), though their tables
+# reach 30 pF. The pad pins are held to the tables' range instead.
+[[timing.macro_pin]]
+name = [
+  "u_pad_tx_clk/drive.u_cell/pad",
+  "u_pad_tx_data_0/drive.u_cell/pad",
+  "u_pad_tx_data_1/drive.u_cell/pad",
+  "u_pad_tx_data_2/drive.u_cell/pad",
+  "u_pad_tx_data_3/drive.u_cell/pad",
+  "u_pad_tx_data_4/drive.u_cell/pad",
+  "u_pad_tx_data_5/drive.u_cell/pad",
+  "u_pad_tx_data_6/drive.u_cell/pad",
+  "u_pad_tx_data_7/drive.u_cell/pad",
+  "u_pad_tx_data_8/drive.u_cell/pad",
+  "u_pad_tx_data_9/drive.u_cell/pad",
+  "u_pad_tx_data_10/drive.u_cell/pad",
+  "u_pad_tx_data_11/drive.u_cell/pad",
+  "u_pad_tx_data_12/drive.u_cell/pad",
+  "u_pad_tx_data_13/drive.u_cell/pad",
+  "u_pad_tx_data_14/drive.u_cell/pad",
+  "u_pad_tx_data_15/drive.u_cell/pad",
+  "u_pad_tx_data_16/drive.u_cell/pad",
+  "u_pad_tx_data_17/drive.u_cell/pad",
+  "u_pad_tx_data_18/drive.u_cell/pad",
+  "u_pad_tx_data_19/drive.u_cell/pad",
+  "u_pad_tx_data_20/drive.u_cell/pad",
+  "u_pad_tx_data_21/drive.u_cell/pad",
+  "u_pad_tx_data_22/drive.u_cell/pad",
+  "u_pad_tx_data_23/drive.u_cell/pad",
+  "u_pad_tx_data_24/drive.u_cell/pad",
+  "u_pad_tx_data_25/drive.u_cell/pad",
+  "u_pad_tx_data_26/drive.u_cell/pad",
+  "u_pad_tx_data_27/drive.u_cell/pad",
+  "u_pad_tx_data_28/drive.u_cell/pad",
+  "u_pad_tx_data_29/drive.u_cell/pad",
+  "u_pad_tx_data_30/drive.u_cell/pad",
+  "u_pad_tx_data_31/drive.u_cell/pad",
+  "u_pad_tx_frame/drive.u_cell/pad",
+  "u_pad_tx_valid/drive.u_cell/pad",
+  "u_pad_spi_miso/drive.u_cell/pad",
+  "u_pad_irq/drive.u_cell/pad",
+  "u_pad_jtag_tdo/drive.u_cell/pad"
+]
+reason = "board loads of 5 and 8 pF lie above the pads' Liberty limits and within their delay tables"
