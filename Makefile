@@ -7,6 +7,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 include flow/test.mk
+include flow/checks.mk
 
 .PHONY: test function cases model-check unit
 
@@ -15,7 +16,7 @@ test:
 	$(MAKE) -j2 function ci-flow
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(JOBS)
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(JOBS)
 
 # Reference model
 cases:
