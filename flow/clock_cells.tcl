@@ -25,7 +25,7 @@ proc buffer_clock_net {block driver pin master_name name keep} {
   set location [$driver getLocation]
   $buffer setLocation [expr {[lindex $location 0] + [[$driver getMaster] getWidth]}] [lindex $location 1]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_net"]
   foreach sink [$net getITerms] {
     if {[$sink getInst] ne $driver && [lsearch -exact $keep [[$sink getInst] getName]] < 0} {
       $sink disconnect

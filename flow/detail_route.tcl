@@ -5,6 +5,16 @@ read_db build/flow/5_2_grt.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Nets named as an instance
+# The root buffers of flow/clock_cells.tcl once gave their output nets their
+# own names, which a Verilog netlist cannot hold.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 set route_args [list -output_drc build/flow/reports/5_3_route_drc.rpt \
   -droute_end_iter 64 -drc_report_iter_step 10 -or_seed 42 -verbose 1]
 detailed_route {*}$route_args

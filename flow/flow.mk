@@ -154,8 +154,10 @@ check-timing-case: $(CHECK_DATABASE)
 
 # Layout picture for the run records
 FLOW_IMAGE ?= runs/placement.png
-flow-image: $(FLOW_BUILD)/4_place.odb
-	$(FLOW_STAGE)=flow/image.tcl RUN_LOG_NAME_STEM=image IMAGE_FILE=$(CURDIR)/$(FLOW_IMAGE)
+IMAGE_DATABASE ?= $(FLOW_BUILD)/4_place.odb
+flow-image: $(IMAGE_DATABASE)
+	$(FLOW_STAGE)=flow/image.tcl RUN_LOG_NAME_STEM=image IMAGE_FILE=$(CURDIR)/$(FLOW_IMAGE) \
+	  IMAGE_DATABASE=$(IMAGE_DATABASE)
 
 # CI: synthesis to global placement, then the checks and the early sign-off
 # run on that database. Detailed placement and repair stay with flow-place.

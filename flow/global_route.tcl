@@ -76,12 +76,10 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -skip_pin_swap -setup_margin 0.02
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 5
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file build/flow/reports/congestion_timing.rpt
+
+# Setup and hold are repaired on the routed database (flow/eco.tcl). At
+# global route, 844 endpoints missed by up to 1.7 ns and repair_timing had
+# not finished its first pass after 15 minutes.
 
 # Antenna repair
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30

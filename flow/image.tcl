@@ -1,8 +1,13 @@
-# Placement picture for the run records
+# Layout picture for the run records
 
-read_db build/flow/4_place.odb
-write_def build/flow/4_place.def
+set database build/flow/4_place.odb
+if {[info exists ::env(IMAGE_DATABASE)]} {
+  set database $::env(IMAGE_DATABASE)
+}
+set def_file [file rootname $database].def
+read_db $database
+write_def $def_file
 
 set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-exec klayout -zz -r flow/image.py -rd def_file=build/flow/4_place.def -rd lef_files=$lefs \
+exec klayout -zz -r flow/image.py -rd def_file=$def_file -rd lef_files=$lefs \
   -rd png_file=$::env(IMAGE_FILE) -rd width=900

@@ -37,9 +37,25 @@ foreach inst [$spare_block getInsts] {
   }
 }
 
+proc spare_clear {x y core macro_boxes} {
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    return 0
+  }
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A grid point on a macro moves to the nearest clear spot within half a
+# pitch, so that the row ends beside the macros keep a group of their own.
 proc spare_grid {pitch core macro_boxes dbu} {
   set points {}
   set step [expr {int($pitch * $dbu)}]
+  set search [expr {int(10 * $dbu)}]
   set columns [expr {int(ceil(double([$core dx]) / $step))}]
   set rows [expr {int(ceil(double([$core dy]) / $step))}]
   set x_start [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $step) / 2}]
@@ -48,16 +64,23 @@ proc spare_grid {pitch core macro_boxes dbu} {
     for {set row 0} {$row < $rows} {incr row} {
       set x [expr {$x_start + $column * $step}]
       set y [expr {$y_start + $row * $step}]
-      set clear 1
-      foreach box $macro_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-          set clear 0
-          break
+      if {[spare_clear $x $y $core $macro_boxes]} {
+        lappend points [list $column $row $x $y]
+        continue
+      }
+      set best {}
+      set best_distance [expr {$step}]
+      for {set dx [expr {-$step / 2}]} {$dx <= $step / 2} {incr dx $search} {
+        for {set dy [expr {-$step / 2}]} {$dy <= $step / 2} {incr dy $search} {
+          set distance [expr {abs($dx) + abs($dy)}]
+          if {$distance < $best_distance && [spare_clear [expr {$x + $dx}] [expr {$y + $dy}] $core $macro_boxes]} {
+            set best [list [expr {$x + $dx}] [expr {$y + $dy}]]
+            set best_distance $distance
+          }
         }
       }
-      if {$clear} {
-        lappend points [list $column $row $x $y]
+      if {[llength $best]} {
+        lappend points [list $column $row {*}$best]
       }
     }
   }

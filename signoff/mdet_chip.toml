@@ -3,9 +3,14 @@ include = "signoff/mdet_chip.limits.toml"
 design = "design.json"
 patience = 6
 
+# The layout stage read; -D layout=5_2_grt gives early figures on the
+# globally routed database
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/$layout.odb"
 gds = "build/flow/6_final.gds"
 
 # Memories: the kit's single-port BIST variants
@@ -62,52 +67,53 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # Scan modes: every flop runs on tck, so the functional pins are timed against it
+# The tester drives inputs from 5 ns after the tck edge, past the core's tree
 [[timing.port]]
 name = "rx_data*"
 modes = ["scan_shift", "scan_capture"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = "rx_frame"
 modes = ["scan_shift", "scan_capture"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = "rx_valid"
 modes = ["scan_shift", "scan_capture"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = "rx_impulse"
 modes = ["scan_shift", "scan_capture"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = "spi_sclk"
 modes = ["scan_shift", "scan_capture"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = "spi_cs_n"
 modes = ["scan_shift", "scan_capture"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = "spi_mosi"
 modes = ["scan_shift", "scan_capture"]
-input_ns = [0.0, 10.0]
+input_ns = [5.0, 10.0]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
 name = "rst_n"
 modes = ["scan_shift", "scan_capture"]
-input_ns = [0.0, 4.0]
+input_ns = [5.0, 10.0]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
@@ -186,3 +192,54 @@ name = [
   "u_pad_jtag_tdo/drive.u_cell/pad"
 ]
 reason = "board loads of 5 and 8 pF lie above the pads' Liberty limits and within their delay tables"
+
+# Scan lockup latch
+# The chain crosses from one clock root's tree to another once, through a
+# latch open on the low phase of the scan clock.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where the scan chain crosses between clock trees"
+
+# Clock-domain crossings
+# Synthesis merges a Gray count's top bit with the binary count's, so the
+# binary register names stand for that bit.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_fifo.u_fifo.read_gray", "u_core.u_rx_fifo.u_fifo.write_gray", "u_core.u_rx_fifo.u_fifo.write_binary[4]",
+        "u_core.u_tx_link.u_fifo.read_gray", "u_core.u_tx_link.u_fifo.write_gray", "u_core.u_tx_link.u_fifo.write_binary[5]"]
+reason = "FIFO pointers in Gray code, one bit changing per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_link.drop_gray", "u_core.u_rx_link.drop_binary[2]", "u_core.u_rx_link.overflow_toggle"]
+reason = "drop count in Gray code and an overflow toggle, read on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_mbist.bist_done", "u_core.u_mbist.bist_fail"]
+reason = "BIST result for the TAP; the fail bits settle a core cycle before done rises and stay until the next run"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_regs.datapath_reset", "u_core.u_regs.link_reset",
+        "u_core.u_rx_fifo.u_fifo.read_alive", "u_core.u_rx_fifo.u_fifo.write_alive",
+        "u_core.u_tx_link.u_fifo.read_alive", "u_core.u_tx_link.u_fifo.write_alive"]
+reason = "asynchronous reset requests and the FIFOs' reset handshake, each released through a reset synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_tx_link.u_fifo.rows[*].row_data"]
+to = ["u_core.u_tx_link.tx_data", "u_core.u_tx_link.tx_frame"]
+reason = "tx FIFO storage, read on link_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_fifo.u_fifo.rows[*].row_data"]
+reason = "rx FIFO storage, read on core_clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_tx_link.tx_data[29]"]
+to = ["u_core.u_test.u_tap.tdo"]
+reason = "last flop of the scan chain into TDO; it shifts only under the SCAN instruction, when tck clocks every flop"
