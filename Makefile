@@ -8,8 +8,9 @@ export TMPDIR := /tmp
 include flow/flow.mk
 include flow/test.mk
 include flow/checks.mk
+include flow/gds.mk
 
-.PHONY: test function cases model-check unit
+.PHONY: test function cases model-check unit signoff
 
 # CI: the function checks and the flow through global placement run side by side
 test:
@@ -31,3 +32,16 @@ unit:
 	bash tests/unit/run_control.sh
 	bash tests/unit/run_core.sh
 	bash tests/unit/detector.sh
+
+# Every result from a clean checkout: layout to GDS, hand-off views, sign-off
+# and our own checks. It takes hours and runs outside CI. Sign-off and each
+# check run even where an earlier one fails, and make fails at the end.
+signoff: flow-final flow-gds flow-views
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff/mdet_chip -j $(JOBS) || status=1; \
+	$(MAKE) scan-sim SCAN_DATABASE=build/flow/6_final.odb || status=1; \
+	$(MAKE) reset-check RESET_NETLIST=build/scan/netlists/6_final.v || status=1; \
+	$(MAKE) idle-power || status=1; \
+	$(MAKE) check-layout check-floorplan || status=1; \
+	$(MAKE) flow-drc || status=1; \
+	exit $$status

@@ -1049,8 +1049,11 @@ levels serve up to 4,096 sinks and five up to 32,768.
    * - Cells in all
      - 2.1
 
-That leaves about 1.4 ns for wire across the core. The clock tree stage
-gives the real figure.
+That leaves about 1.4 ns for wire across the core. The first tree came out at
+4.23 ns (``runs/clock_tree.rst``). Pad, mux and the wire to the core's centre
+took 1.47 ns, and the longest branches pass a second gate below the root
+gates (the slot gates of the noise tracker and the detector, and the tx FIFO
+rows), which this estimate does not have.
 
 Spare cells and decap
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1090,13 +1093,20 @@ Status
    * - Item
      - State
    * - Synthesized cell count
-     - 121,490 cells without buffers and ties at K = 4, above the plan and
-       the specification's ceiling (R21); the placement run of
-       ``runs/timing_fixes.rst``
-   * - Placed setup slack, slow corner
-     - func and bist -0.188 ns against the -0.43 ns allowed at placement,
-       same run
+     - 121,830 cells without buffers and ties at K = 4, above the plan and
+       the specification's ceiling of 96,000 (R21)
+   * - Setup slack, slow corner
+     - func -1.87 ns at global route with the flow's parasitics, before the
+       ECO on the routed database (``runs/global_route.rst``)
+   * - Output link hold
+     - -2.15 ns at the fast corner alone; the port registers need a
+       falling-edge launch (``runs/output_link.rst``)
+   * - core_clk insertion
+     - 4.23 ns against 3.5 ns at the slow corner (``runs/clock_tree.rst``)
    * - K
      - 4, kept (see Detection)
    * - RTL freeze
-     - Not declared
+     - Declared at commit 5c23968, whose RTL is that of f73cc9d. A later
+       RTL change needs a reason from a run record, a review finding or a
+       failing test. The first one due is the falling-edge launch of the
+       output link's port registers.

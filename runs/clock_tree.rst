@@ -54,3 +54,7 @@ missed by 0.73 ns: pad and root mux take 1.27 ns, the wire from the centre
 to the noise tracker's tree 0.7 ns, and its slot gate 0.4 ns. Only one gate
 level was planned, so the slot gates of the noise tracker, the detector and
 the tx FIFO rows are the next thing to move if the tree is built again.
+
+The runs table gives -6.219 ns of hold for the first tree. That figure is
+the output link read with both corners loaded, which mixes the slow
+corner's forwarded clock with the fast corner's data (`runs/output_link.rst`).

@@ -70,5 +70,15 @@ pass after 15 minutes, so it was stopped. Setup and hold repair moved to the
 ECO stage on the routed database (`flow/eco.tcl`), with extracted
 parasitics.
 
-Not done in this run: detailed route, the ECO, GDS, and sign-off's own
-timing with extracted parasitics.
+Detailed route (`flow/detail_route.tcl`, 12 threads) took 13 minutes for
+pin access and reached 30% of its first pass after another 17 minutes, with
+4,364 violations open at that point, 7.6 GB in use. It was stopped there,
+so the ECO, GDS and sign-off's own timing with extracted parasitics have not
+run. At this rate the first pass takes about an hour.
+
+Sign-off's checks that need no routing were run on this database with its
+nets renamed as the detailed-route stage does (`-D layout=5_2_grt_named`):
+gatesim passed all 24 items (the twelve runs on files.synth and on this
+netlist, 1,952 s), structure passed once the lockup latch was listed, and
+crossings passed once the FIFO pointers, status bits, reset requests and
+FIFO storage were listed as crossings.

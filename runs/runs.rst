@@ -90,3 +90,39 @@ standard-cell area in mm2 at the stage reached.
      - not run
      - 1.95
      - timing_fixes.rst
+   * - Clock trees, repeaters every 100 um
+     - clock tree
+     - -2.806
+     - -23.3
+     - -6.219
+     - not run
+     - not run
+     -
+     - clock_tree.rst
+   * - Clock trees from buffered root cells
+     - clock tree
+     - -1.19
+     - -8.47
+     - 0.03
+     - not run
+     - not run
+     -
+     - clock_tree.rst
+   * - Global route, scan inputs at 0 ns
+     - global route
+     - -5.98
+     - -343.81
+     - -0.14
+     - 0
+     - not run
+     -
+     - global_route.rst
+   * - Global route
+     - global route
+     - -1.87
+     - -364.39
+     - -0.11
+     - 0
+     - not run
+     - 2.38
+     - global_route.rst

@@ -17,6 +17,12 @@ models="$cells/sg13g2_stdcell.v $cells/sg13g2_udp.v $pads/sg13g2_io.v
 rm -rf "$work"
 mkdir -p "$work"
 
+# Bond pads
+# A placed netlist holds the ring's bond pads, which have no logic and no model
+# in the kit's I/O library.
+echo 'module bondpad_70x70 (pad); input pad; endmodule' > "$work/bondpad.v"
+models="$models $work/bondpad.v"
+
 for tool in iverilog vvp yosys python3; do
   if ! command -v $tool > /dev/null; then
     echo "RESET FAIL $tool is not installed"

@@ -25,9 +25,8 @@ fi
 case $input in
   *.odb)
     netlist=$work/netlist.v
-    echo "read_db $input
-write_verilog $netlist" > "$work/write_netlist.tcl"
-    if ! openroad -exit -no_init "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1; then
+    if ! NETLIST_DATABASE=$input NETLIST_FILE=$netlist openroad -exit -no_init scripts/write_netlist.tcl \
+        > "$work/write_netlist.log" 2>&1; then
       echo "SCAN FAIL no netlist from $input, see $work/write_netlist.log"
       exit 2
     fi ;;
@@ -54,12 +53,54 @@ fi
 chain_length=$(grep -E '^ *sg13g2_sdf' "$netlist" | grep -v -E 'u_core/u_(test|clock_reset)/' | wc -l)
 echo "scan flops expected on the chain: $chain_length"
 
+# Capture probes
+# One chain flop on every distinct clock net, so that each gated branch and,
+# after clock tree synthesis, each leaf net of the trees is watched.
+if ! python3 - "$netlist" "$work/scan_probes.svh" > "$work/probes.log" 2>&1 <<'EOF'
+import re
+import sys
+
+netlist, header = sys.argv[1], sys.argv[2]
+text = open(netlist).read()
+cell = re.compile(r'^\s*(sg13g2_sdf\w+)\s+(\\\S+|\w+)\s*\((.*)\Z', re.S)
+clock_pin = re.compile(r'\.CLK\(\s*(\\\S+\s|[\w\[\]]+)\s*\)')
+probes = {}
+for statement in text.split(';'):
+    match = cell.match(statement)
+    if not match:
+        continue
+    name = match.group(2).lstrip('\\')
+    if re.search(r'u_core/u_(test|clock_reset)/', name):
+        continue
+    clock = clock_pin.search(match.group(3))
+    if not clock:
+        sys.exit(f'no clock on {name}')
+    probes.setdefault(clock.group(1).strip(), name)
+if not probes:
+    sys.exit('no chain flops found')
+
+names = list(probes.values())
+with open(header, 'w') as out:
+    out.write(f'localparam int PROBE_COUNT = {len(names)};\n')
+    for pin, vector in (('CLK', 'probe_clock'), ('SCE', 'probe_enable')):
+        refs = ',\n  '.join(f'dut.\\{name} .{pin}' for name in reversed(names))
+        out.write(f'wire [PROBE_COUNT-1:0] {vector} = {{\n  {refs}\n}};\n')
+    quoted = ',\n  '.join('"' + name.replace('\\', '\\\\') + '"' for name in names)
+    out.write(f'string probe_name [PROBE_COUNT] = \'{{\n  {quoted}\n}};\n')
+print(f'{len(names)} clock nets probed')
+EOF
+then
+  echo "SCAN FAIL no capture probes, see $work/probes.log"
+  exit 2
+fi
+cat "$work/probes.log"
+
 # Build and run
 # Unoptimized C++ builds in half the time, and the run still takes under two
 # minutes at 186,000 cells.
 start=$(date +%s)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-    -j "$threads" --top-module scan_shift_tb -Mdir "$work/obj" -CFLAGS -O0 \
+    -j "$threads" --top-module scan_shift_tb -Mdir "$work/obj" -CFLAGS -O0 -I"$work" \
     tb/scan_shift_tb.sv tb/scan_shift_cells.v "$work/cells.v" "$netlist" \
     "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
     "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$work/build.log" 2>&1; then

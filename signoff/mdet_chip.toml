@@ -243,3 +243,13 @@ scheme = "other"
 from = ["u_core.u_tx_link.tx_data[29]"]
 to = ["u_core.u_test.u_tap.tdo"]
 reason = "last flop of the scan chain into TDO; it shifts only under the SCAN instruction, when tck clocks every flop"
+
+# Scan stitching
+# The flow connects every flop's scan enable to the TAP's scan_en register and
+# its scan input along the chain, after global placement. No port is added.
+# The hold names the flops' enable pins, since an output pin of the TAP's
+# register is not accepted there.
+[[inserted]]
+hold = { "sg13g2_sdfrbpq_*/SCE" = 0 }
+stage = "layout"
+reason = "scan chains stitched after global placement, enabled only by the TAP's SCAN instruction"

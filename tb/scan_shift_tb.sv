@@ -50,6 +50,28 @@ module scan_shift_tb;
     .jtag_tdo(jtag_tdo)
   );
 
+  // Chain flops watched at their own pins, one on every clock net
+  // scan_probes.svh comes from scripts/scan_shift_sim.sh and defines PROBE_COUNT,
+  // probe_clock, probe_enable and probe_name.
+  `include "scan_probes.svh"
+
+  // Edges with scan_en low are captures and edges with it high are shifts. The
+  // functional clocks stay low for the whole run, so every edge comes from tck.
+  int captures [PROBE_COUNT];
+  int shifts [PROBE_COUNT];
+
+  for (genvar probe = 0; probe < PROBE_COUNT; probe++) begin : watch
+    initial begin
+      captures[probe] = 0;
+      shifts[probe] = 0;
+    end
+
+    always @(posedge probe_clock[probe]) begin
+      if (probe_enable[probe] === 1'b1) shifts[probe]++;
+      else captures[probe]++;
+    end
+  end
+
   // One TCK period
   // TMS and TDI change while TCK is low, and TDO is sampled just before the
   // rising edge, as a tester does.
@@ -139,6 +161,21 @@ module scan_shift_tb;
     tck_cycle(1'b1, 1'b0, tdo);
     tck_cycle(1'b0, 1'b0, tdo);
 
+    // A second, short load that pauses in Pause-DR halfway. Exit1, Pause, Exit2
+    // and Update must not clock the chains.
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    for (int step = 0; step < 8; step++) tck_cycle(step == 7, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+    for (int step = 0; step < 8; step++) tck_cycle(step == 7, 1'b0, tdo);
+    tck_cycle(1'b1, 1'b0, tdo);
+    tck_cycle(1'b0, 1'b0, tdo);
+
     // Each bit must leave exactly chain_length shifts after it entered
     for (int position = chain_length; position < stream.size(); position++) begin
       if (seen[position] !== stream[position - chain_length]) begin
@@ -156,6 +193,44 @@ module scan_shift_tb;
         $display("first one out after %0d shifts, chain length %0d",
                  position - (chain_length + 16), chain_length);
         break;
+      end
+    end
+
+    // Exactly one capture edge per load at every probed flop
+    begin
+      int loads;
+      int shifts_expected;
+      int capture_low;
+      int capture_high;
+      int shift_low;
+      int shift_high;
+      int wrong;
+      loads = 2;
+      shifts_expected = stream.size() + 16;
+      capture_low = captures[0];
+      capture_high = captures[0];
+      shift_low = shifts[0];
+      shift_high = shifts[0];
+      wrong = 0;
+      for (int probe = 0; probe < PROBE_COUNT; probe++) begin
+        capture_low = (captures[probe] < capture_low) ? captures[probe] : capture_low;
+        capture_high = (captures[probe] > capture_high) ? captures[probe] : capture_high;
+        shift_low = (shifts[probe] < shift_low) ? shifts[probe] : shift_low;
+        shift_high = (shifts[probe] > shift_high) ? shifts[probe] : shift_high;
+        if (captures[probe] != loads || shifts[probe] != shifts_expected) begin
+          wrong++;
+          if (wrong <= 10) begin
+            $display("SCAN FAIL capture edges: %s saw %0d captures and %0d shifts in %0d loads, expected %0d and %0d",
+                     probe_name[probe], captures[probe], shifts[probe], loads, loads, shifts_expected);
+          end
+        end
+      end
+      $display("SCAN CAPTURE %0.2f to %0.2f capture edges per load (%0d to %0d in %0d loads) and %0d to %0d shift edges at each of %0d probed flops",
+               real'(capture_low) / loads, real'(capture_high) / loads, capture_low, capture_high, loads,
+               shift_low, shift_high, PROBE_COUNT);
+      if (wrong > 0) begin
+        $display("SCAN FAIL capture edges wrong at %0d of %0d probed flops", wrong, PROBE_COUNT);
+        errors += wrong;
       end
     end
 

@@ -10,51 +10,68 @@ LLRs and returns them over a 32-bit link. Around the detector it tracks the
 noise of every carrier and stream, combines copies in the robust modes and
 estimates a tone map that the host reads over SPI.
 
-<img src="runs/placement.png" width="360" alt="Placed mdet_chip">
+<img src="runs/global_route.png" width="360" alt="Globally routed mdet_chip">
 
-The picture is the placed design of commit aa9217b (`runs/timing_fixes.rst`): four rows of SRAMs along the north and south edges, the datapath between them, and the pad ring.
+The picture is the globally routed design of commit c10d59b (`runs/global_route.rst`): four rows of SRAMs along the north and south edges, the datapath, spare cells and decap between them, and the pad ring.
 
 ## Status
 
-The RTL, its testbench, the constraints and the flow through placement are in
-place. The design is not signed off: it has not been taken past placement, and
-the figures below that need a routed layout are open.
+The design is not signed off. The RTL is frozen, and the flow has taken it
+through clock trees, global routing, antenna repair and decap. Detailed
+routing had not finished when this state was committed, so there is no routed
+database, GDS or full sign-off run yet.
 
 Closed in this state of the repository:
 
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`) and the review table (`doc/design_review.rst`, findings R1 to R22 and the second-review cases S1 to S6).
 - The bit-accurate model and the twelve bench cases it writes.
-- The whole RTL at full size, K = 4, and the self-checking chip testbench. `signoff run --only lock,design,bench,mutants` passes: all twelve runs, 30 of 30 mutants over all modules and 17 of 20 in control logic.
-- Constraints for the four modes, the synthesis recipe, our floorplan, power grid, global placement, scan stitching and placement stages, and the early sign-off run (lock, constrained, sdc and exceptions pass).
+- The whole RTL at full size, K = 4, and the self-checking chip testbench. `make function` passes lock, design, bench, mutants (30 of 30 over all modules, 17 of 20 in control logic) and coverage (100% of lines and of branches), and CI runs it.
+- RTL freeze (below).
+- Flow stages from synthesis to the hand-off views: floorplan, power grid, global placement, scan stitching, placement, spare cells, clock trees, hold repair in each mode, global route with antenna diodes at the macros, antenna repair, decap, detailed route, timing ECO, filler and views (`flow/`).
+- Our own layout checks on the globally routed database (`make check-layout`): decap 91.6% of free row space, 2,976 spare cells in 248 groups (2.03% of logic instances) with the worst cell 186.8 um from a group, utilization 57.9%.
+- Our own netlist checks on the clock-tree database (`make scan-sim`, `make reset-check`, `make idle-power`): 53,184 shifts through the chain of 13,280 flops from the TAP with exactly one capture edge per load, no control output unknown after reset, and idle standard-cell power 6.9% of the full-band workload's (11.4 mW against 164.5 mW, slow corner). Each check fails on its bad input in `tests/cases/`.
+- Sign-off's checks that need no routing, on the globally routed database: gatesim (all twelve runs on files.synth and on that netlist, from random and all-ones starts), structure and crossings pass. MBIST from the TAP on all twelve macros is the bench's `mbist` run, which gatesim runs on both netlists.
 
 Open, and why:
 
-- Setup at placement: func and bist meet the placement target (WNS -0.188 ns against -0.43 ns) but not yet zero; the last paths lie in `cand_select`. Sign-off needs zero slack after routing, at both corners.
-- Size: the synthesized netlist holds 121,490 cells without buffers and ties, against the specification's planned 64,000 (sign-off accepts 1.5 times that). K stays at 4, since a shorter list would still leave about twice the ceiling and the plan calls for a new size estimate instead (finding R21). IHP SG13G2 has no full-adder cell, so the exact arithmetic of the detector maps to many small gates.
-- Everything after placement: clock trees, routing, ECO, GDS, fill, DRC, LVS, the full sign-off run, IR drop, idle power, insertion delay, decap and spare cells. None of these has been run, so the design is not signed off.
-- The output link's budget against the forwarded tx_clk can only be judged with propagated clocks. With ideal clocks at placement the forwarded clock carries no pad delay yet, and the worst output pin reads -0.12 ns.
-- Scan: one chain of 13,261 flops is stitched through the TAP with one lockup latch (`flow/scan.tcl`). `make scan-sim` (shift through the chain from the TAP) and `make reset-check` (four-state reset check in Icarus) passed on the database and netlist of an earlier run, not yet on this one. The capture count of R5 and S3 is checked only in a unit bench so far.
-- Three control-logic mutants survive (two stage-valid bits in `noise_track` and a host-read capture in `copy_comb`); we believe none can change an output, but that is not proved.
-- Coverage is not yet in CI (it passed once on an earlier RTL); RTL freeze is not declared.
+- Detailed routing, the ECO, GDS with seal ring and fill, and `signoff run` in every mode have not run to the end. The next run starts from `build/flow/5_2_grt.odb` with `make flow-final flow-gds`.
+- Setup: at global route, func misses by up to 1.87 ns (TNS -364 ns), mostly on the MBIST data pins of the SRAMs and the channel-store read paths, after the 4,016 antenna diodes at the macros. Repair at global route did not finish its first pass in 15 minutes, so it moved to the ECO stage on the routed database (`runs/global_route.rst`).
+- Output link hold: the data leaves 1.1 to 1.3 ns before the forwarded tx_clk instead of 1.0 ns after it, at both corners, and delay cells cannot close it (`runs/output_link.rst`). The fix is a falling-edge launch of the 34 port registers, the first RTL change after freeze.
+- core_clk insertion is 4.23 ns against 3.5 ns at the slow corner (`runs/clock_tree.rst`). The longest branches run through the slot gates below the root gates, which the plan did not have.
+- Size: the synthesized netlist holds 121,830 cells without buffers and ties, against the ceiling of 96,000 (finding R21).
+- Three control-logic mutants survive (two stage-valid bits in `noise_track` and a host-read capture in `copy_comb`). We believe none can change an output, but that is not proved.
+- The GDS stage (`flow/gds.mk`: stream-out, seal ring, fill in tiles, density with the kit's deck) has only run on the placed database, where the density check still finds 3 markers (AFil.g2, GFil.g). It has not run on a routed layout.
+- equiv: with the scan enables held at 0, 1 of 13,390 registers differs on the globally routed netlist, the TAP's tdo, whose SCAN input becomes the chain's end only at layout.
+
+## RTL freeze
+
+The RTL was frozen at commit 5c23968 (the RTL of f73cc9d; the bench and model
+changed after it). A later RTL change needs a reason from a report, a review
+finding or a failing test. The first such change is the falling-edge launch of
+the output link's port registers, for the hold miss in `runs/output_link.rst`.
 
 ## Targets against results
 
-Figures come from commit aa9217b. Bench figures are from `signoff run signoff/mdet_chip.toml --only lock,design,bench,mutants` in the CI run of commit 19462a4, whose RTL is that of aa9217b; placement figures from `make flow-place flow-timing` (run record `runs/timing_fixes.rst`), slow corner, 5% derates, uncertainty and ideal clocks. "Not run" means no figure exists yet.
+Bench figures come from `make function` on commit 5c23968. Layout figures come
+from the run of commit c10d59b (`runs/global_route.rst`; its clock-tree stage
+ran before the root buffers' nets got names of their own): slow corner, 5%
+derates, uncertainty, propagated clocks, placement or global-route parasitics
+from the flow, not sign-off's extraction. "Not run" means no figure exists yet.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| core_clk in func and bist, slow corner | 8.695 ns, WNS >= 0 at sign-off (>= -0.43 ns at placement) | func -0.188 ns, bist -0.188 ns at placement | placement run |
-| tck in scan shift | 50 ns | +9.023 ns of slack at placement | placement run |
-| Latency, carrier in to first LLR out | at most 40 core cycles | 36 to 37 cycles | bench, every run without copies |
+| core_clk in func and bist, slow corner | 8.695 ns, WNS >= 0 at sign-off | func -1.87 ns at global route, before the ECO | flow, global route |
+| tck in scan shift | 50 ns | +6.38 ns after scan hold repair (all modes' clocks) | flow, clock tree |
+| Latency, carrier in to first LLR out | at most 40 core cycles | 36 to 37 cycles | bench |
 | Throughput, full-band 256-QAM | at least 48,500 carriers/ms | 49,896 carriers/ms | bench run `workload` |
-| Synthesized size | 64,000 cells planned | 121,490 cells, K = 4 | synthesis of the placement run |
+| Synthesized size | 64,000 cells planned, 96,000 allowed | 121,830 cells, K = 4 | `signoff run --only size` |
 | Static IR drop at 1.25x full-band power | 2% per rail (1.6% at the workload) | not run | |
-| Idle standard-cell power | at most 15% of the full-band load | not run | |
-| core_clk insertion from its pad | at most 3.5 ns | not run (no clock tree yet) | |
-| Decap | at least half of free row space | not run | |
-| Spare cells | about 2% of instances, each cell within 250 um of a group | not run | |
-| Fill | foundry density windows on every layer | not run | |
-| Hold, slow and fast corners | 0.05 ns uncertainty | not run | |
+| Idle standard-cell power | at most 15% of the full-band load | 6.9% (11.4 of 164.5 mW) | `make idle-power`, clock-tree database, slow corner |
+| core_clk insertion from its pad | at most 3.5 ns | 4.23 ns (2.90 ns shortest), missed | `make check-layout`, clock-tree database |
+| Decap | at least half of free row space | 91.6% | `make check-layout`, global route |
+| Spare cells | about 2% of instances, each cell within 250 um of a group | 2.03%, worst 186.8 um | `make check-layout`, global route |
+| Fill | foundry density windows on every layer | not run on a routed layout; 3 density markers on the placed one | `make flow-gds` |
+| Hold, slow and fast corners | 0.05 ns uncertainty | -0.11 ns at global route; output link -2.15 ns (fast corner alone) | flow |
 
 ## Layout of the repository
 
@@ -83,9 +100,12 @@ packages that it uses.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI (about 23 minutes on 15 cores): sign-off's lock, design, bench and mutants checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
-| `make function` | `signoff run signoff/mdet_chip.toml --only lock,design,bench,mutants` |
+| `make test` | The test command, run by CI (about 25 minutes on 15 cores): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
+| `make function` | `signoff run signoff/mdet_chip.toml --only lock,design,bench,mutants,coverage` |
+| `make signoff` | Every result from a clean checkout: the flow to GDS, the hand-off views (`build/views/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), `signoff run` and our own checks; hours, outside CI |
 | `make ci-flow` | Synthesis to global placement, constraint checks, floorplan check and `signoff run --early` |
 | `make flow-place` / `make flow-timing` | Full placement and slack in every mode |
+| `make flow-cts` / `flow-grt` / `flow-route` / `flow-final` / `flow-gds` | Clock trees and hold repair, global route, detailed route, ECO and fill, GDS |
+| `make check-layout` / `scan-sim` / `reset-check` / `idle-power` | Our own checks; each has a `-case` target that must fail on its bad input |
 | `make cases` / `make model-check` | Regenerate the bench vectors; the model's own checks |
 | `make unit` | Unit benches of the RTL blocks |
