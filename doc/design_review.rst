@@ -47,8 +47,8 @@ top-level testbench, and runs marked "not yet run" are future work.
        finished.
      - A gate's enable also has a pending host access term and
        ``bist_mode``. MBIST is on the always-on branch.
-     - bench run host_access, bench run mbist, gate-level BIST simulation
-       (not yet run)
+     - bench run host_access, bench run mbist, and the mbist run on the
+       synthesized and globally routed netlists (sign-off gatesim)
    * - R4
      - high
      - In scan shift the reset synchronizers and the register reset bits were
@@ -58,7 +58,8 @@ top-level testbench, and runs marked "not yet run" are future work.
      - In test mode reset pins are held inactive and register resets masked.
        Root mux select and gate test enables come straight from the TAP
        register, and the TAP side stays off the chains.
-     - gate-level scan shift simulation through every chain (not yet run)
+     - gate-level scan shift through the chain of 13,280 flops on the
+       clock-tree database (``make scan-sim``); final netlist not yet run
    * - R5
      - high
      - scan_en decoded from Shift-DR reached chain flops about 2 ns after its
@@ -66,7 +67,9 @@ top-level testbench, and runs marked "not yet run" are future work.
        near the TAP shifted when they should capture. Case analysis hid it.
      - scan_en comes from a flop on the falling edge of tck. scan_capture
        leaves scan_en free so that its paths are timed.
-     - timing in scan_capture, gate-level capture simulation (not yet run)
+     - timing in scan_capture, one capture edge per load at 2,451 flops on
+       the clock-tree database (``make scan-sim``); signed-off timing not
+       yet run
    * - R6
      - high
      - A row of three 784.48 um macros with two 80 um gaps is 2,513 um wide,
@@ -162,7 +165,8 @@ top-level testbench, and runs marked "not yet run" are future work.
      - Spare groups on a 350 um grid leave every cell within 247.5 um in a
        straight line but 350 um by Manhattan distance.
      - Groups on a grid of at most 250 um over the logic areas.
-     - spare-cell distance script on the final database (not yet run)
+     - ``make check-layout`` on the globally routed database: worst cell
+       186.8 um from a group; final database not yet run
    * - R19
      - low
      - Noise is kept per rotated row, so a new preamble with another Q
@@ -195,7 +199,8 @@ top-level testbench, and runs marked "not yet run" are future work.
        edge with scan_en low.
      - tck reaches the chains through a gate enabled only in Capture-DR and
        Shift-DR, which leaves one capture edge per load.
-     - bench run scan_exit, gate-level scan capture simulation (not yet run)
+     - bench run scan_exit, one capture edge per load at gate level on the
+       clock-tree database (``make scan-sim``)
    * - S4
      - medium
      - Slicer residual saturation. For 256-QAM a uniform slicer error gives
