@@ -21,9 +21,9 @@ def fail(message):
 
 # Fill patterns
 # A pattern is a list of (layer, datatype, box) drawn at a pitch. Activ and
-# GatPoly fill share one pattern: three poly bars cross each Activ box and
-# reach 0.25 um beyond it (GFil.j asks 0.18 um), as in the kit's own fill.
-# The top bar also covers the box's upper edge, by 0.4 um.
+# GatPoly fill share one pattern, two poly bars beside each Activ box. The kit's
+# LVS joins fill to Activ and GatPoly, so poly fill that crossed Activ fill
+# would come out as transistors.
 def pattern(pitch_x, pitch_y, *shapes):
     return {"pitch": (pitch_x, pitch_y), "shapes": list(shapes)}
 
@@ -32,9 +32,8 @@ def box(number, size, pitch):
     return pattern(pitch[0], pitch[1], (number, 22, (0.0, 0.0, size[0], size[1])))
 
 
-FEOL_PATTERN = pattern(5.0, 5.0, (1, 22, (0.0, 0.0, 3.6, 4.0)),
-                       (5, 22, (-0.25, 0.3, 3.85, 1.1)), (5, 22, (-0.25, 1.95, 3.85, 2.75)),
-                       (5, 22, (-0.25, 3.6, 3.85, 4.4)))
+FEOL_PATTERN = pattern(5.0, 5.0, (1, 22, (0.0, 0.0, 1.8, 4.1)),
+                       (5, 22, (2.3, 0.0, 3.05, 4.1)), (5, 22, (3.9, 0.0, 4.65, 4.1)))
 FEOL_SMALL = box(1, (1.6, 1.6), (2.5, 2.5))
 
 # Metal fill is chosen per tile from boxes of one pitch, so that the tile's
