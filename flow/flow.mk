@@ -2,6 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
+# Detailed route and the ECO's reroute: pinned apart, as their own count
+ROUTE_THREADS ?= 12
 FLOW_BUILD = build/flow
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/mdet_chip/base
 ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/mdet_chip/base
@@ -77,11 +79,11 @@ $(FLOW_BUILD)/5_2_grt.odb: $(FLOW_BUILD)/5_1_cts.odb flow/global_route.tcl
 	$(STAGE_TIMER) $(FLOW_STAGE)=flow/global_route.tcl RUN_LOG_NAME_STEM=5_2_grt
 
 $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_grt.odb flow/detail_route.tcl
-	$(STAGE_TIMER) $(FLOW_STAGE)=flow/detail_route.tcl RUN_LOG_NAME_STEM=5_3_route
+	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/detail_route.tcl RUN_LOG_NAME_STEM=5_3_route
 
 # ECO and final views
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl
-	$(STAGE_TIMER) $(FLOW_STAGE)=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_4_eco.odb flow/final.tcl
 	$(STAGE_TIMER) $(FLOW_STAGE)=flow/final.tcl RUN_LOG_NAME_STEM=6_final FINAL_INPUT=$<

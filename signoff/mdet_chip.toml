@@ -249,7 +249,10 @@ reason = "last flop of the scan chain into TDO; it shifts only under the SCAN in
 # its scan input along the chain, after global placement. No port is added.
 # The hold names the flops' enable pins, since an output pin of the TAP's
 # register is not accepted there.
+# The chain's end replaces the RTL's tie-low at the one TAP pin that
+# flow/scan.tcl rewires (scan_out in build/flow/reports/scan_chains.rpt); held at the
+# RTL's 0, so that tdo is compared as the RTL has it.
 [[inserted]]
-hold = { "sg13g2_sdfrbpq_*/SCE" = 0 }
+hold = { "sg13g2_sdfrbpq_*/SCE" = 0, "u_core/u_test/u_tap/_464_/A1" = 0 }
 stage = "layout"
-reason = "scan chains stitched after global placement, enabled only by the TAP's SCAN instruction"
+reason = "scan chains stitched after global placement, enabled only by the TAP's SCAN instruction; the chain's end drives the TAP's TDO mux in place of the RTL's tied-low scan_data_out"

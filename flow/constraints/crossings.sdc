@@ -50,5 +50,9 @@ set_false_path -hold -to [get_pins {u_core/u_test/u_status_sync/meta*/D}]
 # rst_n and the link_reset and datapath_reset bits assert these resets
 # asynchronously, and the synchronizer retimes the release to its own clock.
 set_max_delay 8.695 -ignore_clock_latency -to [get_pins {u_core/u_clock_reset/u_link_sync/*/RESET_B u_core/u_clock_reset/u_link_count_sync/*/RESET_B u_core/u_clock_reset/u_fifo_link_sync/*/RESET_B u_core/u_clock_reset/u_tck_sync/*/RESET_B}]
+# rst_n's input delay is counted from core_clk's mean register clock, which
+# -ignore_clock_latency keeps, and would leave 0.7 ns inside the chip. From
+# the port the bound counts the synchronizer's clock latency too.
+set_max_delay 8.695 -from [get_ports rst_n] -to [get_pins {u_core/u_clock_reset/u_link_sync/*/RESET_B u_core/u_clock_reset/u_link_count_sync/*/RESET_B u_core/u_clock_reset/u_fifo_link_sync/*/RESET_B u_core/u_clock_reset/u_tck_sync/*/RESET_B}]
 # No removal check on the link_clk and tck reset synchronizers
 set_false_path -hold -to [get_pins {u_core/u_clock_reset/u_link_sync/*/RESET_B u_core/u_clock_reset/u_link_count_sync/*/RESET_B u_core/u_clock_reset/u_fifo_link_sync/*/RESET_B u_core/u_clock_reset/u_tck_sync/*/RESET_B}]
