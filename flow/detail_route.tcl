@@ -15,19 +15,13 @@ foreach net [$block getNets] {
   }
 }
 
-set route_args [list -output_drc build/flow/reports/5_3_route_drc.rpt \
-  -droute_end_iter 64 -drc_report_iter_step 10 -or_seed 42 -verbose 1]
-detailed_route {*}$route_args
+detailed_route -output_drc build/flow/reports/5_3_route_drc.rpt \
+  -droute_end_iter 64 -drc_report_iter_step 10 -or_seed 42 -verbose 1
 
-# Antenna repair
-# Each round costs the router's early passes again, so two rounds at most.
-for {set round 0} {$round < 2} {incr round} {
-  if {![check_antennas]} {
-    break
-  }
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  detailed_route {*}$route_args
-}
+# Antennas are counted here and repaired in the ECO stage, which routes
+# again in any case. The decap leaves no free site for a diode, so an
+# antenna repair here stopped in detailed placement (DPL-0036) after the
+# whole route.
 check_antennas -report_file build/flow/reports/5_3_antennas.log
 source flow/supplies.tcl
 

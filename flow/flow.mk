@@ -3,7 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
 # Detailed route and the ECO's reroute: pinned apart, as their own count
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 14
 FLOW_BUILD = build/flow
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/mdet_chip/base
 ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/mdet_chip/base
