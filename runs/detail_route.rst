@@ -1,0 +1,45 @@
+Detailed route
+==============
+
+The first complete detailed route started from the globally routed database
+of ``global_route.rst`` (``make flow-route``, 12 threads, seed 42). It
+converged in six iterations, all violations on Metal2 at first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Time
+   * - 0 (initial route)
+     - 34,850
+     - 29.5 min
+   * - 1
+     - 8,652 (Metal2 spacing 5,391, Metal2 short 2,928)
+     - 34.8 min
+   * - 2
+     - 7,018
+     - 25.2 min
+   * - 3
+     - about 3,500 at 70% of the pass
+     - about 18 min
+   * - 4
+     - 19
+     -
+   * - 5
+     - 0
+     -
+
+``check_antennas`` then found 32 nets (35 pins) over the ratio. The stage
+repaired them in the same session, as the stock flow does, but the decap
+placed before routing had taken every free site, so the diodes could not be
+legalized::
+
+   [ERROR DPL-0036] Detailed placement failed.
+   Error: detail_route.tcl, 30 DPL-0036
+
+The stage had not written its database yet, so the route was lost.
+``flow/detail_route.tcl`` now writes the database straight after the route
+and only counts the antennas. The ECO stage removes the decap, repairs the
+antennas from the routed wires, and routes the diodes with its own changed
+nets. The route was started again, at 14 threads.
