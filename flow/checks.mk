@@ -14,8 +14,10 @@ CHECK_RUN = $(ORFS) NUM_CORES=$(CHECK_THREADS) WORK_HOME=$(CURDIR)/$(CHECK_BUILD
 
 # Decap, spare cells, utilization and core_clk insertion
 # Both scripts run even where the first one misses, so that every figure is
-# printed.
-check-layout: $(CHECK_LAYOUT_DATABASE)
+# printed. The database is not a prerequisite: make would rebuild the flow
+# from an older stage whose inputs look newer, and a missing database fails
+# the check.
+check-layout:
 	mkdir -p $(CHECK_BUILD)
 	set -o pipefail; status=0; \
 	CHECK_LAYOUT_DATABASE=$(CHECK_LAYOUT_DATABASE) $(CHECK_OPENROAD) scripts/check_layout.tcl \
@@ -39,7 +41,7 @@ define layout_case
 	grep "$(3)" $(CASE_BUILD)/$(1).log
 endef
 
-check-layout-case: $(CHECK_LAYOUT_DATABASE)
+check-layout-case:
 	mkdir -p $(CASE_BUILD)
 	$(call layout_case,spares_removed,$(CHECK_OPENROAD) scripts/check_layout.tcl,MISS spare cells: 0 )
 	$(call layout_case,decap_removed,$(CHECK_OPENROAD) scripts/check_layout.tcl,MISS decap share 0.0%)

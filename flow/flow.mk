@@ -128,13 +128,14 @@ $(FLOW_BUILD)/reports/global/%.slack: $(FLOW_BUILD)/4_1_global_place.odb flow/ch
 
 # Floorplan and scan targets
 # CHECK_DATABASE is the full placement by default. CI sets the globally placed
-# one, which already holds every macro, pad, blockage and scan flop.
+# one, which already holds every macro, pad, blockage and scan flop. As with
+# check-layout, the database is not a prerequisite.
 CHECK_DATABASE ?= $(FLOW_BUILD)/4_place.odb
-check-floorplan: $(CHECK_DATABASE)
+check-floorplan:
 	$(STAGE_TIMER) env PLACED_DB=$(CHECK_DATABASE) openroad -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 # A flipped macro must fail the floorplan check, and for the right reason
-check-floorplan-case: $(CHECK_DATABASE)
+check-floorplan-case:
 	mkdir -p $(FLOW_BUILD)/cases
 	PLACED_DB=$(CHECK_DATABASE) openroad -exit -no_init tests/cases/flipped_macro/flip_macro.tcl
 	if PLACED_DB=$(FLOW_BUILD)/cases/flipped_macro.odb openroad -exit -no_init scripts/check_floorplan.tcl \

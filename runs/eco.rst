@@ -70,3 +70,34 @@ alone to the global router (``grt::add_net_to_route``) and routes them. On
 the global-route database that routed 318 of 327 changed nets in 83
 seconds, the other guides stayed, and the nets without a guide went from 74
 (pad nets) to 75.
+
+The run on the routed database
+------------------------------
+
+``make flow-eco`` on the second route (14 threads) repaired the 32 antenna
+nets with 52 diodes, and read the extracted parasitics (OpenRCX, both
+corners in one session, func SDC)::
+
+   Before the ECO
+   worst slack max -0.19
+   tns max -1.28
+   worst slack min -0.03
+
+It rebuilt the pattern tree (320 buffers out, 307 in), and three setup
+passes and the hold repair left -0.036 ns on two endpoints and no hold miss.
+The 448 changed nets were routed globally in 41 seconds. The detailed router
+then stopped on wires that the ECO had not changed::
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(697.44, 319.855)
+     end=(1234.56, 318.78), layer Metal3 on net u_pad_jtag_tdo/net64892
+
+96 such errors fell on 82 nets, none of them an antenna net. The routed
+database has no diagonal segment (the DEF of ``6_final`` was searched for
+one), so one of the ECO's steps before the route moved the ends of those
+wires. Extraction alone is not it: a session that only extracted the
+routed database and wrote its DEF left no diagonal segment either. The
+antenna repair, the buffer removal and repair, and the locked legalization
+were not tried one at a time. The final database was
+therefore made from the detailed route without the ECO
+(``FINAL_INPUT=build/flow/5_3_route.odb``), so its 32 antenna nets, its
+setup misses and the pattern chain are still in it.
