@@ -4,14 +4,16 @@ design = "design.json"
 patience = 6
 
 # The layout stage read; -D layout=5_2_grt gives early figures on the
-# globally routed database
+# globally routed database. gds_file can name the filled GDS before its
+# density check has copied it to build/flow.
 [vars]
 layout = "6_final"
+gds_file = "build/flow/6_final.gds"
 
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/$layout.odb"
-gds = "build/flow/6_final.gds"
+gds = "$gds_file"
 
 # Memories: the kit's single-port BIST variants
 [[macro]]
