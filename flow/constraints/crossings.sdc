@@ -57,9 +57,8 @@ set_max_delay 8.695 -from [get_ports rst_n] -to [get_pins {u_core/u_clock_reset/
 # No removal check on the link_clk and tck reset synchronizers
 set_false_path -hold -to [get_pins {u_core/u_clock_reset/u_link_sync/*/RESET_B u_core/u_clock_reset/u_link_count_sync/*/RESET_B u_core/u_clock_reset/u_fifo_link_sync/*/RESET_B u_core/u_clock_reset/u_tck_sync/*/RESET_B}]
 
-# Scan chain entry and the lockup latch
-# Both cross clocks only outside scan shift, where tck clocks every flop.
-# The chain's first scan input takes jtag_tdi (tck), and the link_clk segment
-# starts behind the lockup latch on core_clk (build/flow/reports/scan_chains.rpt).
-set_max_delay 50.0 -ignore_clock_latency -to [get_pins {u_core/u_chan_store/u_bank3_a/bist_read_data\[9\]$_DFF_P_/SCD}]
+# Scan chain lockup latch
+# The link_clk segment starts behind the lockup latch on core_clk
+# (build/flow/reports/scan_chains.rpt). This crosses clocks only outside scan
+# shift, where tck clocks every flop.
 set_max_delay 8.695 -ignore_clock_latency -to [get_pins {u_core/u_tx_link/tx_frame$_DFF_PN0_/SCD}]
