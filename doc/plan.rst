@@ -1096,13 +1096,14 @@ Status
      - 121,830 cells without buffers and ties at K = 4, above the plan and
        the specification's ceiling of 96,000 (R21)
    * - Setup slack, slow corner
-     - func -1.87 ns at global route with the flow's parasitics, before the
-       ECO on the routed database (``runs/global_route.rst``)
+     - func and bist -0.80 ns at sign-off on the detailed route without the
+       ECO (``runs/signoff.rst``)
    * - Output link hold
-     - -2.15 ns at the fast corner alone; the port registers need a
-       falling-edge launch (``runs/output_link.rst``)
+     - -1.74 ns (slow) to -1.57 ns (fast) at sign-off; the port registers
+       need a falling-edge launch (``runs/output_link.rst``)
    * - core_clk insertion
-     - 4.23 ns against 3.5 ns at the slow corner (``runs/clock_tree.rst``)
+     - 3.53 ns against 3.5 ns at the slow corner, extracted parasitics
+       (``runs/signoff.rst``)
    * - K
      - 4, kept (see Detection)
    * - RTL freeze

@@ -126,3 +126,42 @@ standard-cell area in mm2 at the stage reached.
      - not run
      - 2.38
      - global_route.rst
+   * - Detailed route, antenna repair in the same stage
+     - detailed route, lost at DPL-0036
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - detail_route.rst
+   * - Detailed route, 14 threads
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - detail_route.rst
+   * - ECO on the routed database
+     - ECO, stopped at DRT-1010
+     - -0.036 [#eco]_
+     - -0.1
+     - 0.05
+     - 0
+     - not run
+     -
+     - eco.rst
+   * - Final database from the detailed route, sign-off
+     - GDS
+     - -0.801
+     - -20.5
+     - -1.573
+     - 0
+     - see record
+     - 2.38
+     - signoff.rst
+
+.. [#eco] The flow's figures after its repair, with OpenRCX parasitics and
+   placement estimates on the changed nets, before the route that stopped.

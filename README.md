@@ -10,38 +10,48 @@ LLRs and returns them over a 32-bit link. Around the detector it tracks the
 noise of every carrier and stream, combines copies in the robust modes and
 estimates a tone map that the host reads over SPI.
 
-<img src="runs/global_route.png" width="360" alt="Globally routed mdet_chip">
+<img src="runs/final.png" width="360" alt="Routed mdet_chip">
 
-The picture is the globally routed design of commit c10d59b (`runs/global_route.rst`): four rows of SRAMs along the north and south edges, the datapath, spare cells and decap between them, and the pad ring.
+The picture is the final database of commit 42d6bea's route (`runs/signoff.rst`): four rows of SRAMs along the north and south edges, the standard-cell core filled with logic, spare cells and decap between them, and the pad ring.
 
 ## Status
 
-The design is not signed off. The RTL is frozen, and the flow has taken it
-through clock trees, global routing, antenna repair and decap. Detailed
-routing had not finished when this state was committed, so there is no routed
-database, GDS or full sign-off run yet.
+The design is not signed off. The flow has taken the frozen RTL through
+clock trees, global and detailed routing to a GDS with seal ring and fill,
+and `signoff run` has run in all four modes on that database. The ECO stage
+did not finish (its detailed route stopped on DRT-1010, `runs/eco.rst`), so
+the final database is the detailed route with filler, without the ECO's
+antenna and timing repair. Figures below come from that run
+(`runs/signoff.rst`) unless a row says otherwise.
 
 Closed in this state of the repository:
 
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`) and the review table (`doc/design_review.rst`, findings R1 to R22 and the second-review cases S1 to S6).
 - The bit-accurate model and the twelve bench cases it writes.
-- The whole RTL at full size, K = 4, and the self-checking chip testbench. `make function` passes lock, design, bench, mutants (30 of 30 over all modules, 17 of 20 in control logic) and coverage (100% of lines and of branches), and CI runs it.
+- The whole RTL at full size, K = 4, and the self-checking chip testbench. Sign-off's lock, design, bench and coverage (100% of lines and of branches) pass, and CI runs them with the mutants (30 of 30 over all modules, 17 of 20 in control logic).
 - RTL freeze (below).
-- Flow stages from synthesis to the hand-off views: floorplan, power grid, global placement, scan stitching, placement, spare cells, clock trees, hold repair in each mode, global route with antenna diodes at the macros, antenna repair, decap, detailed route, timing ECO, filler and views (`flow/`).
-- Our own layout checks on the globally routed database (`make check-layout`): decap 91.6% of free row space, 2,976 spare cells in 248 groups (2.03% of logic instances) with the worst cell 186.8 um from a group, utilization 57.9%.
-- Our own netlist checks on the clock-tree database (`make scan-sim`, `make reset-check`, `make idle-power`): 53,184 shifts through the chain of 13,280 flops from the TAP with exactly one capture edge per load, no control output unknown after reset, and idle standard-cell power 6.9% of the full-band workload's (11.4 mW against 164.5 mW, slow corner). Each check fails on its bad input in `tests/cases/`.
-- Sign-off's checks that need no routing, on the globally routed database: gatesim (all twelve runs on files.synth and on that netlist, from random and all-ones starts), structure and crossings pass. MBIST from the TAP on all twelve macros is the bench's `mbist` run, which gatesim runs on both netlists.
+- Flow stages from synthesis to the hand-off views (`flow/`). The detailed route converged to no violation in six iterations (`runs/detail_route.rst`).
+- The GDS stage (`make flow-gds`): stream-out, seal ring and fill in tiles. The filled GDS exists (`build/gds/6_final/filled.gds`), but the density check fails on it (below), so the stage does not copy it to `build/flow/6_final.gds`, and the hand-off views, which take that file, were not built.
+- Sign-off on the final database: gatesim (all runs on files.synth and on the final netlist), equiv, structure, crossings, placement, corners, parasitics, sdc and exceptions pass.
+- Our own checks on the final database, each seen to fail on its bad input in `tests/cases/`: idle standard-cell power 6.95% of the full-band workload's (11.45 of 164.67 mW, slow corner), scan shift through the TAP (53,184 shifts through the chain of 13,280 flops, exactly one capture edge per load), no control output unknown after reset on the final netlist, decap 91.6% of free row space, 2,976 spare cells in 248 groups (2.03% of logic instances, worst cell 186.8 um from a group), utilization 57.9%.
 
-Open, and why:
+Open, and why (each has a row in `signoff/pending`):
 
-- Detailed routing, the ECO, GDS with seal ring and fill, and `signoff run` in every mode have not run to the end. The next run starts from `build/flow/5_2_grt.odb` with `make flow-final flow-gds`.
-- Setup: at global route, func misses by up to 1.87 ns (TNS -364 ns), mostly on the MBIST data pins of the SRAMs and the channel-store read paths, after the 4,016 antenna diodes at the macros. Repair at global route did not finish its first pass in 15 minutes, so it moved to the ECO stage on the routed database (`runs/global_route.rst`).
-- Output link hold: the data leaves 1.1 to 1.3 ns before the forwarded tx_clk instead of 1.0 ns after it, at both corners, and delay cells cannot close it (`runs/output_link.rst`). The fix is a falling-edge launch of the 34 port registers, the first RTL change after freeze.
-- core_clk insertion is 4.23 ns against 3.5 ns at the slow corner (`runs/clock_tree.rst`). The longest branches run through the slot gates below the root gates, which the plan did not have.
+- Setup: -0.80 ns in func and bist at the slow corner, 168 of 15,292 endpoints, TNS -20.5 ns. The worst paths run from the MBIST expected-data registers to the fail flags, and the MBIST pattern tree is still the chain that placement built. The ECO rebuilds it and reached -0.036 ns with the flow's extracted parasitics, but did not finish.
+- Output link hold: -1.74 ns (slow), -1.67 ns (typical), -1.57 ns (fast) on the 34 tx ports. The data leaves before the forwarded tx_clk, and delay cells cannot close it (`runs/output_link.rst`). The fix is a falling-edge launch of the port registers, the first RTL change after freeze.
+- Scan hold: -0.036 ns on 10 scan inputs at the fast corner in scan_shift and scan_capture.
+- Clocks: 17 register clock pins in the channel store's bank2_b have a slew of 321 ps at the typical corner (limit 150 ps), and tck reaches 23 of the 90 port registers with a skew of 2.61 ns (limit 1.5 ns) in the scan modes.
+- constrained: jtag_tdi reaches the scan chain's first scan input (tck to core_clk) without a bound in func and bist. A bound of one core period cannot hold a port that arrives 10 ns after tck, and the specification caps max_delay at 8.695 ns. The lockup latch's crossing now has a bound, not yet through sign-off.
+- Antennas: 32 nets over the ratio after detailed route. The ECO repairs them with 52 diodes but did not finish.
+- Electrical: 138 pins over the slew limit at the slow corner (the rx FIFO row clock gates' scan enables, up to 6.9 ns), 58 over the capacitance limit (up to 458 fF), and two clock root buffers with a fanout of 16.
+- Fill: on the routed layout Metal2 reaches 31.8% against 35%, and the 800 um windows miss on Metal2 to Metal5 (65 markers). The tiled fill keeps 0.8 um from every wire and finds too little room between the signal wires. Activ, GatPoly, Metal1 and the top metals pass.
+- core_clk insertion is 3.53 ns against 3.5 ns at the slow corner with extracted parasitics (`make check-layout` on the final database).
 - Size: the synthesized netlist holds 121,830 cells without buffers and ties, against the ceiling of 96,000 (finding R21).
+- rtl: 89 of 13,470 registers of the final netlist differ from the RTL in sign-off's proof, in the second slot of `llr_maxlog` (`first_value[1]`, `slot_pick_s3[1]`), and 6 RTL registers in `noise_track` have no partner. equiv (final against synthesized netlist) and gatesim on both netlists pass, so the difference lies between the RTL and synthesis. It has not been examined yet.
+- Sign-off's routing, macros, grid, power, ir, drc and lvs checks on the final database had not finished when this state was committed. The routing check had already reported Metal2 spacing and width markers in one tile, which the router's own check had not found.
+- The ECO stage: its detailed route stopped with DRT-1010 (non-orthogonal wires on 82 nets that it had not changed). The cause was not found (`runs/eco.rst`).
 - Three control-logic mutants survive (two stage-valid bits in `noise_track` and a host-read capture in `copy_comb`). We believe none can change an output, but that is not proved.
-- The GDS stage (`flow/gds.mk`: stream-out, seal ring, fill in tiles, density with the kit's deck) has only run on the placed database, where the density check still finds 3 markers (AFil.g2, GFil.g). It has not run on a routed layout.
-- equiv: with the scan enables held at 0, 1 of 13,390 registers differs on the globally routed netlist, the TAP's tdo, whose SCAN input becomes the chain's end only at layout.
+- CI takes about 30 minutes against the 20 aimed for.
 
 ## RTL freeze
 
@@ -52,26 +62,27 @@ the output link's port registers, for the hold miss in `runs/output_link.rst`.
 
 ## Targets against results
 
-Bench figures come from `make function` on commit 5c23968. Layout figures come
-from the run of commit c10d59b (`runs/global_route.rst`; its clock-tree stage
-ran before the root buffers' nets got names of their own): slow corner, 5%
-derates, uncertainty, propagated clocks, placement or global-route parasitics
-from the flow, not sign-off's extraction. "Not run" means no figure exists yet.
+Bench figures come from `signoff run` on this commit's RTL, which is the
+frozen RTL. Layout figures come from the final database of the route run
+(`runs/detail_route.rst`, `runs/signoff.rst`): sign-off's own extraction,
+slow, typical and fast corners one at a time, 5% derates, uncertainty and
+propagated clocks, unless the source says otherwise.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| core_clk in func and bist, slow corner | 8.695 ns, WNS >= 0 at sign-off | func -1.87 ns at global route, before the ECO | flow, global route |
-| tck in scan shift | 50 ns | +6.38 ns after scan hold repair (all modes' clocks) | flow, clock tree |
-| Latency, carrier in to first LLR out | at most 40 core cycles | 36 to 37 cycles | bench |
-| Throughput, full-band 256-QAM | at least 48,500 carriers/ms | 49,896 carriers/ms | bench run `workload` |
-| Synthesized size | 64,000 cells planned, 96,000 allowed | 121,830 cells, K = 4 | `signoff run --only size` |
-| Static IR drop at 1.25x full-band power | 2% per rail (1.6% at the workload) | not run | |
-| Idle standard-cell power | at most 15% of the full-band load | 6.9% (11.4 of 164.5 mW) | `make idle-power`, clock-tree database, slow corner |
-| core_clk insertion from its pad | at most 3.5 ns | 4.23 ns (2.90 ns shortest), missed | `make check-layout`, clock-tree database |
-| Decap | at least half of free row space | 91.6% | `make check-layout`, global route |
-| Spare cells | about 2% of instances, each cell within 250 um of a group | 2.03%, worst 186.8 um | `make check-layout`, global route |
-| Fill | foundry density windows on every layer | not run on a routed layout; 3 density markers on the placed one | `make flow-gds` |
-| Hold, slow and fast corners | 0.05 ns uncertainty | -0.11 ns at global route; output link -2.15 ns (fast corner alone) | flow |
+| core_clk in func and bist, slow corner | 8.695 ns, WNS >= 0 at sign-off | -0.80 ns, 168 endpoints, TNS -20.5 ns | `signoff run`, slack |
+| tck in scan shift and capture | 50 ns | setup met; hold -0.036 ns on 10 scan inputs (fast corner) | `signoff run`, slack |
+| Hold, every mode and corner | >= 0 with 0.05 ns uncertainty | output link -1.74 ns (slow) to -1.57 ns (fast) on 34 tx ports; scan -0.036 ns; func and bist register paths met | `signoff run`, slack |
+| Latency, carrier in to first LLR out | at most 40 core cycles | 36 cycles | `signoff run`, bench |
+| Throughput, full-band 256-QAM | at least 48,500 carriers/ms | 49,896 carriers/ms | `signoff run`, bench |
+| Synthesized size | 64,000 cells planned, 96,000 allowed | 121,830 cells, K = 4 | `signoff run`, size |
+| Static IR drop at 1.25x full-band power | 2% per rail (1.6% at the workload) | not finished: the layout group (routing, power, ir) was still running when this state was committed | `signoff run`, ir |
+| Idle standard-cell power | at most 15% of the full-band load | 6.95% (11.45 of 164.67 mW) | `make idle-power`, final database, slow corner |
+| core_clk insertion from its pad | at most 3.5 ns | 3.53 ns (2.43 ns shortest), missed by 30 ps | `make check-layout`, final database, extracted |
+| Decap | at least half of free row space | 91.6% | `make check-layout`, final database |
+| Spare cells | about 2% of instances, each cell within 250 um of a group | 2.03%, worst 186.8 um | `make check-layout`, final database |
+| Fill | foundry density windows on every layer | missed: Metal2 31.8% against 35%, 65 markers (M2.j, M2Fil.h to M5Fil.h); other layers pass | `make flow-gds`, kit density deck |
+| DRC and LVS | clean, no waiver | not finished: drc and lvs were still running when this state was committed | `signoff run`, drc and lvs |
 
 ## Layout of the repository
 
@@ -105,7 +116,7 @@ packages that it uses.
 | `make signoff` | Every result from a clean checkout: the flow to GDS, the hand-off views (`build/views/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), `signoff run` and our own checks; hours, outside CI |
 | `make ci-flow` | Synthesis to global placement, constraint checks, floorplan check and `signoff run --early` |
 | `make flow-place` / `make flow-timing` | Full placement and slack in every mode |
-| `make flow-cts` / `flow-grt` / `flow-route` / `flow-final` / `flow-gds` | Clock trees and hold repair, global route, detailed route, ECO and fill, GDS |
+| `make flow-cts` / `flow-grt` / `flow-route` / `flow-eco` / `flow-final` / `flow-gds` | Clock trees and hold repair, global route, detailed route, antenna and timing ECO, filler, GDS. `flow-final` takes the detailed route unless `FINAL_SOURCE=build/flow/5_4_eco.odb` is given, since the ECO does not finish (`runs/eco.rst`) |
 | `make check-layout` / `scan-sim` / `reset-check` / `idle-power` | Our own checks; each has a `-case` target that must fail on its bad input |
 | `make cases` / `make model-check` | Regenerate the bench vectors; the model's own checks |
 | `make unit` | Unit benches of the RTL blocks |
