@@ -11,7 +11,9 @@ filler stage (``flow/final.tcl``, no filler cell left to place), made with
 ``signoff run signoff/mdet_chip.toml`` then ran in groups side by side, each
 with ``--only``, ``--record`` and a folder of its own, so none of them is a
 sign-off run by itself. The configuration was that of commit 779962d and
-later, with the pending list of this state.
+later, with the pending list of this state. ``runs/signoff.csv`` holds the
+figures that these runs wrote with ``--record``; sign-off writes that file,
+and it is not edited by hand.
 
 Verdicts
 --------
