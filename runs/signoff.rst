@@ -32,6 +32,8 @@ equiv          PASS     scan enables and the TAP's rewired scan-out pin held
 structure      PASS
 crossings      PASS     13 of 13 items
 placement      PASS     [#]_
+grid           PASS     11 of 12 items, the 12th the stale pending row
+power          PASS     4 of 5 items, the 5th the stale pending row
 antenna        open     32 nets, ratios up to 978 against 200
 corners        PASS     [#]_
 parasitics     PASS     [#]_
