@@ -51,7 +51,7 @@ Open, and why (each has a row in `signoff/pending`):
 - Sign-off's routing, macros, ir, drc and lvs checks on the final database had not finished when this state was committed. The routing check had already reported Metal2 spacing and width markers in one tile, which the router's own check had not found.
 - The ECO stage: its detailed route stopped with DRT-1010 (non-orthogonal wires on 82 nets that it had not changed). The cause was not found (`runs/eco.rst`).
 - Three control-logic mutants survive (two stage-valid bits in `noise_track` and a host-read capture in `copy_comb`). We believe none can change an output, but that is not proved.
-- CI takes about 30 minutes against the 20 aimed for.
+- CI takes about 28 to 32 minutes against the 20 aimed for.
 
 ## RTL freeze
 
@@ -111,7 +111,7 @@ packages that it uses.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI (32 minutes on 15 cores in the last check, against the 20 aimed for): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
+| `make test` | The test command, run by CI (28 minutes on 15 cores in the last check, which shared the machine with sign-off runs, against the 20 aimed for): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make function` | `signoff run signoff/mdet_chip.toml --only lock,design,bench,mutants,coverage` |
 | `make signoff` | Every result from a clean checkout: the flow to GDS, the hand-off views (`build/views/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), `signoff run` and our own checks; hours, outside CI |
 | `make ci-flow` | Synthesis to global placement, constraint checks, floorplan check and `signoff run --early` |
