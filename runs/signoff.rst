@@ -34,6 +34,7 @@ crossings      PASS     13 of 13 items
 placement      PASS     [#]_
 grid           PASS     11 of 12 items, the 12th the stale pending row
 power          PASS     4 of 5 items, the 5th the stale pending row
+ir             PASS     VDD 1.41%, VSS 1.25% at the workload's power [#ir]_
 antenna        open     32 nets, ratios up to 978 against 200
 corners        PASS     [#]_
 parasitics     PASS     [#]_
@@ -53,9 +54,7 @@ rtl            open     89 of 13,470 registers differ (below)
 .. [#] 18 of 19 items, the 19th the stale pending row. The kit's
    extraction rules are nominal only, so sign-off takes 1.12 and 0.88 times
    their capacitance for the maximum and minimum RC corners.
-.. [#] 3 of 4 items, the 4th the stale pending row.
 
-Timing
 ------
 
 Slow corner, func and bist::

@@ -32,7 +32,7 @@ Closed in this state of the repository:
 - RTL freeze (below).
 - Flow stages from synthesis to the hand-off views (`flow/`). The detailed route converged to no violation in six iterations (`runs/detail_route.rst`).
 - The GDS stage (`make flow-gds`): stream-out, seal ring and fill in tiles. The filled GDS exists (`build/gds/6_final/filled.gds`), but the density check fails on it (below), so the stage does not copy it to `build/flow/6_final.gds`, and the hand-off views, which take that file, were not built.
-- Sign-off on the final database: gatesim (all runs on files.synth and on the final netlist), equiv, structure, crossings, placement, grid, power, corners, parasitics, sdc and exceptions pass.
+- Sign-off on the final database: gatesim (all runs on files.synth and on the final netlist), equiv, structure, crossings, placement, grid, power, ir, corners, parasitics, sdc and exceptions pass.
 - Our own checks on the final database, each seen to fail on its bad input in `tests/cases/`: idle standard-cell power 6.95% of the full-band workload's (11.45 of 164.67 mW, slow corner), scan shift through the TAP (53,184 shifts through the chain of 13,280 flops, exactly one capture edge per load), no control output unknown after reset on the final netlist, decap 91.6% of free row space, 2,976 spare cells in 248 groups (2.03% of logic instances, worst cell 186.8 um from a group), utilization 57.9%.
 
 Open, and why (each has a row in `signoff/pending`):
@@ -48,7 +48,7 @@ Open, and why (each has a row in `signoff/pending`):
 - core_clk insertion is 3.53 ns against 3.5 ns at the slow corner with extracted parasitics (`make check-layout` on the final database).
 - Size: the synthesized netlist holds 121,830 cells without buffers and ties, against the ceiling of 96,000 (finding R21).
 - rtl: 89 of 13,470 registers of the final netlist differ from the RTL in sign-off's proof, in the second slot of `llr_maxlog` (`first_value[1]`, `slot_pick_s3[1]`), and 6 RTL registers in `noise_track` have no partner. equiv (final against synthesized netlist) and gatesim on both netlists pass, so the difference lies between the RTL and synthesis. It has not been examined yet.
-- Sign-off's routing, macros, ir, drc and lvs checks on the final database had not finished when this state was committed. The routing check had already reported Metal2 spacing and width markers in one tile, which the router's own check had not found.
+- Sign-off's routing, macros, drc and lvs checks on the final database had not finished when this state was committed. The routing check had already reported Metal2 spacing and width markers in one tile, which the router's own check had not found.
 - The ECO stage: its detailed route stopped with DRT-1010 (non-orthogonal wires on 82 nets that it had not changed). The cause was not found (`runs/eco.rst`).
 - Three control-logic mutants survive (two stage-valid bits in `noise_track` and a host-read capture in `copy_comb`). We believe none can change an output, but that is not proved.
 - CI takes about 28 to 32 minutes against the 20 aimed for.
@@ -76,7 +76,7 @@ propagated clocks, unless the source says otherwise.
 | Latency, carrier in to first LLR out | at most 40 core cycles | 36 cycles | `signoff run`, bench |
 | Throughput, full-band 256-QAM | at least 48,500 carriers/ms | 49,896 carriers/ms | `signoff run`, bench |
 | Synthesized size | 64,000 cells planned, 96,000 allowed | 121,830 cells, K = 4 | `signoff run`, size |
-| Static IR drop at 1.25x full-band power | 2% per rail (1.6% at the workload) | not finished: the layout group (routing, power, ir) was still running when this state was committed | `signoff run`, ir |
+| Static IR drop at 1.25x full-band power | 2% per rail (1.6% at the workload) | 1.41% on VDD, 1.25% on VSS at the workload's power, fed at the pads | `signoff run`, ir |
 | Idle standard-cell power | at most 15% of the full-band load | 6.95% (11.45 of 164.67 mW) | `make idle-power`, final database, slow corner |
 | core_clk insertion from its pad | at most 3.5 ns | 3.53 ns (2.43 ns shortest), missed by 30 ps | `make check-layout`, final database, extracted |
 | Decap | at least half of free row space | 91.6% | `make check-layout`, final database |
