@@ -54,7 +54,16 @@ rtl            open     89 of 13,470 registers differ (below)
 .. [#] 18 of 19 items, the 19th the stale pending row. The kit's
    extraction rules are nominal only, so sign-off takes 1.12 and 0.88 times
    their capacitance for the maximum and minimum RC corners.
+.. [#] 3 of 4 items, the 4th the stale pending row.
+.. [#ir] 2 of 3 items, the 3rd the stale pending row. Static drop with
+   ideal supplies at the five supply pads of each rail, the pads' own
+   current left out.
 
+routing, macros, drc and lvs had not finished when this record was
+committed. The routing check had reported Metal2 spacing and width markers
+in one tile, which the router's own check had not found.
+
+Timing
 ------
 
 Slow corner, func and bist::
