@@ -1,31 +1,51 @@
 # Antenna and timing ECO on the routed database
 # Antenna repair, parasitics extracted from the routed wires, setup and hold
-# repair at both corners, and a new route for the nets whose pins changed.
+# repair at both corners, and a new detailed route from the guides.
 #
 # ECO_SETUP_PASSES bounds the setup repair: at global route one unbounded
 # pass did not end in 15 minutes, and the misses left are deep logic that
 # sizing alone cannot close.
 
 source flow/libraries.tcl
-read_db build/flow/5_3_route.odb
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/flow/5_3_route.odb"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "build/flow/5_4_eco.odb"}]
+set eco_name [file rootname [file tail $eco_output]]
+read_db $eco_input
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 source flow/flow_exceptions.sdc
 set block [ord::get_db_block]
-set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 3}]
+set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 8}]
 
-# Extracted parasitics, the same file at both corners (the kit has one
-# rule file). Nets that the repair changes fall back to placement estimates.
-# Removing the fillers upsets the estimator's state (EST-0104), so the
-# fillers go first and are placed again at the end.
-proc load_extracted {name} {
+# Extracted parasitics
+# setRC.tcl gives the cuts 2 ohm, a tenth of the technology LEF's values, so
+# the LEF's cut resistances are set again before extraction. The rule file is
+# nominal, and sign-off derives its slow and fast corners from it with the
+# capacitance scaled by 1.12 and 0.88, so the same scaling goes into each
+# corner's SPEF. Nets that the repair changes fall back to placement
+# estimates. Removing the fillers upsets the estimator's state (EST-0104), so
+# the fillers go first and are placed again at the end.
+set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+proc extract_corners {name} {
+  foreach {layer ohms} $::cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef build/flow/reports/$name.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef build/flow/reports/${name}_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" build/flow/reports/$name.spef > $spef
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $spef}]} {
+      error "no capacitance unit scaled in $spef"
+    }
+  }
+}
+proc read_corners {name} {
   estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner build/flow/reports/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner build/flow/reports/${name}_$corner.spef
   }
 }
 proc place_decap {} {
@@ -33,6 +53,15 @@ proc place_decap {} {
   check_placement -verbose
   source flow/supplies.tcl
 }
+proc report_eco {title} {
+  puts $title
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > build/flow/reports/$::eco_name.electrical.rpt
+  puts "electrical violators: [llength [regexp -all -inline {VIOLATED} [exec cat build/flow/reports/$::eco_name.electrical.rpt]]] lines"
+}
+
 remove_fillers
 
 # Net pins and cells before the edits
@@ -59,13 +88,10 @@ if {[check_antennas]} {
 }
 
 define_process_corner -ext_model_index 0 X
-load_extracted 5_4_eco_before
-puts "Before the ECO"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+extract_corners ${eco_name}_before
+read_corners ${eco_name}_before
+report_eco "Before the ECO"
 
-# Repair
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -76,16 +102,19 @@ foreach inst [$block getInsts] {
 # (1,475 loads). Fanout repair at placement strung its buffers into a chain
 # along the macro rows, 25 buffers deep and 1.9 ns late at global route. The
 # buffers are removed and the net is buffered again as a tree. Delay cells
-# that hold repair placed in other modes stay.
+# that hold repair placed in other modes stay. A tree that an earlier round
+# built is left alone.
 set pattern_flop [$block findInst {u_core/u_mbist/pattern$_DFF_PN0_}]
 if {$pattern_flop eq "NULL"} {
   error "no MBIST pattern register"
 }
 set pattern_buffers {}
-set queue [list [[$pattern_flop findITerm Q] getNet]]
+set depth 0
+set queue [list [list [[$pattern_flop findITerm Q] getNet] 0]]
 while {[llength $queue]} {
-  set net [lindex $queue 0]
+  lassign [lindex $queue 0] net level
   set queue [lrange $queue 1 end]
+  set depth [expr {max($depth, $level)}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
@@ -95,19 +124,128 @@ while {[llength $queue]} {
     if {[string match sg13g2_buf* $master]} {
       lappend pattern_buffers [$inst getName]
     }
-    lappend queue [[$inst findITerm X] getNet]
+    lappend queue [list [[$inst findITerm X] getNet] [expr {$level + 1}]]
   }
 }
-puts "ECO: [llength $pattern_buffers] buffers in the MBIST pattern tree"
-if {[llength $pattern_buffers]} {
+puts "ECO: [llength $pattern_buffers] buffers in the MBIST pattern tree, $depth levels"
+if {$depth > 8 && [llength $pattern_buffers]} {
   remove_buffers {*}$pattern_buffers
 }
-repair_design
+
+# Slew, capacitance and fanout
+# The mode registers are constants in func, and the repair passes over
+# constant nets, yet sign-off judges their slew (test_mode reaches 74 pins
+# from one flop). Their case analysis is lifted for this repair.
+set mode_pins [get_pins {u_core/u_test/u_tap/test_mode*/Q u_core/u_test/u_tap/bist_mode*/Q
+  u_core/u_test/u_core_sync/data_out*/Q u_core/u_test/u_tap/scan_en*/Q}]
+unset_case_analysis $mode_pins
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $mode_pins
+
+# Clock nets over the fanout or slew limit
+# The tree builder left two roots driving 16 buffers each, twice the kit's
+# limit, and a few long leaf nets (one in the channel store reached 321 ps
+# of slew at the typical corner, against 150). A net whose register clock
+# pins exceed 0.2 ns at the slow corner is taken as one of those. Each gets
+# a twin of its driver on the same input, which takes the farther half of
+# the loads and is placed at their centre.
+proc split_clock_net {driver} {
+  set output [$driver findITerm X]
+  set origin [$output getAvgXY]
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set xy [$iterm getAvgXY]
+      set distance [expr {abs([lindex $xy 1] - [lindex $origin 1]) + abs([lindex $xy 2] - [lindex $origin 2])}]
+      lappend loads [list $distance $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set name [$driver getName]_twin
+  set twin [odb::dbInst_create $::block [$driver getMaster] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm X] connect $net
+  set x 0
+  set y 0
+  foreach load $moved {
+    set iterm [lindex $load 1]
+    set xy [$iterm getAvgXY]
+    incr x [lindex $xy 1]
+    incr y [lindex $xy 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  puts "ECO: [$driver getName] keeps [expr {[llength $loads] - [llength $moved]}] loads, $name takes [llength $moved]"
+}
+set clock_drivers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 9} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        dict set clock_drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > 0.2} {
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        dict set clock_drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+}
+dict for {name driver} $clock_drivers {
+  split_clock_net $driver
+}
+
+# tck at the TAP in the scan modes
+# In scan shift and capture, tck reaches the core's port registers through
+# the test-mode root muxes and the core tree, 4.8 ns after the pad at the
+# slow corner, and the TAP's registers 1.3 ns after it. The TAP's branch is
+# delayed by three delay cells, which puts every tck port register within
+# the 1.5 ns of the mean. Hold repair below pays the TAP's inputs back.
+set tap_root [$block findInst clkbuf_0_jtag_tck_in_regs]
+set tap_input [$tap_root findITerm A]
+set tap_net [$tap_input getNet]
+$tap_input disconnect
+foreach stage {0 1 2} {
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] tck_tap_delay_$stage]
+  [$delay findITerm A] connect $tap_net
+  set tap_net [odb::dbNet_create $block tck_tap_delay_${stage}_net]
+  $tap_net setSigType CLOCK
+  [$delay findITerm X] connect $tap_net
+  $delay setLocation {*}[$tap_root getLocation]
+  $delay setPlacementStatus PLACED
+}
+$tap_input connect $tap_net
+
+# The new cells upset the estimator (EST-0104) until the parasitics are
+# read again.
+read_corners ${eco_name}_before
 
 puts "setup repair, at most $setup_passes passes: [clock format [clock seconds]]"
-repair_timing -setup -skip_pin_swap -setup_margin 0.01 -max_passes $setup_passes
+repair_timing -setup -skip_pin_swap -setup_margin 0.05 -max_passes $setup_passes
 puts "hold repair: [clock format [clock seconds]]"
 repair_timing -hold -hold_margin 0.05
+
+# Scan shift hold
+# func holds the scan inputs out of timing, so their hold is repaired with
+# the shift mode's case analysis (flow/constraints/scan_shift.sdc) on the
+# same session.
+unset_case_analysis $mode_pins
+set_case_analysis 1 [get_pins {u_core/u_test/u_tap/test_mode*/Q u_core/u_test/u_tap/scan_en*/Q
+  u_core/u_test/u_core_sync/data_out[1]*/Q}]
+unset_path_exceptions -to [get_pins -hierarchical */SCD]
+report_eco "Shift mode before its hold repair"
+repair_timing -hold -hold_margin 0.03
+report_eco "Shift mode after its hold repair"
 puts "repair done: [clock format [clock seconds]]"
 
 # Only new and resized cells move: the others are locked while the
@@ -127,10 +265,13 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires of the nets whose pins changed
-# Incremental global routing cannot follow remove_buffers here (GRT-0703 with
-# routed parasitics, EST-0104 with estimates), so the changed nets alone are
-# routed globally, and the detailed router keeps every other wire.
+# Route from the guides
+# This router misreads wires that it reads back from the database: paths
+# that end on a wire extension come back as diagonal segments (DRT-1010),
+# and with those nets cleared its first iteration still found a million
+# violations on wires that no edit had touched (runs/eco.rst). Every signal
+# wire is therefore removed, the changed nets get new guides, and the whole
+# design is routed again from the guides, as the detailed route stage does.
 set changed {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -138,13 +279,16 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
     lappend changed $net
   }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+  }
 }
-puts "ECO: [llength $changed] nets to route again"
+puts "ECO: [llength $changed] nets with new guides"
 place_decap
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -156,23 +300,18 @@ foreach net $changed {
   grt::add_net_to_route $net
 }
 global_route -verbose
-set route_args [list -output_drc build/flow/reports/5_4_eco_drc.rpt \
-  -droute_end_iter 64 -drc_report_iter_step 10 -or_seed 42 -verbose 1]
-detailed_route {*}$route_args
+write_db build/flow/${eco_name}_guides.odb
+puts "detailed route: [clock format [clock seconds]]"
+detailed_route -output_drc build/flow/reports/${eco_name}_drc.rpt \
+  -droute_end_iter 64 -drc_report_iter_step 10 -or_seed 42 -verbose 1
+check_antennas -report_file build/flow/reports/${eco_name}_antennas.log
+source flow/supplies.tcl
 
-# Rerouted long nets can break antenna rules again
-# The diodes need free sites, so the decap makes room for them first.
-if {[check_antennas]} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-  place_decap
-  detailed_route {*}$route_args
-}
-check_antennas -report_file build/flow/reports/5_4_antennas.log
-
-load_extracted 5_4_eco_after
-puts "After the ECO"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-write_db build/flow/5_4_eco.odb
+# Back in func for the record
+unset_case_analysis $mode_pins
+set_case_analysis 0 $mode_pins
+set_false_path -to [get_pins -hierarchical */SCD]
+extract_corners ${eco_name}_after
+read_corners ${eco_name}_after
+report_eco "After the ECO"
+write_db $eco_output

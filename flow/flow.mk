@@ -85,10 +85,7 @@ $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_grt.odb flow/detail_route.tcl
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl
 	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-# The ECO's detailed route stops on DRT-1010 (runs/eco.rst), so the final
-# database is made from the detailed route until that is mended. Set
-# FINAL_SOURCE=$(FLOW_BUILD)/5_4_eco.odb to take the ECO's database.
-FINAL_SOURCE ?= $(FLOW_BUILD)/5_3_route.odb
+FINAL_SOURCE ?= $(FLOW_BUILD)/5_4_eco.odb
 $(FLOW_BUILD)/6_final.odb: $(FINAL_SOURCE) flow/final.tcl
 	$(STAGE_TIMER) $(FLOW_STAGE)=flow/final.tcl RUN_LOG_NAME_STEM=6_final FINAL_INPUT=$<
 

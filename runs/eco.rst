@@ -71,8 +71,8 @@ the global-route database that routed 318 of 327 changed nets in 83
 seconds, the other guides stayed, and the nets without a guide went from 74
 (pad nets) to 75.
 
-The run on the routed database
-------------------------------
+The first run on the routed database
+------------------------------------
 
 ``make flow-eco`` on the second route (14 threads) repaired the 32 antenna
 nets with 52 diodes, and read the extracted parasitics (OpenRCX, both
@@ -88,16 +88,70 @@ passes and the hold repair left -0.036 ns on two endpoints and no hold miss.
 The 448 changed nets were routed globally in 41 seconds. The detailed router
 then stopped on wires that the ECO had not changed::
 
-   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(697.44, 319.855)
-     end=(1234.56, 318.78), layer Metal3 on net u_pad_jtag_tdo/net64892
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(2881.44, 3073.145)
+     end=(2958.72, 3072.3), layer Metal3 on net spi_miso_out
 
-96 such errors fell on 82 nets, none of them an antenna net. The routed
-database has no diagonal segment (the DEF of ``6_final`` was searched for
-one), so one of the ECO's steps before the route moved the ends of those
-wires. Extraction alone is not it: a session that only extracted the
-routed database and wrote its DEF left no diagonal segment either. The
-antenna repair, the buffer removal and repair, and the locked legalization
-were not tried one at a time. The final database was
-therefore made from the detailed route without the ECO
-(``FINAL_INPUT=build/flow/5_3_route.odb``), so its 32 antenna nets, its
-setup misses and the pattern chain are still in it.
+Why the router stops
+--------------------
+
+The routed database has no diagonal segment. Decoding the wire of
+``spi_miso_out`` shows a short Metal3 path whose last point carries a wire
+extension, followed by a new path from the same start::
+
+   PATH Metal3  POINT (2881440 3072300)  POINT_EXT (2881440 3073145 0)
+   PATH Metal3  POINT (2881440 3072300)  POINT (2958720 3072300)
+
+The router's reader pairs the first path's extended end with the second
+path's end, which is the diagonal it reports. Of 160,857 routed nets, 2,976
+have a point with an extension, and every one of the 81 nets that stopped
+the first run is among them. This is a fault in the router's reading of its
+own wires, not in the layout.
+
+The second run therefore removed the wires of those nets as well. It got past
+DRT-1010, but the first iteration of the detailed route then ended with
+1,044,864 violations (339,000 minimum-area on Metal2, 360,000 shorts on
+Metal3), against 34,850 in the first iteration of the route that built the
+database from guides. The wire length was about the same (7,788,173 um
+against 7,763,472 um), so the wires had not been laid twice. We did not find
+what else goes wrong with wires read back from the database, and stopped the
+run.
+
+Parasitics as sign-off extracts them
+------------------------------------
+
+The first run's -0.19 ns did not match sign-off's -0.80 ns on the same
+database. The platform's ``setRC.tcl`` gives the cuts 2 ohm, a tenth of the
+technology LEF's values, and sign-off derives its slow and fast corners from
+the nominal rule file by scaling the capacitance by 1.12 and 0.88. With the
+LEF's cut resistances and the scaled capacitance in each corner's SPEF, the
+ECO read -0.79 ns (TNS -20.15 ns) before its repairs, against sign-off's
+-0.80 ns (TNS -20.5 ns).
+
+The ECO now
+-----------
+
+``flow/eco.tcl`` does its repairs on the routed database with those
+parasitics, then removes every signal wire and routes the whole design again
+from its guides, which the unchanged nets keep and the changed nets get new.
+That is the route that built the database, and it took 104 minutes at 14
+threads. The repairs in order:
+
+- antenna diodes from the routed wires (one round)
+- the MBIST pattern tree, rebuilt as a tree (only while it is a chain of more
+  than eight levels)
+- slew, capacitance and fanout, with the mode registers' case analysis lifted,
+  because the repair passes over constant nets and sign-off judges their slew
+  (test_mode drove 74 pins from one flop, 6.9 ns)
+- clock nets over the fanout limit (two roots with 16 loads) or with register
+  clock pins over 0.2 ns of slew at the slow corner: a twin of the driver
+  takes the farther half of the loads
+- three delay cells ahead of the TAP's tck tree, so that in the scan modes
+  the TAP's port registers see tck within 1.5 ns of the core's port
+  registers (they were 2.6 ns early)
+- setup (8 passes, 0.05 ns margin) and hold (0.05 ns) in func
+- hold in scan shift (0.03 ns), whose scan inputs func holds out of timing
+
+In the second run, before the clock edits were added, the repairs left
+-0.086 ns on 17 endpoints in func (from -0.794 ns on 197) with 81 buffers
+and 150 resized cells, 11 hold buffers in func and 55 on scan inputs in
+shift.
