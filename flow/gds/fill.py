@@ -36,29 +36,36 @@ FEOL_PATTERN = pattern(5.0, 5.0, (1, 22, (0.0, 0.0, 1.8, 4.1)),
                        (5, 22, (2.3, 0.0, 3.05, 4.1)), (5, 22, (3.9, 0.0, 4.65, 4.1)))
 FEOL_SMALL = box(1, (1.6, 1.6), (2.5, 2.5))
 
-# Metal fill is chosen per tile from boxes of one pitch, so that the tile's
-# drawn metal and fill come close to the layer's target density. Where even
-# the largest box falls short, smaller boxes at a finer pitch go into what is
-# left. Metal1 boxes sit in the rows, between the supply rails.
+# Metal1 and top metal fill is chosen per tile from boxes of one pitch, so
+# that the tile's drawn metal and fill come close to the layer's target
+# density. Where even the largest box falls short, smaller boxes at a finer
+# pitch go into what is left. Metal1 boxes sit in the rows, between the supply
+# rails.
 ROW_HEIGHT = 3.78
-METAL_SIZES = [(1.8, 1.8), (2.2, 2.2), (2.6, 2.6), (3.0, 3.0)]
 METALS = [
     {"name": "Metal1", "layer": 8, "keepout": 0.5, "target": 0.50, "pitch": (4.2, ROW_HEIGHT),
      "sizes": [(1.8, 2.2), (2.2, 2.2), (2.6, 2.2), (3.0, 2.2)], "small": ((1.4, 1.4), (2.1, ROW_HEIGHT))},
-    {"name": "Metal2", "layer": 10, "keepout": 0.8, "target": 0.45, "pitch": (4.2, 4.2),
-     "sizes": METAL_SIZES, "small": ((1.4, 1.4), (2.1, 2.1))},
-    {"name": "Metal3", "layer": 30, "keepout": 0.8, "target": 0.45, "pitch": (4.2, 4.2),
-     "sizes": METAL_SIZES, "small": ((1.4, 1.4), (2.1, 2.1))},
-    {"name": "Metal4", "layer": 50, "keepout": 0.8, "target": 0.45, "pitch": (4.2, 4.2),
-     "sizes": METAL_SIZES, "small": ((1.4, 1.4), (2.1, 2.1))},
-    {"name": "Metal5", "layer": 67, "keepout": 0.8, "target": 0.45, "pitch": (4.2, 4.2),
-     "sizes": METAL_SIZES, "small": ((1.4, 1.4), (2.1, 2.1))},
+    {"name": "Metal2", "layer": 10, "keepout": 0.42, "target": 0.45},
+    {"name": "Metal3", "layer": 30, "keepout": 0.42, "target": 0.45},
+    {"name": "Metal4", "layer": 50, "keepout": 0.42, "target": 0.45},
+    {"name": "Metal5", "layer": 67, "keepout": 0.42, "target": 0.45},
     {"name": "TopMetal1", "layer": 126, "keepout": 3.05, "target": 0.45, "pitch": (11.05, 11.05),
      "sizes": [(5.0, 5.0), (6.5, 6.5), (8.0, 8.0)], "small": None},
     {"name": "TopMetal2", "layer": 134, "keepout": 3.05, "target": 0.45, "pitch": (11.05, 11.05),
      "sizes": [(5.0, 5.0), (6.5, 6.5), (8.0, 8.0)], "small": None},
 ]
 FILL_YIELD = 0.8        # share of a pattern's density that a ragged free area takes
+
+# Metal2 to Metal5 fill is cut out of the free area itself, which keeps the
+# kit's fill spaces (MFil.c to the wires, MFil.b between fill) and so reaches
+# between the routed wires: the free area less a grid of slots is opened to
+# the minimum fill width and split into boxes. The slot width sets the density
+# and each tile takes the slot that brings it closest to the target.
+CUT_PITCH = 5.0         # MFil.a2, largest fill width
+CUT_WIDTH = 1.0         # MFil.a1
+CUT_SPACE = 0.42        # MFil.b
+CUT_SLOTS = [0.42, 0.8, 1.2, 1.6, 2.0, 2.5, 3.0]
+GRID = 0.005            # manufacturing grid
 
 # Activ and GatPoly fill stays out of every cell, which keeps it clear of
 # the wells, implants, contacts and gates that the rules name.
@@ -175,7 +182,7 @@ class Collector(pya.TileOutputReceiver):
         self.store[(ix, iy)] = (pya.Box(tile), value)
 
 
-def free_tiles(name, pitch, phase, keepout, extra, metal=None):
+def run_tiles(name, pitch, phase, keepout, inputs, script, outputs):
     processor = pya.TilingProcessor()
     processor.dbu = DBU
     processor.frame = die.to_dtype(DBU)
@@ -185,19 +192,29 @@ def free_tiles(name, pitch, phase, keepout, extra, metal=None):
     processor.tile_border(keepout + 1.0, keepout + 1.0)
     processor.threads = THREADS
     processor.input("frame", frame)
-    processor.input("extra", extra)
+    for key, value in inputs.items():
+        processor.input(key, value)
     processor.var("keepout", um(keepout))
-    free = {}
-    drawn = {}
-    processor.output("free", Collector(free))
-    processor.output("drawn", Collector(drawn))
+    # One unit under half the width, so that boxes of exactly the width stay.
+    # Sizing along slanted edges can reach out of the sized area, so openings
+    # are cut back to it.
+    processor.var("half", um(CUT_WIDTH) // 2 - 1)
+    stores = {key: {} for key in outputs}
+    for key in outputs:
+        processor.output(key, Collector(stores[key]))
+    processor.queue(script)
+    processor.execute(name)
+    return [stores[key] for key in outputs]
+
+
+def free_tiles(name, pitch, phase, keepout, extra, metal=None):
     if metal is None:
-        processor.queue("_output(free, (_tile & frame) - extra)")
+        free, drawn = run_tiles(f"Free area of {name}", pitch, phase, keepout, {"extra": extra},
+                                "_output(free, (_tile & frame) - extra)", ["free", "drawn"])
     else:
-        processor.input("metal", metal)
-        processor.queue("_output(drawn, (metal & _tile).area); "
-                        "_output(free, (_tile & frame) - extra - metal.sized(keepout))")
-    processor.execute(f"Free area of {name}")
+        free, drawn = run_tiles(f"Free area of {name}", pitch, phase, keepout, {"extra": extra, "metal": metal},
+                                "_output(drawn, (metal & _tile).area); "
+                                "_output(free, (_tile & frame) - extra - metal.sized(keepout))", ["free", "drawn"])
     return free, drawn
 
 
@@ -261,20 +278,9 @@ for rail in top.shapes(layer(8)).each():
 row_phase = max(rails, key=rails.get) if rails else 0
 print(f"Metal1 rails: {sum(rails.values())}, row phase {row_phase * DBU:.3f} um")
 
-for spec in METALS:
-    step_start = time.time()
-    name, number, keepout = spec["name"], spec["layer"], spec["keepout"]
-    pitch = spec["pitch"]
-    phase = (0, row_phase) if number == 8 else (0, 0)
-    metal = top.begin_shapes_rec(layer(number))
-    extra = blocked + all_shapes(number, 23) + all_shapes(number, 24)
-    own_macros = pya.Region()
-    if number in MACRO_LAYERS:
-        metal.unselect_cells(MACRO_PREFIX + "*")
-        extra += macros.sized(um(keepout))
-        own_macros = macros
-    free, drawn = free_tiles(name, pitch, phase, keepout, extra, metal)
-
+def pattern_fill(spec, phase, extra, metal, own_macros):
+    name, number, pitch = spec["name"], spec["layer"], spec["pitch"]
+    free, drawn = free_tiles(name, pitch, phase, spec["keepout"], extra, metal)
     chosen = {}
     for key, (tile, region) in free.items():
         # Density of the tile outside the macros, which keep their own
@@ -297,9 +303,129 @@ for spec in METALS:
         if spec["small"] and size == spec["sizes"][-1] and best[1] < spec["target"]:
             small_size, small_pitch = spec["small"]
             place(name, remaining, box(number, small_size, small_pitch), phase, 0)
-
     tiles = ", ".join(f"{size:g} um in {count}" for size, count in sorted(chosen.items()))
-    print(f"{name:10s} fill {100 * count_area([number]) / die_area:5.1f}% of the die, boxes {tiles} tiles, "
+    return count_area([number]), f"boxes {tiles} tiles"
+
+
+def slots(gap):
+    # Centred on the lines of the pitch, on which the tile edges lie too
+    pitch, width = um(CUT_PITCH), um(gap)
+    region = pya.Region()
+    for x in range(die.left // pitch * pitch, die.right + pitch, pitch):
+        region.insert(pya.Box(x - width // 2, die.bottom - pitch, x + width - width // 2, die.top + pitch))
+    for y in range(die.bottom // pitch * pitch, die.top + pitch, pitch):
+        region.insert(pya.Box(die.left - pitch, y - width // 2, die.right + pitch, y + width - width // 2))
+    return region
+
+
+def on_grid(extent):
+    # Inwards, for the edges that sizing along slanted metal leaves off the grid
+    grid = um(GRID)
+    return pya.Box(-(-extent.left // grid) * grid, -(-extent.bottom // grid) * grid,
+                   extent.right // grid * grid, extent.top // grid * grid)
+
+
+def split_boxes(pieces):
+    # A piece that is no box gives up its largest box band, and what stays
+    # clear of that band by the fill space goes round again.
+    found = [part.bbox() for part in pieces.rectangles().each()]
+    todo = list(pieces.non_rectangles().each())
+    while todo:
+        polygon = todo.pop()
+        best = None
+        for mode in (pya.Polygon.TD_htrapezoids, pya.Polygon.TD_vtrapezoids):
+            for band in polygon.decompose_trapezoids(mode):
+                if not band.is_box():
+                    continue
+                extent = on_grid(band.bbox())
+                if min(extent.width(), extent.height()) >= um(CUT_WIDTH) and (best is None or extent.area() > best.area()):
+                    best = extent
+        if best is None:
+            continue
+        found.append(best)
+        rest = pya.Region(polygon) - pya.Region(best).sized(um(CUT_SPACE))
+        rest = rest.sized(-(um(CUT_WIDTH) // 2 - 1)).sized(um(CUT_WIDTH) // 2 - 1) & rest
+        found += [part.bbox() for part in rest.rectangles().each()]
+        todo.extend(rest.non_rectangles().each())
+    boxes = pya.Region()
+    for extent in found:
+        extent = on_grid(extent)
+        if min(extent.width(), extent.height()) >= um(CUT_WIDTH):
+            boxes.insert(extent)
+    # Where the keep-outs of two wires overlap at their corners, the free area
+    # on either side can come closer than the fill space. Boxes that do are
+    # dropped.
+    boxes.merged_semantics = False
+    clusters = boxes.sized(um(CUT_SPACE) // 2 - 1).merged()
+    kept = boxes.interacting(clusters.interacting(boxes, 1, 1))
+    return kept, boxes.count() - kept.count()
+
+
+def cut_fill(spec, extra, metal, own_macros):
+    name, number, keepout = spec["name"], spec["layer"], spec["keepout"]
+    pitch = (CUT_PITCH, CUT_PITCH)
+    prelude = "var free = (_tile & frame) - extra - metal.sized(keepout); "
+    inputs = {"extra": extra, "metal": metal}
+    for index, gap in enumerate(CUT_SLOTS):
+        inputs[f"slot{index}"] = slots(gap)
+    areas = [f"area{index}" for index in range(len(CUT_SLOTS))]
+    script = prelude + "_output(drawn, (metal & _tile).area); " + "; ".join(
+        f"var cut{index} = free - slot{index}; _output(area{index}, (cut{index}.sized(-half).sized(half) & cut{index}).area)"
+        for index in range(len(CUT_SLOTS)))
+    drawn, *room = run_tiles(f"Fill of {name}", pitch, (0, 0), keepout, inputs, script, ["drawn"] + areas)
+
+    picks = [pya.Region() for _ in CUT_SLOTS]
+    chosen = {}
+    for key, (tile, value) in drawn.items():
+        area = (pya.Region(tile & die) - own_macros).area()
+        if area <= 0:
+            continue
+        best = (None, value / area)
+        for index in range(len(CUT_SLOTS)):
+            total = (value + room[index][key][1]) / area
+            if abs(total - spec["target"]) < abs(best[1] - spec["target"]):
+                best = (index, total)
+        index = best[0]
+        label = "none" if index is None else f"{CUT_SLOTS[index]:g} um"
+        chosen[label] = chosen.get(label, 0) + 1
+        if index is not None:
+            picks[index].insert(tile)
+
+    used = [index for index, pick in enumerate(picks) if not pick.is_empty()]
+    for index in used:
+        inputs[f"pick{index}"] = picks[index]
+    script = prelude + "var cut = " + " + ".join(f"((free & pick{index}) - slot{index})" for index in used) + "; " \
+        "_output(fill, cut.sized(-half).sized(half) & cut)"
+    fill, = run_tiles(f"Fill of {name}", pitch, (0, 0), keepout, inputs, script, ["fill"]) if used else [{}]
+
+    area = 0
+    dropped = 0
+    shapes = top.shapes(layer(number, 22))
+    for _, pieces in fill.values():
+        boxes, lost = split_boxes(pieces)
+        shapes.insert(boxes)
+        area += boxes.area()
+        dropped += lost
+    tiles = ", ".join(f"{label} in {count}" for label, count in sorted(chosen.items()))
+    return area * DBU * DBU, f"slots {tiles} tiles, {dropped} boxes dropped closer than the fill space"
+
+
+for spec in METALS:
+    step_start = time.time()
+    number = spec["layer"]
+    phase = (0, row_phase) if number == 8 else (0, 0)
+    metal = top.begin_shapes_rec(layer(number))
+    extra = blocked + all_shapes(number, 23) + all_shapes(number, 24)
+    own_macros = pya.Region()
+    if number in MACRO_LAYERS:
+        metal.unselect_cells(MACRO_PREFIX + "*")
+        extra += macros.sized(um(spec["keepout"]))
+        own_macros = macros
+    if "sizes" in spec:
+        area, summary = pattern_fill(spec, phase, extra, metal, own_macros)
+    else:
+        area, summary = cut_fill(spec, extra, metal, own_macros)
+    print(f"{spec['name']:10s} fill {100 * area / die_area:5.1f}% of the die, {summary}, "
           f"{time.time() - step_start:.0f} s", flush=True)
 
 # Fill as plain boxes
