@@ -151,7 +151,56 @@ threads. The repairs in order:
 - setup (8 passes, 0.05 ns margin) and hold (0.05 ns) in func
 - hold in scan shift (0.03 ns), whose scan inputs func holds out of timing
 
-In the second run, before the clock edits were added, the repairs left
--0.086 ns on 17 endpoints in func (from -0.794 ns on 197) with 81 buffers
-and 150 resized cells, 11 hold buffers in func and 55 on scan inputs in
-shift.
+The run
+-------
+
+``make flow-eco ROUTE_THREADS=12`` on the detailed route took 8,956 s, of
+which the detailed route from the guides was 1 h 54 min (at 12 threads,
+beside other runs). Figures are the flow's, slow corner for setup and fast
+for hold, func SDC::
+
+   Before the ECO
+   worst slack max -0.79
+   tns max -20.15
+   worst slack min -0.03
+
+The pattern tree was a chain of 33 levels (320 buffers). Repair then
+inserted 345 buffers in 152 nets for slew, capacitance and fanout, and split
+eight clock nets: the two roots with 16 loads, and six leaf or branch nets of
+the channel-store, noise-gate and link trees whose register clock pins were
+over 0.2 ns. Setup repair read -0.086 ns on 16 endpoints after eight passes
+(81 buffers, 148 cells sized up), hold repair added 18 buffers in func and 2
+on scan inputs in shift. 1,331 nets got new guides.
+
+=======================  ==========  =================  =============
+Step                     Violations  Detailed route     Initial route
+=======================  ==========  =================  =============
+Iteration 0              36,852      (this run)         34,850
+Iteration 1              9,790                          8,652
+Iteration 2              8,310                          7,018
+Iteration 3              151                            248
+Last                     0 (8th)                        0 (6th)
+=======================  ==========  =================  =============
+
+After the route, with the wires extracted again::
+
+   After the ECO
+   worst slack max -0.82
+   tns max -4.04
+   worst slack min 0.03
+
+TNS went from -20.15 to -4.04 ns, but the worst path did not move. It runs
+from the MBIST expected-data register to ``bist_fail[5]``, and its
+``u_core/u_mbist/_1401_`` (o21ai_1) drives one pin 352 um away over a wire
+of 1,331 um that goes round a channel-store macro, which gives 253 fF and a
+slew of 3.75 ns. Repair counted the path as mended, although the database
+it wrote has the same cells and net on it. The likely cause, not confirmed,
+is that a net that a repair move touches is estimated again from placement
+and keeps that estimate of its straight length after the move is undone.
+The worst slew pins left in ``noise_track`` look the same. Buffering that net
+at the macro's corner needs another route from the guides (two hours here),
+which did not fit in this run.
+
+The new route also has its own antenna nets (33 nets, 37 pins, among them
+``jtag_tdi_in`` on Metal3 at a new hold buffer), since the diodes went in
+for the old wires, and a repair of the new wires would need one more route.

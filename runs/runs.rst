@@ -162,6 +162,27 @@ standard-cell area in mm2 at the stage reached.
      - see record
      - 2.38
      - signoff.rst
+   * - ECO, repairs and a new route from the guides, 12 threads
+     - ECO, routed
+     - -0.82 [#eco2]_
+     - -4.04
+     - 0.03
+     - 0
+     - 0
+     -
+     - eco.rst
+   * - Final database of the ECO, sign-off
+     - GDS
+     - -0.823
+     - -4.04
+     - -1.548
+     - 0
+     - not finished
+     - 2.38
+     - signoff.rst
 
 .. [#eco] The flow's figures after its repair, with OpenRCX parasitics and
    placement estimates on the changed nets, before the route that stopped.
+.. [#eco2] The flow's figures after the route, with OpenRCX parasitics of
+   the new wires, the LEF's cut resistances and sign-off's capacitance
+   scaling for each corner.

@@ -4,16 +4,18 @@ Sign-off of the routed design
 .. image:: final.png
    :width: 450
 
-The final database is the detailed route of ``detail_route.rst`` with the
-filler stage (``flow/final.tcl``, no filler cell left to place), made with
-``FINAL_INPUT=build/flow/5_3_route.odb`` because the ECO's route stopped
-(``eco.rst``). ``make flow-gds`` streamed it with seal ring and fill.
-``signoff run signoff/mdet_chip.toml`` then ran in groups side by side, each
-with ``--only``, ``--record`` and a folder of its own, so none of them is a
-sign-off run by itself. The configuration was that of commit 779962d and
-later, with the pending list of this state. ``runs/signoff.csv`` holds the
-figures that these runs wrote with ``--record``; sign-off writes that file,
-and it is not edited by hand.
+The final database is the ECO's (``eco.rst``): repairs on the detailed
+route of ``detail_route.rst``, then a new detailed route of the whole design
+from its guides, and the filler stage (``flow/final.tcl``). ``make
+flow-gds`` streamed it with seal ring and fill, and the density deck passed,
+so the stage copied it to ``build/flow/6_final.gds``.
+``signoff run signoff/mdet_chip.toml`` then ran in four groups side by side,
+each with ``--only``, ``--record`` and a folder of its own, so none of them
+is a sign-off run by itself. The configuration was that of commit b36cbc3,
+with the pending list of this state. ``runs/signoff.csv`` holds the figures
+that these runs wrote with ``--record``; sign-off writes that file, and it is
+not edited by hand. lock, design, bench, coverage and mutants did not change
+with the layout and were run by CI on commit e2c4b2f.
 
 Verdicts
 --------
@@ -21,132 +23,106 @@ Verdicts
 =============  =======  ==================================================
 Check          Verdict  Figure or reason
 =============  =======  ==================================================
-lock           PASS
-design         PASS
-bench          PASS     17 of 17 items
-coverage       PASS     100% of lines and branches
-mutants        PASS     2 of 2 items
-gatesim        PASS     all runs on files.synth and the final netlist [#]_
+lock           PASS     CI, commit e2c4b2f
+design         PASS     CI
+bench          PASS     CI, 17 of 17 items
+coverage       PASS     CI, 100% of lines and branches
+mutants        PASS     CI
+gatesim        PASS     24 of 24 items, final netlist included
 size           open     121,830 cells against 96,000
 equiv          PASS     scan enables and the TAP's rewired scan-out pin held
 structure      PASS
 crossings      PASS     13 of 13 items
-placement      PASS     [#]_
-grid           PASS     11 of 12 items, the 12th the stale pending row
-power          PASS     4 of 5 items, the 5th the stale pending row
-ir             PASS     VDD 1.41%, VSS 1.25% at the workload's power [#ir]_
-antenna        open     32 nets, ratios up to 978 against 200
-corners        PASS     [#]_
-parasitics     PASS     [#]_
-slack          open     74 of 84 items
-electrical     open     1 of 37 items
-clocks         open     24 of 32 items
+placement      PASS     3 of 3 items
+antenna        open     33 nets, ratios up to 420 against 200
+corners        PASS     18 of 18 items [#]_
+parasitics     PASS     3 of 3 items
+slack          open     76 of 84 items (below)
+electrical     open     17 of 37 items (below)
+clocks         open     22 of 32 items (below)
 sdc            PASS     44 of 44 items
 exceptions     PASS     3 of 3 items
-constrained    FAIL     31 of 33 items (below)
-rtl            open     89 of 13,470 registers differ (below)
+constrained    open     31 of 33 items (below)
 =============  =======  ==================================================
 
-.. [#] 24 of 25 items; the 25th was the pending row, which nothing failed
-   under any more and which was then removed. The same holds for the other
-   marked rows.
-.. [#] 3 of 4 items, the 4th the stale pending row.
-.. [#] 18 of 19 items, the 19th the stale pending row. The kit's
-   extraction rules are nominal only, so sign-off takes 1.12 and 0.88 times
-   their capacitance for the maximum and minimum RC corners.
-.. [#] 3 of 4 items, the 4th the stale pending row.
-.. [#ir] 2 of 3 items, the 3rd the stale pending row. Static drop with
-   ideal supplies at the five supply pads of each rail, the pads' own
-   current left out.
+.. [#] The kit's extraction rules are nominal only, so sign-off takes 1.12
+   and 0.88 times their capacitance for the maximum and minimum RC corners.
 
-routing, macros, drc and lvs had not finished when this record was
-committed. The routing check had reported Metal2 spacing and width markers
-in one tile, which the router's own check had not found.
+grid, power, ir, routing, macros, rtl, drc and lvs were still running on
+this database when this record was committed. grid, power and ir passed on
+the route before the ECO, with the same power grid (ir: 1.41% on VDD, 1.25%
+on VSS at the workload's power). A deck run (routing, macros, drc, lvs) on
+that route was stopped after 80 minutes to give the ECO's route the cores.
 
 Timing
 ------
 
 Slow corner, func and bist::
 
-   fail setup/func/slow_1p08V_125C: -0.80131 ns (at least 0),
+   fail setup/func/slow_1p08V_125C: -0.82257 ns (at least 0),
      u_core/u_mbist/expect_south$_DFF_PN0_/Q to u_core/u_mbist/bist_fail[5]$_DFFE_PN0P_/D;
-     168 of 15292 endpoints miss, by 20.5 ns in all
-   fail output_hold/func/slow_1p08V_125C: -1.7387 ns (at least 0),
+     38 of 15292 endpoints miss, by 4.038 ns in all
+   fail output_hold/func/slow_1p08V_125C: -1.6709 ns (at least 0),
      u_core/u_tx_link/tx_data[7]$_DFF_PN0_/Q to tx_data[7]; 34 of 37 endpoints miss
 
-The output link misses hold by 1.74, 1.67 and 1.57 ns at the slow,
-typical and fast corners, as ``output_link.rst`` predicted. The scan modes
-miss hold by 0.036 ns on 10 scan inputs at the fast corner, and meet setup.
+==========================  ==========================  ==========================
+Item                        Route before the ECO        ECO
+==========================  ==========================  ==========================
+Setup, func, slow           -0.80 ns, 168 endpoints,    -0.82 ns, 38 endpoints,
+                            TNS -20.5 ns                TNS -4.04 ns
+Hold, scan modes, fast      -0.036 ns, 10 endpoints     met
+Output link hold            -1.74 / -1.67 / -1.57 ns    -1.67 / -1.63 / -1.55 ns
+Slew, slow corner           138 pins, up to 6.9 ns      25 pins, up to 4.39 ns
+Capacitance, slow corner    58 pins, up to 458 fF       38 pins, up to 412 fF
+Fanout                      2 clock roots at 16         met
+Clock slew, typical         17 pins, 321 ps             9 pins, 170 ps
+tck port skew, scan modes   2.61 ns, 23 of 90           2.66 ns, 14 of 90
+tck port skew, func, bist   0.57 ns                     1.58 ns, 1 of 21
+Antenna nets                32, ratio up to 978         33, ratio up to 420
+==========================  ==========================  ==========================
 
-Setup at sign-off (-0.80 ns) is better than the flow's figure at global
-route (-1.87 ns), since extraction reads the wires shorter than the global
-router's estimate. The worst paths run from the MBIST expected-data
-registers to the fail flags, and the pattern tree is still the chain that
-``eco.rst`` describes.
+The worst setup path is the one the ECO did not mend: a net of the MBIST
+compare logic that runs 1,331 um round a channel-store macro
+(``eco.rst``). The next endpoints are at -0.19 ns in ``cand_select`` and the
+detector lanes, where the new route differs from the extraction that the
+repair used. The output link misses hold as ``output_link.rst`` predicted.
 
-``clocks`` finds 17 register clock pins in the channel store's bank2_b with
-a slew of 321 ps at the typical corner (limit 150 ps), and a tck skew of
-2.61 ns at 23 of the 90 port registers in the scan modes (limit 1.5 ns).
-``electrical`` finds 138 pins over the slew limit at the slow corner, the
-worst the scan enables of the rx FIFO's row clock gates at 6.9 ns, 58 pins
-over the capacitance limit (up to 458 fF on placement buffers in
-``noise_track``) and two clock root buffers that drive 16 loads.
-
-``constrained`` found two clock crossings without a bound, both on the scan
-chain: jtag_tdi into the chain's first scan input (tck to core_clk) and the
-lockup latch into the link_clk segment (core_clk to link_clk). The lockup
-path now has a bound of one core period in ``flow/constraints/crossings.sdc``,
-which has not been through sign-off yet. A bound of 50 ns on the jtag_tdi
-path failed sign-off's sdc check in CI, since the specification caps
-max_delay at 8.695 ns, and jtag_tdi arrives 10 ns after tck. That crossing
-stays open.
-
-RTL against the final netlist
------------------------------
-
-``rtl`` took 63 minutes and found 89 of 13,470 registers whose next state
-differs from the RTL's, all in the second slot of ``llr_maxlog``::
-
-   fail registers: 89 of 13470 registers' next states differ from the RTL:
-     u_core.u_llr_maxlog.first_value[1][0], ... slot_pick_s3[1][0] and 84 more
-   note: 6 registers of the RTL have no partner: u_core.u_noise_track.stage4_index[4], ...
-   note: 60 registers of the final netlist have no partner: u_core.u_llr_maxlog.first_value[0][4], ...
-
-755 more registers were not decided and rest on the random runs. equiv,
-which compares the final netlist with the synthesized one, passes, and so
-does gatesim on both netlists, so the difference lies between the RTL and
-synthesis. Whether synthesis merged registers across the two slots, as
-the unpartnered names suggest, or changed their function, has not been
-examined.
+The ECO delayed the TAP's branch of tck by three delay cells so that, in the
+scan modes, the TAP's port registers would come within 1.5 ns of the core's.
+They did, but the tck reset synchronizer, which sits on another branch, is
+now the early one (1.22 ns against a mean of 3.87 ns), and in func and bist
+the TAP's tdo register is 1.58 ns after the mean of the 21 tck port
+registers, against the 1.5 ns allowed. The delay belongs ahead of both
+branches. ``constrained`` still finds the two scan-chain crossings without a
+bound: jtag_tdi into the chain's first scan input, and the lockup latch into
+tx_frame's scan input, although ``crossings.sdc`` now bounds the latter; why
+that bound does not reach it has not been examined.
 
 GDS density
 -----------
 
-The fill and the kit's density deck ran on the routed layout for the first
-time (``make flow-gds GDS_THREADS=6``, fill 294 s)::
+The fill now cuts Metal2 to Metal5 boxes from the free area at the kit's
+fill spaces (``flow/gds/fill.py``, 358 s at 8 threads), and the kit's
+density deck passes on the routed layout::
 
    Layer       Density     Min     Max
    Activ        38.38%   35.00   55.00
-   GatPoly      17.69%   15.00       -
-   Metal1       43.14%   35.00   60.00
-   Metal2       31.84%   35.00   60.00
-   Metal3       36.93%   35.00   60.00
-   Metal4       39.76%   35.00   60.00
-   Metal5       42.20%   35.00   60.00
+   GatPoly      17.68%   15.00       -
+   Metal1       43.13%   35.00   60.00
+   Metal2       40.85%   35.00   60.00
+   Metal3       46.01%   35.00   60.00
+   Metal4       47.28%   35.00   60.00
+   Metal5       48.35%   35.00   60.00
    TopMetal1    43.40%   25.00   70.00
    TopMetal2    40.49%   25.00   70.00
-   DENSITY FAIL 65 markers in 5 rules: M2.j, M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h
+   DENSITY PASS global and 800 um window rules of every layer
 
-On the globally routed database, without signal wires, the same stage passed
-with Metal2 at 45.0%, since fill covered 32.8% of the die there against
-15.8% here. The fill keeps 0.8 um from all metal and places boxes of at
-least 1.4 um on a fixed pitch, which rarely fits between signal wires on a
-0.48 um track pitch, while the wires themselves add less than the fill that
-they displace. A smaller keep-out at the rule's spacing and boxes that
-follow the free tracks are the next step. The stage keeps the filled file in
-``build/gds/6_final/`` and copies nothing to ``build/flow/6_final.gds``, so
-the hand-off views were not built, and sign-off's drc and lvs read the
-filled file through ``-D gds_file=build/gds/6_final/filled.gds``.
+Before, with 0.8 um of keep-out and boxes of at least 1.4 um on a fixed
+pitch, Metal2 reached 31.84% and 65 window markers fell on Metal2 to
+Metal5. In a trial on the route before the ECO, a 300 um window of the
+macro channels gave the same design-rule markers in the kit's main and
+extra decks with no fill, the old fill and the new one, apart from boxes
+that the window's edge cut.
 
 Our own checks on the final database
 ------------------------------------
@@ -155,14 +131,14 @@ Our own checks on the final database
 Check                       Result
 ==========================  =================================================
 ``make scan-sim``           PASS, 53,184 shifts through 13,280 flops, one
-                            capture edge per load at each of 2,451 probed
+                            capture edge per load at each of 2,454 probed
                             flops
 ``make reset-check``        PASS, 6 control outputs known for 4,000 ns after
                             release, RTL and final netlist
-``make idle-power``         PASS, 6.95% (11.45 of 164.67 mW, slow corner;
-                            7.01% typical)
-``make check-layout``       decap 91.6%, spares 2.03% in 248 groups with the
-                            worst cell 186.8 um away, utilization 57.9%;
-                            core_clk insertion 3.530 ns against 3.5 ns (MISS),
-                            2.430 ns shortest, extracted parasitics
+``make idle-power``         PASS, 6.97% (11.50 of 164.95 mW, slow corner;
+                            7.04% typical)
+``make check-layout``       decap 91.5%, spares 2.02% in 248 groups with the
+                            worst cell 186.8 um away, utilization 58.0%;
+                            core_clk insertion 3.555 ns against 3.5 ns (MISS),
+                            2.434 ns shortest, sign-off's slow SPEF
 ==========================  =================================================
