@@ -34,6 +34,7 @@ equiv          PASS     scan enables and the TAP's rewired scan-out pin held
 structure      PASS
 crossings      PASS     13 of 13 items
 placement      PASS     3 of 3 items
+grid           PASS     11 of 11 items
 antenna        open     33 nets, ratios up to 420 against 200
 corners        PASS     18 of 18 items [#]_
 parasitics     PASS     3 of 3 items
@@ -43,16 +44,17 @@ clocks         open     22 of 32 items (below)
 sdc            PASS     44 of 44 items
 exceptions     PASS     3 of 3 items
 constrained    open     31 of 33 items (below)
+rtl            open     89 of 13,470 registers differ by name (below)
 =============  =======  ==================================================
 
 .. [#] The kit's extraction rules are nominal only, so sign-off takes 1.12
    and 0.88 times their capacitance for the maximum and minimum RC corners.
 
-grid, power, ir, routing, macros, rtl, drc and lvs were still running on
-this database when this record was committed. grid, power and ir passed on
-the route before the ECO, with the same power grid (ir: 1.41% on VDD, 1.25%
-on VSS at the workload's power). A deck run (routing, macros, drc, lvs) on
-that route was stopped after 80 minutes to give the ECO's route the cores.
+power, ir, routing, macros, drc and lvs were still running on this
+database when this record was committed. power and ir passed on the route
+before the ECO, with the same power grid (ir: 1.41% on VDD, 1.25% on VSS at
+the workload's power). A deck run (routing, macros, drc, lvs) on that route
+was stopped after 80 minutes to give the ECO's route the cores.
 
 Timing
 ------
@@ -95,8 +97,21 @@ the TAP's tdo register is 1.58 ns after the mean of the 21 tck port
 registers, against the 1.5 ns allowed. The delay belongs ahead of both
 branches. ``constrained`` still finds the two scan-chain crossings without a
 bound: jtag_tdi into the chain's first scan input, and the lockup latch into
-tx_frame's scan input, although ``crossings.sdc`` now bounds the latter; why
-that bound does not reach it has not been examined.
+tx_frame's scan input. ``crossings.sdc`` bounds the latter, but the false
+path to every scan input in the func and bist SDCs overrides that bound, so
+the pin must leave the false path.
+
+RTL against the final netlist
+-----------------------------
+
+``rtl`` took 68 minutes and found the same 89 of 13,470 registers as on the
+route before the ECO, all in ``llr_maxlog``. Synthesis packed the arrays
+``first_value`` (8 entries of 4 bits) and ``slot_pick_s3`` (16 of 5 bits)
+into two wide words each, so the netlist names ``first_value[0][0]`` to
+``first_value[1][15]`` and ``slot_pick_s3[0][0]`` to ``slot_pick_s3[1][39]``,
+and pairing by name meets the wrong bits. ``noise_track``'s ``stage4_index``
+has no register of that name in the netlist; that was not traced further.
+equiv and gatesim pass on the final netlist.
 
 GDS density
 -----------

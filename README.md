@@ -22,8 +22,9 @@ and fill that passes the kit's density deck. The ECO repairs on the routed
 database and then routes the whole design again from its guides, because
 the router misreads wires that it reads back (`runs/eco.rst`). Figures below
 come from `signoff run` on that final database, in groups with `--only`
-(`runs/signoff.rst`), unless a row says otherwise. Sign-off's drc and lvs
-were still running on it when this state was committed.
+(`runs/signoff.rst`), unless a row says otherwise. Sign-off's power, ir,
+routing, macros, drc and lvs were still running on it when this state was
+committed.
 
 Closed in this state of the repository:
 
@@ -33,7 +34,7 @@ Closed in this state of the repository:
 - RTL freeze (below).
 - Flow stages from synthesis to the hand-off views (`flow/`), with the ECO stage on the routed database. Its route from the guides converged to no violation in eight iterations.
 - The GDS stage (`make flow-gds`): stream-out, seal ring and fill. The Metal2 to Metal5 fill is now cut from the free area at the kit's fill spaces, and the density deck passes on every layer (Metal2 40.9%, no window marker).
-- Sign-off on the final database: gatesim (final netlist), equiv, structure, crossings, placement, corners, parasitics, sdc and exceptions pass. Grid, power and ir passed on the previous route with the same power grid and were not run again on this one.
+- Sign-off on the final database: gatesim (final netlist), equiv, structure, crossings, placement, grid, corners, parasitics, sdc and exceptions pass. Power and ir passed on the previous route with the same power grid, and were still running on this one.
 - Scan hold in scan_shift and scan_capture, and fanout, now pass.
 - Our own checks on the final database, each seen to fail on its bad input in `tests/cases/`: idle standard-cell power 6.97% of the full-band workload's (11.50 of 164.95 mW, slow corner), scan shift through the TAP (53,184 shifts through the chain of 13,280 flops, exactly one capture edge per load), no control output unknown after reset on the final netlist, decap 91.5% of free row space, 2,976 spare cells in 248 groups (2.02% of logic instances, worst cell 186.8 um from a group), utilization 58.0%.
 
@@ -42,16 +43,16 @@ Open, and why (each has a row in `signoff/pending`):
 - Setup: -0.82 ns in func and bist at the slow corner, 38 of 15,292 endpoints, TNS -4.04 ns (from -0.80 ns, 168 endpoints and -20.5 ns before the ECO). The worst path ends at MBIST's `bist_fail[5]`: one of its nets runs 1,331 um round a channel-store macro to a pin 352 um away. The ECO's repair counted it as mended before its route, and a buffer there needs another route from the guides (two hours here).
 - Output link hold: -1.67 ns (slow), -1.63 ns (typical), -1.55 ns (fast) on the 34 tx ports. The data leaves before the forwarded tx_clk, and delay cells cannot close it (`runs/output_link.rst`). The fix is a falling-edge launch of the port registers, the first RTL change after freeze.
 - Clocks: 9 register clock pins in the channel store have a slew of up to 170 ps at the typical corner (limit 150 ps, 321 ps before the ECO). tck port-register skew is 2.66 ns in the scan modes (14 of 90, from 23): the ECO delayed the TAP's branch of tck, but the tck reset synchronizer is on another branch and is now the early one. In func and bist the TAP's tdo register is now 1.58 ns from the mean (limit 1.5 ns).
-- constrained: jtag_tdi reaches the scan chain's first scan input (tck to core_clk) without a bound in func and bist. A bound of one core period cannot hold a port that arrives 10 ns after tck, and the specification caps max_delay at 8.695 ns. The lockup latch's path into tx_frame's scan input is still reported without a bound, although `crossings.sdc` bounds it; not yet examined.
+- constrained: jtag_tdi reaches the scan chain's first scan input (tck to core_clk) without a bound in func and bist. A bound of one core period cannot hold a port that arrives 10 ns after tck, and the specification caps max_delay at 8.695 ns. The lockup latch's path into tx_frame's scan input is still reported without a bound: `crossings.sdc` bounds it, but the false path to every scan input in the func and bist SDCs overrides the bound, so that pin must leave the false path.
 - Antennas: 33 nets over the ratio (up to 420). The ECO's diodes went in for the previous wires, and repairing the new ones needs another route.
 - Electrical: 25 pins over the slew limit at the slow corner (up to 4.39 ns, 138 before the ECO) and 38 over the capacitance limit (up to 412 fF, from 58).
 - core_clk insertion from its pad is 3.555 ns against 3.5 ns at the slow corner with extracted parasitics (3.53 ns before the ECO).
 - Size: the synthesized netlist holds 121,830 cells without buffers and ties, against the ceiling of 96,000 (finding R21).
 - rtl: 89 of 13,470 registers differ from the RTL in sign-off's proof. Synthesis packed two register arrays of `llr_maxlog` (`first_value`, 8 x 4 bits, and `slot_pick_s3`, 16 x 5 bits) into two wide words each, so pairing by name is off, and `noise_track`'s `stage4_index` has no register of that name in the netlist. equiv and gatesim pass. Keeping those arrays as registers needs a new synthesis.
-- Sign-off's drc, lvs, routing and macros checks had not finished on the final database when this state was committed. A deck run on the previous route was stopped to give the route the cores.
+- Sign-off's power, ir, drc, lvs, routing and macros checks had not finished on the final database when this state was committed. A deck run on the previous route was stopped to give the route the cores.
 - The router misreads routed wires that it reads back (DRT-1010 on paths that end in a wire extension, and a million violations in its first iteration once those were cleared), so every ECO here costs a full detailed route.
 - Three control-logic mutants survive (two stage-valid bits in `noise_track` and a host-read capture in `copy_comb`). We believe none can change an output, but that is not proved.
-- CI takes about 28 to 37 minutes against the 20 aimed for.
+- CI takes about 27 to 37 minutes against the 20 aimed for.
 
 ## RTL freeze
 
@@ -111,7 +112,7 @@ packages that it uses.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI (28 minutes on 15 cores in the last check, which shared the machine with sign-off runs, against the 20 aimed for): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
+| `make test` | The test command, run by CI (27 minutes on 15 cores in the last check, on commit 3c9ab2a beside sign-off runs, against the 20 aimed for): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make function` | `signoff run signoff/mdet_chip.toml --only lock,design,bench,mutants,coverage` |
 | `make signoff` | Every result from a clean checkout: the flow to GDS, the hand-off views (`build/views/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), `signoff run` and our own checks; hours, outside CI |
 | `make ci-flow` | Synthesis to global placement, constraint checks, floorplan check and `signoff run --early` |
