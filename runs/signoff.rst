@@ -35,6 +35,7 @@ structure      PASS
 crossings      PASS     13 of 13 items
 placement      PASS     3 of 3 items
 grid           PASS     11 of 11 items
+power          PASS     4 of 4 items
 antenna        open     33 nets, ratios up to 420 against 200
 corners        PASS     18 of 18 items [#]_
 parasitics     PASS     3 of 3 items
@@ -50,10 +51,9 @@ rtl            open     89 of 13,470 registers differ by name (below)
 .. [#] The kit's extraction rules are nominal only, so sign-off takes 1.12
    and 0.88 times their capacitance for the maximum and minimum RC corners.
 
-power, ir, routing, macros, drc and lvs were still running on this
-database when this record was committed. power and ir passed on the route
-before the ECO, with the same power grid (ir: 1.41% on VDD, 1.25% on VSS at
-the workload's power). A deck run (routing, macros, drc, lvs) on that route
+ir, routing, macros, drc and lvs were still running on this database when
+this record was committed. ir passed on the route before the ECO, with the
+same power grid (1.41% on VDD, 1.25% on VSS at the workload's power). A deck run (routing, macros, drc, lvs) on that route
 was stopped after 80 minutes to give the ECO's route the cores.
 
 Timing

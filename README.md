@@ -22,9 +22,8 @@ and fill that passes the kit's density deck. The ECO repairs on the routed
 database and then routes the whole design again from its guides, because
 the router misreads wires that it reads back (`runs/eco.rst`). Figures below
 come from `signoff run` on that final database, in groups with `--only`
-(`runs/signoff.rst`), unless a row says otherwise. Sign-off's power, ir,
-routing, macros, drc and lvs were still running on it when this state was
-committed.
+(`runs/signoff.rst`), unless a row says otherwise. Sign-off's ir, routing,
+macros, drc and lvs were still running on it when this state was committed.
 
 Closed in this state of the repository:
 
@@ -33,8 +32,8 @@ Closed in this state of the repository:
 - The whole RTL at full size, K = 4, and the self-checking chip testbench. Sign-off's lock, design, bench and coverage (100% of lines and of branches) pass, and CI runs them with the mutants (30 of 30 over all modules, 17 of 20 in control logic).
 - RTL freeze (below).
 - Flow stages from synthesis to the hand-off views (`flow/`), with the ECO stage on the routed database. Its route from the guides converged to no violation in eight iterations.
-- The GDS stage (`make flow-gds`): stream-out, seal ring and fill. The Metal2 to Metal5 fill is now cut from the free area at the kit's fill spaces, and the density deck passes on every layer (Metal2 40.9%, no window marker).
-- Sign-off on the final database: gatesim (final netlist), equiv, structure, crossings, placement, grid, corners, parasitics, sdc and exceptions pass. Power and ir passed on the previous route with the same power grid, and were still running on this one.
+- The GDS stage (`make flow-gds`): stream-out, seal ring and fill. The Metal2 to Metal5 fill is now cut from the free area at the kit's fill spaces, and the density deck passes on every layer (Metal2 40.9%, no window marker). `make flow-views` then wrote the hand-off views of the final database to `build/views/`.
+- Sign-off on the final database: gatesim (final netlist), equiv, structure, crossings, placement, grid, power, corners, parasitics, sdc and exceptions pass. ir passed on the previous route with the same power grid, and was still running on this one.
 - Scan hold in scan_shift and scan_capture, and fanout, now pass.
 - Our own checks on the final database, each seen to fail on its bad input in `tests/cases/`: idle standard-cell power 6.97% of the full-band workload's (11.50 of 164.95 mW, slow corner), scan shift through the TAP (53,184 shifts through the chain of 13,280 flops, exactly one capture edge per load), no control output unknown after reset on the final netlist, decap 91.5% of free row space, 2,976 spare cells in 248 groups (2.02% of logic instances, worst cell 186.8 um from a group), utilization 58.0%.
 
@@ -49,7 +48,7 @@ Open, and why (each has a row in `signoff/pending`):
 - core_clk insertion from its pad is 3.555 ns against 3.5 ns at the slow corner with extracted parasitics (3.53 ns before the ECO).
 - Size: the synthesized netlist holds 121,830 cells without buffers and ties, against the ceiling of 96,000 (finding R21).
 - rtl: 89 of 13,470 registers differ from the RTL in sign-off's proof. Synthesis packed two register arrays of `llr_maxlog` (`first_value`, 8 x 4 bits, and `slot_pick_s3`, 16 x 5 bits) into two wide words each, so pairing by name is off, and `noise_track`'s `stage4_index` has no register of that name in the netlist. equiv and gatesim pass. Keeping those arrays as registers needs a new synthesis.
-- Sign-off's power, ir, drc, lvs, routing and macros checks had not finished on the final database when this state was committed. A deck run on the previous route was stopped to give the route the cores.
+- Sign-off's ir, drc, lvs, routing and macros checks had not finished on the final database when this state was committed. A deck run on the previous route was stopped to give the route the cores.
 - The router misreads routed wires that it reads back (DRT-1010 on paths that end in a wire extension, and a million violations in its first iteration once those were cleared), so every ECO here costs a full detailed route.
 - Three control-logic mutants survive (two stage-valid bits in `noise_track` and a host-read capture in `copy_comb`). We believe none can change an output, but that is not proved.
 - CI takes about 27 to 37 minutes against the 20 aimed for.
