@@ -26,7 +26,7 @@ flow-cts: $(FLOW_BUILD)/5_1_cts.odb
 flow-grt: $(FLOW_BUILD)/5_2_grt.odb
 flow-route: $(FLOW_BUILD)/5_3_route.odb
 flow-final: $(FLOW_BUILD)/6_final.odb
-flow-eco: $(FLOW_BUILD)/5_4_eco.odb
+flow-eco: $(FLOW_BUILD)/5_5_eco2.odb
 
 # Synthesis
 # ORFS does not see a change of settings, so its netlist is cleared first.
@@ -85,7 +85,10 @@ $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_grt.odb flow/detail_route.tcl
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl
 	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-FINAL_SOURCE ?= $(FLOW_BUILD)/5_4_eco.odb
+$(FLOW_BUILD)/5_5_eco2.odb: $(FLOW_BUILD)/5_4_eco.odb flow/eco2.tcl
+	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
+
+FINAL_SOURCE ?= $(FLOW_BUILD)/5_5_eco2.odb
 $(FLOW_BUILD)/6_final.odb: $(FINAL_SOURCE) flow/final.tcl
 	$(STAGE_TIMER) $(FLOW_STAGE)=flow/final.tcl RUN_LOG_NAME_STEM=6_final FINAL_INPUT=$<
 

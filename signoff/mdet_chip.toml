@@ -15,6 +15,14 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/$layout.odb"
 gds = "$gds_file"
 
+# The kit's main DRC rules and its density rules. The extra rules, which a
+# release run leaves out above 10,000 cells, are left out here too: on this
+# die they ran for over an hour beside the main deck (the latch-up part,
+# LU.a, had finished with no marker on the first ECO's GDS when that run was
+# stopped).
+[decks]
+extra_rules = false
+
 # Memories: the kit's single-port BIST variants
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,0 +1,379 @@
+# Second ECO round on the routed database of the first (flow/eco.tcl)
+#
+# The first round's sign-off (runs/signoff.rst) left misses whose cause is
+# known, and this round mends them:
+# - The TAP's tck delay missed half the TAP: the first round split the TAP's
+#   root buffer before it put the delay cells in front of it, so the twin
+#   stayed on the undelayed net with the tck reset synchronizer and half the
+#   TAP's registers below it (tck port skew 1.58 ns in func, 2.66 ns in the
+#   scan modes).
+# - Two scan inputs cross clocks without a bound in func and bist: tx_frame's,
+#   fed by the chain's lockup latch (core_clk to link_clk), and the first
+#   chain's, fed by jtag_tdi (tck to core_clk). Each gets an AND with scan
+#   enable, so that the mode's case analysis (scan_en at 0) ends the path.
+#   A scan flop takes SCD only while SCE is 1, so the gate changes no
+#   function in any mode.
+# - Nets that the first round's new route took far round a macro (the
+#   worst, u_core/u_mbist/_0329_, runs 1,331 um to a pin 352 um away, with
+#   3.75 ns of slew): the extracted parasitics of this route show them, and
+#   slew and capacitance are repaired a second time on the global route,
+#   which follows detours too. Setup is repaired with a margin of 0.15 ns
+#   (0.05 in the first round, whose -0.09 ns before the route came out as
+#   -0.19 ns after it on the same paths).
+# - Antennas: the diodes now go in on the global route, before the detailed
+#   route, with a ratio margin.
+# - Register clock pins over 150 ps of slew at the typical corner: the split
+#   threshold at the slow corner is lowered from 0.2 to 0.15 ns.
+#
+# As in the first round, every signal wire is then removed and the design
+# is routed again from the guides (the router misreads wires read back from
+# the database; runs/eco.rst).
+
+source flow/libraries.tcl
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "build/flow/5_4_eco.odb"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "build/flow/5_5_eco2.odb"}]
+set eco_name [file rootname [file tail $eco_output]]
+set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP_PASSES) : 8}]
+read_db $eco_input
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+source flow/flow_exceptions.sdc
+set block [ord::get_db_block]
+
+# Extracted parasitics, as in flow/eco.tcl: the LEF's cut resistances, and
+# the slow and fast corners scaled from the nominal rules by 1.12 and 0.88.
+set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+proc extract_corners {name} {
+  foreach {layer ohms} $::cut_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef build/flow/reports/$name.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef build/flow/reports/${name}_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" build/flow/reports/$name.spef > $spef
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $spef}]} {
+      error "no capacitance unit scaled in $spef"
+    }
+  }
+}
+proc read_corners {name} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner build/flow/reports/${name}_$corner.spef
+  }
+}
+proc report_eco {title} {
+  puts "== $title: [clock format [clock seconds]]"
+  report_worst_slack -max
+  report_tns
+  report_worst_slack -min
+  set file build/flow/reports/$::eco_name.electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  puts "electrical violators: [llength [regexp -all -inline {VIOLATED} [exec cat $file]]] lines"
+}
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance $name"
+  }
+  return $inst
+}
+proc new_inst {master name location} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+set mode_pins [get_pins {u_core/u_test/u_tap/test_mode*/Q u_core/u_test/u_tap/bist_mode*/Q
+  u_core/u_test/u_core_sync/data_out*/Q u_core/u_test/u_tap/scan_en*/Q}]
+proc shift_mode {} {
+  unset_case_analysis $::mode_pins
+  set_case_analysis 1 [get_pins {u_core/u_test/u_tap/test_mode*/Q u_core/u_test/u_tap/scan_en*/Q
+    u_core/u_test/u_core_sync/data_out[1]*/Q}]
+  unset_path_exceptions -to [get_pins -hierarchical */SCD]
+}
+proc func_mode {} {
+  unset_case_analysis $::mode_pins
+  set_case_analysis 0 $::mode_pins
+  set_false_path -to [get_pins -hierarchical */SCD]
+}
+proc repair_electrical {} {
+  # The mode registers are constants in func, and the repair passes over
+  # constant nets, yet sign-off judges their slew.
+  unset_case_analysis $::mode_pins
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 $::mode_pins
+}
+proc repair_all {title passes margin} {
+  puts "$title: setup repair, at most $passes passes: [clock format [clock seconds]]"
+  repair_timing -setup -skip_pin_swap -setup_margin $margin -max_passes $passes
+  puts "$title: hold repair: [clock format [clock seconds]]"
+  repair_timing -hold -hold_margin 0.05
+  shift_mode
+  report_eco "$title, shift mode before its hold repair"
+  repair_timing -hold -hold_margin 0.03
+  func_mode
+}
+# Only new and resized cells move: the others are locked while the
+# placement is legalized, and released after.
+proc legalize_new {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::masters $name]
+        && [dict get $::masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "ECO: [llength $locked] cells locked, [expr {[llength [$::block getInsts]] - [llength $locked]}] free"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+remove_fillers
+
+# Net pins and cells before the edits
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return [lsort $pins]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+define_process_corner -ext_model_index 0 X
+extract_corners ${eco_name}_before
+read_corners ${eco_name}_before
+report_eco "Before the ECO"
+
+# tck at the TAP
+# The twin of the TAP's root buffer joins its original behind the three
+# delay cells.
+set twin_input [[find_inst clkbuf_0_jtag_tck_in_regs_twin] findITerm A]
+set delayed [$block findNet tck_tap_delay_2_net]
+if {$delayed eq "NULL" || [[$twin_input getNet] getName] ne "jtag_tck_in_regs"} {
+  error "ECO: the TAP's tck branches are not as the first round left them"
+}
+$twin_input disconnect
+$twin_input connect $delayed
+puts "ECO: clkbuf_0_jtag_tck_in_regs_twin moved behind tck_tap_delay_2"
+
+# Scan inputs that cross clocks
+# Each is gated with the nearest net of the scan-enable tree.
+set scan_en_nets {}
+set queue [list [[[find_inst {u_core/u_test/u_tap/scan_en$_DFF_NN0_}] findITerm Q] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  lappend scan_en_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm X] getNet]
+    }
+  }
+}
+puts "ECO: [llength $scan_en_nets] nets in the scan-enable tree"
+proc nearest_scan_en {xy} {
+  set best ""
+  set best_distance 1e18
+  foreach net $::scan_en_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set at [$iterm getAvgXY]
+      set distance [expr {abs([lindex $at 1] - [lindex $xy 0]) + abs([lindex $at 2] - [lindex $xy 1])}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+proc gate_scan_input {flop expected} {
+  set scd [[find_inst $flop] findITerm SCD]
+  set net [$scd getNet]
+  # The source is checked: a buffer chain back to the expected driver.
+  set source $net
+  while 1 {
+    set driver ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      set port [lindex [$source getBTerms] 0]
+      set driver_name [expr {$port eq "" ? "none" : [$port getName]}]
+      break
+    }
+    set driver_name [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|dlygate)} $driver_name]} {
+      set source [[$driver findITerm A] getNet]
+      continue
+    }
+    set driver_name [$driver getName]
+    break
+  }
+  if {![string match $expected $driver_name]} {
+    error "ECO: $flop/SCD comes from $driver_name, not $expected"
+  }
+  set xy [lrange [$scd getAvgXY] 1 2]
+  set enable [nearest_scan_en $xy]
+  set name scan_data_gate_[llength $::scan_gates]
+  set gate [new_inst sg13g2_and2_1 $name $xy]
+  set gated [odb::dbNet_create $::block ${name}_net]
+  $scd disconnect
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $enable
+  [$gate findITerm X] connect $gated
+  $scd connect $gated
+  lappend ::scan_gates $name
+  puts "ECO: $flop/SCD ($driver_name) gated by $name with [$enable getName]"
+}
+set scan_gates {}
+# The database keeps the bus brackets of a flattened name escaped.
+gate_scan_input {u_core/u_tx_link/tx_frame$_DFF_PN0_} {*lockup*}
+gate_scan_input {u_core/u_chan_store/u_bank3_a/bist_read_data\[9\]$_DFF_P_} {u_pad_jtag_tdi/u_cell}
+
+# Clock nets over the slew limit
+# A net whose register clock pins exceed 0.15 ns at the slow corner gets a
+# twin of its driver on the same input, which takes the farther half of the
+# loads and is placed at their centre (flow/eco.tcl, lowered from 0.2 ns).
+proc split_clock_net {driver} {
+  set output [$driver findITerm X]
+  set origin [$output getAvgXY]
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set xy [$iterm getAvgXY]
+      set distance [expr {abs([lindex $xy 1] - [lindex $origin 1]) + abs([lindex $xy 2] - [lindex $origin 2])}]
+      lappend loads [list $distance $iterm]
+    }
+  }
+  if {[llength $loads] < 2} {
+    puts "ECO: [$driver getName] has one load, not split"
+    return
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set name [$driver getName]_split
+  set twin [odb::dbInst_create $::block [$driver getMaster] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm X] connect $net
+  set x 0
+  set y 0
+  foreach load $moved {
+    set iterm [lindex $load 1]
+    set xy [$iterm getAvgXY]
+    incr x [lindex $xy 1]
+    incr y [lindex $xy 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+  puts "ECO: [$driver getName] keeps [expr {[llength $loads] - [llength $moved]}] loads, $name takes [llength $moved]"
+}
+set clock_drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew > 0.15} {
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        dict set clock_drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+}
+dict for {name driver} $clock_drivers {
+  split_clock_net $driver
+}
+
+# First repair on the extracted parasitics. The new cells upset the
+# estimator (EST-0104) until the parasitics are read again.
+read_corners ${eco_name}_before
+repair_electrical
+read_corners ${eco_name}_before
+repair_all "Extracted" $setup_passes 0.15
+report_eco "After the repair on extracted parasitics"
+legalize_new
+
+# Global route of the whole design
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+  }
+}
+global_route -verbose
+
+# Second repair of slew and capacitance on global-route parasitics, which
+# follow the detours. Setup is not repaired here: on the first round's
+# database these parasitics read the worst core_clk paths 0.4 to 0.8 ns
+# worse than extraction (-0.98 against -0.19 ns at gain_x3_s1[19]), and
+# not in the same order.
+estimate_parasitics -global_routing
+report_eco "At global route"
+repair_electrical
+report_eco "After the slew repair at global route"
+global_route -start_incremental
+legalize_new
+global_route -end_incremental
+
+# Antennas on the global route
+# The diodes are new cells, so the legalization moves them alone.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+global_route -start_incremental
+legalize_new
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_eco "Guides, before the detailed route"
+
+filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+source flow/supplies.tcl
+write_db build/flow/${eco_name}_guides.odb
+
+puts "detailed route: [clock format [clock seconds]]"
+detailed_route -output_drc build/flow/reports/${eco_name}_drc.rpt \
+  -droute_end_iter 64 -drc_report_iter_step 10 -or_seed 42 -verbose 1
+check_antennas -report_file build/flow/reports/${eco_name}_antennas.log
+source flow/supplies.tcl
+
+extract_corners ${eco_name}_after
+read_corners ${eco_name}_after
+report_eco "After the ECO"
+write_db $eco_output
