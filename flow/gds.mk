@@ -49,7 +49,13 @@ $(GDS_WORK)/sealring.gds: $(GDS_WORK)/$(GDS_NAME).def
 	test -s $@
 
 # Seal ring and fill
-$(GDS_WORK)/filled.gds: $(GDS_WORK)/merged.gds $(GDS_WORK)/sealring.gds flow/gds/fill.py
+# Notches of the routed metal, filled in the top cell (flow/gds/notch.py)
+$(GDS_WORK)/patched.gds: $(GDS_WORK)/merged.gds flow/gds/notch.py
+	$(GDS_TIMER) klayout -zz -r flow/gds/notch.py -rd in_file=$< -rd out_file=$@ -rd threads=$(GDS_THREADS) \
+	  > $(GDS_WORK)/notch.log 2>&1 || { tail -20 $(GDS_WORK)/notch.log; exit 1; }
+	cat $(GDS_WORK)/notch.log
+
+$(GDS_WORK)/filled.gds: $(GDS_WORK)/patched.gds $(GDS_WORK)/sealring.gds flow/gds/fill.py
 	$(GDS_TIMER) klayout -zz -r flow/gds/fill.py -rd in_file=$< -rd seal_file=$(GDS_WORK)/sealring.gds \
 	  -rd out_file=$@ -rd threads=$(GDS_THREADS) > $(GDS_WORK)/fill.log 2>&1 || { tail -20 $(GDS_WORK)/fill.log; exit 1; }
 	cat $(GDS_WORK)/fill.log

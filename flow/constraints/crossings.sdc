@@ -59,6 +59,8 @@ set_false_path -hold -to [get_pins {u_core/u_clock_reset/u_link_sync/*/RESET_B u
 
 # Scan chain lockup latch
 # The link_clk segment starts behind the lockup latch on core_clk
-# (build/flow/reports/scan_chains.rpt). This crosses clocks only outside scan
-# shift, where tck clocks every flop.
-set_max_delay 8.695 -ignore_clock_latency -to [get_pins {u_core/u_tx_link/tx_frame$_DFF_PN0_/SCD}]
+# (build/flow/reports/scan_chains.rpt), which crosses clocks outside scan
+# shift. The second ECO round (flow/eco2.tcl) gates that scan input, and the
+# chain's first one from jtag_tdi, with scan enable, which func and bist hold
+# at 0, so no path is left to bound there; the bound that stood here matched
+# no path on that database and was removed.
