@@ -2,8 +2,12 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
-# Detailed route and the ECO's reroute: pinned apart, as their own count
+# Detailed route and the two ECO rounds' reroutes: each pinned to the count
+# that built the recorded database, since the router repeats exactly only at
+# a fixed thread count (first route 14, first ECO round 12, second round 9)
 ROUTE_THREADS ?= 14
+ECO_THREADS ?= 12
+ECO2_THREADS ?= 9
 FLOW_BUILD = build/flow
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/mdet_chip/base
 ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/mdet_chip/base
@@ -83,10 +87,10 @@ $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_grt.odb flow/detail_route.tcl
 
 # ECO and final views
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl
-	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(FLOW_BUILD)/5_5_eco2.odb: $(FLOW_BUILD)/5_4_eco.odb flow/eco2.tcl
-	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
+	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO2_THREADS) run RUN_SCRIPT=flow/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
 
 FINAL_SOURCE ?= $(FLOW_BUILD)/5_5_eco2.odb
 $(FLOW_BUILD)/6_final.odb: $(FINAL_SOURCE) flow/final.tcl
