@@ -204,3 +204,76 @@ which did not fit in this run.
 The new route also has its own antenna nets (33 nets, 37 pins, among them
 ``jtag_tdi_in`` on Metal3 at a new hold buffer), since the diodes went in
 for the old wires, and a repair of the new wires would need one more route.
+
+Second round
+------------
+
+``flow/eco2.tcl`` starts from the first round's routed database
+(``build/flow/5_4_eco.odb``) and writes ``5_5_eco2.odb``, which the filler
+stage now reads. It mends what the first round's sign-off showed, each from
+its cause:
+
+- The TAP's twin root buffer. The first round split
+  ``clkbuf_0_jtag_tck_in_regs`` before it put the three delay cells in front
+  of it, so the twin stayed on the undelayed net, with the tck reset
+  synchronizer and half the TAP's registers below it. That gave the tck port
+  skew of 1.58 ns in func and 2.66 ns in the scan modes. The twin now joins
+  its original behind the delay cells.
+- The two scan inputs that crossed clocks without a bound in func and bist:
+  tx_frame's, fed by the lockup latch (core_clk to link_clk), and the first
+  chain's, fed by jtag_tdi (tck to core_clk). Each gets an ``and2_1`` with
+  the nearest net of the scan-enable tree, so that the modes' case analysis
+  (scan_en at 0) ends the path. A scan flop takes SCD only while SCE is 1, so
+  the gate changes no function in any mode. The bound that
+  ``crossings.sdc`` put on tx_frame's scan input then matched no path, and
+  was removed.
+- Register clock nets whose pins are over 0.15 ns of slew at the slow corner
+  (0.2 ns in the first round): 15 were split.
+- Slew, capacitance and fanout on the extracted parasitics, then setup with a
+  margin of 0.15 ns (0.05 ns in the first round), hold in func and in scan
+  shift.
+- After the global route of the whole design, slew and capacitance again on
+  global-route parasitics, which follow the detours round the macros.
+- Antenna diodes on the global route with a ratio margin of 30%, before the
+  detailed route.
+
+Setup was not repaired on the global route: on the first round's database
+those parasitics read the worst core_clk paths 0.4 to 0.8 ns worse than
+extraction (-0.98 against -0.19 ns at ``gain_x3_s1[19]``), and not in the
+same order (a short session, ``build/ecotest/grcal.tcl``, not committed).
+
+``make flow-eco ROUTE_THREADS=9`` (``flow.mk`` now pins that count as
+``ECO2_THREADS``, and the first round's 12 as ``ECO_THREADS``) took 10,045 s, of which the detailed route
+from the guides was 2 h 22 min at 9 threads beside sign-off runs. The
+flow's figures (slow corner for setup, fast for hold, func SDC)::
+
+   Before the ECO                     -0.82 ns, TNS -4.04 ns, hold 0.03 ns
+   After the repair on extraction     -0.09 ns, TNS -0.25 ns, hold 0.05 ns
+   At global route (its parasitics)   -1.09 ns, TNS -241 ns, hold -0.16 ns
+   After the ECO (extracted again)    -0.42 ns, TNS -2.99 ns, hold 0.05 ns
+
+Slew and capacitance repair on the extracted parasitics found 22 slew and
+81 capacitance violations, and inserted 4 buffers in 100 nets. On global-route
+parasitics it found 17 and 14, and inserted 26 buffers in 31 nets. Setup
+repair sized up 221 cells and inserted 140 buffers, hold repair 2 buffers
+in func and 33 on scan inputs in shift. 92 diodes went in on the global
+route (91, then 1). The detailed route converged to no violation in its eighth
+iteration (34,543, 8,736, 7,005, then 124, 1, 0), and ``check_antennas``
+still found 24 nets.
+
+What sign-off read on this database is in ``signoff.rst``. Two causes
+stand out for the next round:
+
+- The repair of slew and capacitance on extracted parasitics inserts almost
+  nothing (4 buffers for 103 violations). It finds the violating nets from
+  the parasitics that were read; that it then sizes its buffering from its
+  own estimate of the net, the straight length, is our reading of this and
+  was not confirmed. The nets that the new route takes round a macro keep
+  their slew. A driver-side buffer placed by
+  script, sized from the extracted load, would not depend on that estimate.
+- The worst setup path, ``im_part_q_s4[0][8]`` to ``distance[0][46]`` in
+  ``cand_select`` (-0.42 ns), runs through two chains of ``rebuffer*``
+  cells (``sg13g2_buf_1``), 12 and 19 long, about 3.4 ns in all. The
+  database holds 484 such cells (``rebuffer67605`` to ``rebuffer70367``),
+  from the repairs of placement, the tree and both ECO rounds. Removing
+  the chains, and repairing those paths again, needs another route.

@@ -177,7 +177,25 @@ standard-cell area in mm2 at the stage reached.
      - -4.04
      - -1.548
      - 0
-     - not finished
+     - M2.b at 13 places [#drc1]_
+     - 2.38
+     - signoff.rst
+   * - Second ECO round on the first one's route, 9 threads
+     - ECO, routed
+     - -0.42 [#eco2]_
+     - -2.99
+     - 0.05
+     - 0
+     - 0
+     -
+     - eco.rst
+   * - Final database of the second round, sign-off
+     - GDS
+     - -0.417
+     - -2.99
+     - -1.555
+     - 0
+     - not run [#drc2]_
      - 2.38
      - signoff.rst
 
@@ -186,3 +204,8 @@ standard-cell area in mm2 at the stage reached.
 .. [#eco2] The flow's figures after the route, with OpenRCX parasitics of
    the new wires, the LEF's cut resistances and sign-off's capacitance
    scaling for each corner.
+.. [#drc1] Sign-off's drc with the main and density rules (extra rules left
+   out), run on this GDS after the second round had started; the notches
+   are described in ``signoff.rst``.
+.. [#drc2] Sign-off's drc on this round's notch-filled GDS was stopped by
+   the machine's restart, which also lost the database.
