@@ -27,52 +27,16 @@ set setup_passes [expr {[info exists ::env(ECO_SETUP_PASSES)] ? $::env(ECO_SETUP
 # corner's SPEF. Nets that the repair changes fall back to placement
 # estimates. Removing the fillers upsets the estimator's state (EST-0104), so
 # the fillers go first and are placed again at the end.
-set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-proc extract_corners {name} {
-  foreach {layer ohms} $::cut_ohms {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef build/flow/reports/$name.spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set spef build/flow/reports/${name}_$corner.spef
-    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" build/flow/reports/$name.spef > $spef
-    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $spef}]} {
-      error "no capacitance unit scaled in $spef"
-    }
-  }
-}
-proc read_corners {name} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner build/flow/reports/${name}_$corner.spef
-  }
-}
+source flow/eco_procs.tcl
 proc place_decap {} {
   filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
   source flow/supplies.tcl
 }
-proc report_eco {title} {
-  puts $title
-  report_worst_slack -max
-  report_tns
-  report_worst_slack -min
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > build/flow/reports/$::eco_name.electrical.rpt
-  puts "electrical violators: [llength [regexp -all -inline {VIOLATED} [exec cat build/flow/reports/$::eco_name.electrical.rpt]]] lines"
-}
 
 remove_fillers
 
 # Net pins and cells before the edits
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
-  }
-  return [lsort $pins]
-}
 set before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -149,39 +113,6 @@ set_case_analysis 0 $mode_pins
 # pins exceed 0.2 ns at the slow corner is taken as one of those. Each gets
 # a twin of its driver on the same input, which takes the farther half of
 # the loads and is placed at their centre.
-proc split_clock_net {driver} {
-  set output [$driver findITerm X]
-  set origin [$output getAvgXY]
-  set loads {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set xy [$iterm getAvgXY]
-      set distance [expr {abs([lindex $xy 1] - [lindex $origin 1]) + abs([lindex $xy 2] - [lindex $origin 2])}]
-      lappend loads [list $distance $iterm]
-    }
-  }
-  set loads [lsort -integer -index 0 $loads]
-  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-  set name [$driver getName]_twin
-  set twin [odb::dbInst_create $::block [$driver getMaster] $name]
-  set net [odb::dbNet_create $::block ${name}_net]
-  $net setSigType CLOCK
-  [$twin findITerm A] connect [[$driver findITerm A] getNet]
-  [$twin findITerm X] connect $net
-  set x 0
-  set y 0
-  foreach load $moved {
-    set iterm [lindex $load 1]
-    set xy [$iterm getAvgXY]
-    incr x [lindex $xy 1]
-    incr y [lindex $xy 2]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-  $twin setPlacementStatus PLACED
-  puts "ECO: [$driver getName] keeps [expr {[llength $loads] - [llength $moved]}] loads, $name takes [llength $moved]"
-}
 set clock_drivers {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 9} {
@@ -202,7 +133,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 dict for {name driver} $clock_drivers {
-  split_clock_net $driver
+  split_clock_net $driver _twin 0
 }
 
 # tck at the TAP in the scan modes

@@ -44,36 +44,7 @@ set block [ord::get_db_block]
 
 # Extracted parasitics, as in flow/eco.tcl: the LEF's cut resistances, and
 # the slow and fast corners scaled from the nominal rules by 1.12 and 0.88.
-set cut_ohms {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-proc extract_corners {name} {
-  foreach {layer ohms} $::cut_ohms {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef build/flow/reports/$name.spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set spef build/flow/reports/${name}_$corner.spef
-    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" build/flow/reports/$name.spef > $spef
-    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $spef}]} {
-      error "no capacitance unit scaled in $spef"
-    }
-  }
-}
-proc read_corners {name} {
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner build/flow/reports/${name}_$corner.spef
-  }
-}
-proc report_eco {title} {
-  puts "== $title: [clock format [clock seconds]]"
-  report_worst_slack -max
-  report_tns
-  report_worst_slack -min
-  set file build/flow/reports/$::eco_name.electrical.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
-  puts "electrical violators: [llength [regexp -all -inline {VIOLATED} [exec cat $file]]] lines"
-}
+source flow/eco_procs.tcl
 proc find_inst {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
@@ -139,14 +110,6 @@ proc legalize_new {} {
 remove_fillers
 
 # Net pins and cells before the edits
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
-  }
-  return [lsort $pins]
-}
 set before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -259,43 +222,6 @@ gate_scan_input {u_core/u_chan_store/u_bank3_a/bist_read_data\[9\]$_DFF_P_} {u_p
 # A net whose register clock pins exceed 0.15 ns at the slow corner gets a
 # twin of its driver on the same input, which takes the farther half of the
 # loads and is placed at their centre (flow/eco.tcl, lowered from 0.2 ns).
-proc split_clock_net {driver} {
-  set output [$driver findITerm X]
-  set origin [$output getAvgXY]
-  set loads {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set xy [$iterm getAvgXY]
-      set distance [expr {abs([lindex $xy 1] - [lindex $origin 1]) + abs([lindex $xy 2] - [lindex $origin 2])}]
-      lappend loads [list $distance $iterm]
-    }
-  }
-  if {[llength $loads] < 2} {
-    puts "ECO: [$driver getName] has one load, not split"
-    return
-  }
-  set loads [lsort -integer -index 0 $loads]
-  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
-  set name [$driver getName]_split
-  set twin [odb::dbInst_create $::block [$driver getMaster] $name]
-  set net [odb::dbNet_create $::block ${name}_net]
-  $net setSigType CLOCK
-  [$twin findITerm A] connect [[$driver findITerm A] getNet]
-  [$twin findITerm X] connect $net
-  set x 0
-  set y 0
-  foreach load $moved {
-    set iterm [lindex $load 1]
-    set xy [$iterm getAvgXY]
-    incr x [lindex $xy 1]
-    incr y [lindex $xy 2]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
-  $twin setPlacementStatus PLACED
-  puts "ECO: [$driver getName] keeps [expr {[llength $loads] - [llength $moved]}] loads, $name takes [llength $moved]"
-}
 set clock_drivers {}
 foreach pin [get_pins -hierarchical */CLK] {
   set slew [get_property $pin slew_max]
@@ -308,7 +234,7 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 dict for {name driver} $clock_drivers {
-  split_clock_net $driver
+  split_clock_net $driver _split 2
 }
 
 # First repair on the extracted parasitics. The new cells upset the

@@ -86,10 +86,10 @@ $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_grt.odb flow/detail_route.tcl
 	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=flow/detail_route.tcl RUN_LOG_NAME_STEM=5_3_route
 
 # ECO and final views
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl flow/eco_procs.tcl
 	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(FLOW_BUILD)/5_5_eco2.odb: $(FLOW_BUILD)/5_4_eco.odb flow/eco2.tcl
+$(FLOW_BUILD)/5_5_eco2.odb: $(FLOW_BUILD)/5_4_eco.odb flow/eco2.tcl flow/eco_procs.tcl
 	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO2_THREADS) run RUN_SCRIPT=flow/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
 
 FINAL_SOURCE ?= $(FLOW_BUILD)/5_5_eco2.odb
