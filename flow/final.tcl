@@ -8,7 +8,9 @@ filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13
 check_placement -verbose
 source flow/supplies.tcl
 
-write_db build/flow/6_final.odb
-write_def build/flow/6_final.def
-write_verilog build/flow/6_final.v
-write_verilog -include_pwr_gnd build/flow/6_final_pg.v
+# FINAL_OUTPUT names another database, such as the route before the ECOs
+set output [expr {[info exists ::env(FINAL_OUTPUT)] ? $::env(FINAL_OUTPUT) : "build/flow/6_final"}]
+write_db $output.odb
+write_def $output.def
+write_verilog $output.v
+write_verilog -include_pwr_gnd ${output}_pg.v

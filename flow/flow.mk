@@ -19,7 +19,7 @@ FLOW_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 FLOW_SDC := $(wildcard flow/constraints/*.sdc)
 TIMING_MODES = func bist scan_shift scan_capture
 
-.PHONY: flow-synth flow-synth-timing flow-floorplan flow-pdn flow-global-place flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-views flow-timing flow-global-timing flow-image check-floorplan check-floorplan-case check-timing-case ci-flow flow-clean
+.PHONY: flow-route-final flow-synth flow-synth-timing flow-floorplan flow-pdn flow-global-place flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-views flow-timing flow-global-timing flow-image check-floorplan check-floorplan-case check-timing-case ci-flow flow-clean
 
 flow-synth: $(FLOW_BUILD)/1_synth.v
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -30,6 +30,7 @@ flow-cts: $(FLOW_BUILD)/5_1_cts.odb
 flow-grt: $(FLOW_BUILD)/5_2_grt.odb
 flow-route: $(FLOW_BUILD)/5_3_route.odb
 flow-final: $(FLOW_BUILD)/6_final.odb
+flow-route-final: $(FLOW_BUILD)/5_3_final.odb
 flow-eco: $(FLOW_BUILD)/5_5_eco2.odb
 
 # Synthesis
@@ -91,6 +92,11 @@ $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route.odb flow/eco.tcl flow/eco_pro
 
 $(FLOW_BUILD)/5_5_eco2.odb: $(FLOW_BUILD)/5_4_eco.odb flow/eco2.tcl flow/eco_procs.tcl
 	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO2_THREADS) run RUN_SCRIPT=flow/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2
+
+# The route before the ECOs with its fillers, for the decks (make
+# flow-route-final, then make flow-gds GDS_DATABASE=build/flow/5_3_final.odb)
+$(FLOW_BUILD)/5_3_final.odb: $(FLOW_BUILD)/5_3_route.odb flow/final.tcl
+	$(STAGE_TIMER) $(FLOW_STAGE)=flow/final.tcl RUN_LOG_NAME_STEM=5_3_final FINAL_INPUT=$< FINAL_OUTPUT=$(FLOW_BUILD)/5_3_final
 
 FINAL_SOURCE ?= $(FLOW_BUILD)/5_5_eco2.odb
 $(FLOW_BUILD)/6_final.odb: $(FINAL_SOURCE) flow/final.tcl
