@@ -69,7 +69,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 13,
+    "seconds": 14,
     "plusargs": [
       "+test=workload",
       "+test=loadings",

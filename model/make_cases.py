@@ -721,7 +721,13 @@ def snr_step():
         "18 dB over %d data symbols (%s dB), so the noise estimates rise, more and more "
         "carriers reach the saturation test and the tone map drops its loadings. After the "
         "traffic the noise and tone map entries below are read back and compared with noise.hex "
-        "and tonemap.hex." % (len(schedule), ", ".join(str(value) for value in steps))])
+        "and tonemap.hex." % (len(schedule), ", ".join(str(value) for value in steps)),
+        "Before the traffic the testbench writes a record for carrier 37 and reads it back. From "
+        "the first rx word to the last it then repeats channel store reads of carrier 37 over "
+        "SPI. Reads during a symbol must be refused, and a read between symbols may be accepted, "
+        "so at the end STATUS.refused must be set and STORE_RDATA must still hold that record. "
+        "None of the reads may change an output word. Carrier 37 is in bank 0, which the "
+        "traffic does not use."])
 
 
 def idle_rotation():

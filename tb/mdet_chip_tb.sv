@@ -114,6 +114,7 @@ module mdet_chip_tb;
   bit    copies_on = 1'b0;
   bit    tonemap_given = 1'b0;
   bit    noise_given = 1'b0;
+  bit    busy_reads_on = 1'b0;
   real   watchdog_ns = 2.0e6;
   bit    loaded = 1'b0;
 
@@ -1212,6 +1213,60 @@ module mdet_chip_tb;
   endtask
 
   //--------------------------------------------------------------------------------------------
+  // snr_step: channel store reads while carriers are in flight
+
+  // The reads name carrier 37 in bank 0, which the traffic leaves alone. A refused channel read
+  // still clocks the channel store, whose record register then takes bank 0's last record (QPSK,
+  // r11 = 1000), unlike any record of the traffic, and no carrier may pick it up.
+  localparam int          BUSY_READ_CARRIER = 37;
+  localparam logic [95:0] BUSY_READ_RECORD = 96'h1100_0000_0000_3E80_0000_0000;
+
+  int busy_reads = 0;
+
+  task automatic read_record(output logic [95:0] record);
+    spi_read(REG_STORE_RDATA0, record[31:0]);
+    spi_read(REG_STORE_RDATA0 + 7'd1, record[63:32]);
+    spi_read(REG_STORE_RDATA0 + 7'd2, record[95:64]);
+  endtask
+
+  task automatic prepare_busy_reads();
+    logic [95:0] record;
+    spi_write(REG_STORE_WDATA0, BUSY_READ_RECORD[31:0]);
+    spi_write(REG_STORE_WDATA0 + 7'd1, BUSY_READ_RECORD[63:32]);
+    spi_write(REG_STORE_WDATA0 + 7'd2, BUSY_READ_RECORD[95:64]);
+    store_select(STORE_CHANNEL, BUSY_READ_CARRIER);
+    spi_write(REG_STORE_CMD, 32'h2);
+    spi_write(REG_STORE_CMD, 32'h1);
+    read_record(record);
+    if (record !== BUSY_READ_RECORD)
+      fail($sformatf("channel record of carrier %0d reads 0x%024h before the traffic", BUSY_READ_CARRIER, record));
+    expect_register(REG_STATUS, 32'd1 << ST_ACCESS_DONE, "STATUS after an idle channel write and read");
+    clear_status(32'd1 << ST_ACCESS_DONE);
+  endtask
+
+  // One read after the other until the last rx word; a read that finds the datapath idle between
+  // symbols is accepted and returns the same record
+  task automatic busy_reads_during_traffic();
+    while (!source_done) begin
+      spi_write(REG_STORE_CMD, 32'h1);
+      busy_reads++;
+    end
+  endtask
+
+  task automatic check_busy_reads();
+    logic [31:0] status;
+    logic [95:0] record;
+    read_status(status);
+    if (!status[ST_REFUSED])
+      fail($sformatf("STATUS 0x%08h: none of %0d channel store reads during the traffic was refused", status, busy_reads));
+    read_record(record);
+    if (record !== BUSY_READ_RECORD)
+      fail($sformatf("STORE_RDATA holds 0x%024h after the reads during the traffic, expected 0x%024h", record,
+                     BUSY_READ_RECORD));
+    $display("%0d channel store reads during the traffic", busy_reads);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
   // resets: each reset alone in mid-traffic at its marker
 
   task automatic wait_for_marker_word(input int marker);
@@ -1549,8 +1604,10 @@ module mdet_chip_tb;
     fork
       run_source();
     join_none
+    if (busy_reads_on) busy_reads_during_traffic();
     wait (source_done);
     wait_for_output({test_name, " traffic"});
+    if (busy_reads_on) check_busy_reads();
     check_final_status(1'b1);
   endtask
 
@@ -1561,9 +1618,14 @@ module mdet_chip_tb;
 
     case (test_name)
       "workload", "copies_spread", "copies_adjacent", "idle_rotation": ;
-      "loadings", "impulse", "short_symbols", "snr_step": begin
+      "loadings", "impulse", "short_symbols": begin
         gaps_on = 1'b1;
         junk_on = 1'b1;
+      end
+      "snr_step": begin
+        gaps_on = 1'b1;
+        junk_on = 1'b1;
+        busy_reads_on = 1'b1;
       end
       "host_access": junk_on = 1'b1;
       "resets", "mbist", "scan_exit": begin
@@ -1587,6 +1649,7 @@ module mdet_chip_tb;
       run_host_access();
     end else begin
       start_traffic_setup({test_name, " start"});
+      if (busy_reads_on) prepare_busy_reads();
       if (test_name == "idle_rotation") begin
         $display("FIGURE idle_start_ns %0d", int'($realtime));
         #(50000.0);

@@ -40,7 +40,7 @@ Closed in this state of the repository:
 
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`) and the review table (`doc/design_review.rst`, findings R1 to R22 and the second-review cases S1 to S6).
 - The bit-accurate model and the twelve bench cases it writes.
-- The whole RTL at full size, K = 4, and the self-checking chip testbench. Sign-off's lock, design, bench and coverage (100% of lines and of branches) pass, and CI runs them with the mutants (30 of 30 over all modules, 17 of 20 in control logic).
+- The whole RTL at full size, K = 4, and the self-checking chip testbench. Sign-off's lock, design, bench and coverage (100% of lines and of branches) pass, and CI runs them with the mutants (30 of 30 over all modules, 18 of 20 in control logic).
 - RTL freeze (below).
 - Flow stages from synthesis to the hand-off views (`flow/`), with two ECO stages on the routed database. The second round's route from the guides converged to no violation in eight iterations.
 - The GDS stage (`make flow-gds`): stream-out, a fill of the routed metal's notches (`flow/gds/notch.py`), seal ring and fill. The density deck passes on every layer (Metal2 40.9%, no window marker).
@@ -62,7 +62,7 @@ Open, and why (each failing check has a row in `signoff/pending`):
 - Size: the synthesized netlist holds 121,830 cells without buffers and ties, against the ceiling of 96,000 (finding R21).
 - rtl: on the first round's database, 89 of 13,470 registers differ from the RTL in sign-off's proof. Synthesis packed two register arrays of `llr_maxlog` (`first_value`, 8 x 4 bits, and `slot_pick_s3`, 16 x 5 bits) into two wide words each, so pairing by name is off, and `noise_track`'s `stage4_index` has no register of that name in the netlist. equiv and gatesim pass. Keeping those arrays as registers needs a new synthesis. The run on the second round's database did not end.
 - The router misreads routed wires that it reads back (DRT-1010 on paths that end in a wire extension, and a million violations in its first iteration once those were cleared), so every ECO here costs a full detailed route of two to two and a half hours.
-- Three control-logic mutants survive (two stage-valid bits in `noise_track` and a host-read capture in `copy_comb`). We believe none can change an output, but that is not proved.
+- Two control-logic mutants survive: a stage-valid bit in `noise_track`'s held-value load and the capture cycle of a host read in `copy_comb`. We found no input within the specification that lets either reach a port (`tb/README.rst`), but that is reasoning, not a proof. A third, `noise_track`'s stage-1 valid bit held at 1, is now caught by channel store reads during `snr_step`'s traffic.
 - CI takes about 27 to 37 minutes against the 20 aimed for.
 
 ## RTL freeze
