@@ -38,7 +38,9 @@ design         PASS     CI
 bench          PASS     CI, 17 of 17 items
 coverage       PASS     CI, 100% of lines and branches
 mutants        PASS     CI
-gatesim        PASS     24 of 24 items, final netlist included
+gatesim        PASS     24 of 24 items, final netlist included; the
+                        bench of 9f8a7c6 (reads in snr_step) not yet run
+                        on the netlists
 size           open     121,830 cells against 96,000
 equiv          PASS     6 of 6 items
 structure      PASS     7 of 7 items
