@@ -34,8 +34,19 @@ flow-route-final: $(FLOW_BUILD)/5_3_final.odb
 flow-eco: $(FLOW_BUILD)/5_5_eco2.odb
 
 # Synthesis
+# Of design.json only the top and the file list reach synthesis. The stamp
+# is written again only when they change, so that a bench setting in the
+# same file does not start the flow again from synthesis.
+$(FLOW_BUILD)/synth_inputs.txt: FORCE
+	mkdir -p $(FLOW_BUILD)
+	python3 -c 'import json; d = json.load(open("design.json")); print(d["top"]); print("\n".join(d["files"]))' > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+.PHONY: FORCE
+FORCE:
+
 # ORFS does not see a change of settings, so its netlist is cleared first.
-$(FLOW_BUILD)/1_synth.v: design.json $(FLOW_RTL) flow/config.mk flow/synth_booth.tcl
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/synth_inputs.txt $(FLOW_RTL) flow/config.mk flow/synth_booth.tcl
 	mkdir -p $(FLOW_BUILD)
 	$(ORFS) clean_synth
 	$(STAGE_TIMER) $(ORFS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
