@@ -199,6 +199,34 @@ standard-cell area in mm2 at the stage reached.
      - 2.38
      - signoff.rst
 
+   * - Rebuild from an empty build folder, global route
+     - global route
+     - -1.87
+     - -401.14
+     - -0.08
+     - 0
+     - not run
+     -
+     - rebuild.rst
+   * - Rebuild, detailed route, 14 threads
+     - detailed route
+     - -0.75 [#eco2]_
+     - -37.28
+     - -0.02
+     - 0
+     - lvs clean
+     -
+     - rebuild.rst
+   * - Rebuild, first ECO round, 12 threads
+     - ECO, routed
+     - -0.15 [#eco2]_
+     - -2.29
+     - 0.06
+     - 0
+     - 0
+     -
+     - rebuild.rst
+
 .. [#eco] The flow's figures after its repair, with OpenRCX parasitics and
    placement estimates on the changed nets, before the route that stopped.
 .. [#eco2] The flow's figures after the route, with OpenRCX parasitics of

@@ -19,11 +19,10 @@ with this database, was lost. These did not end and have no verdict on the
 second round's database: the layout group (placement, grid, power, ir,
 antenna, routing, macros), rtl, sdc, exceptions and constrained on commit
 92a1414, drc on the notch-filled GDS, lvs, and ``make idle-power``. Each row
-below says which database its figure comes from. ``make flow-final`` is
-rebuilding the database with each stage's recorded thread count; the flow
-stages are deterministic at a fixed thread count, but that the rebuilt
-database equals the lost one has not been checked. ``runs/signoff.csv``
-holds the figures that the runs wrote with ``--record``; sign-off writes
+below says which database its figure comes from. The database
+that ``make flow-final`` later rebuilt from an empty build folder differs
+from this one, since ``crossings.sdc`` changed after this one's early
+stages were run (``rebuild.rst``). ``runs/signoff.csv`` holds the figures that the runs wrote with ``--record``; sign-off writes
 that file, and it is not edited by hand. lock, design, bench, coverage and
 mutants did not change with the layout and were run by CI.
 
@@ -73,7 +72,8 @@ rtl            not run  second round: stopped by the restart; first
 drc            not run  second round's notch-filled GDS: stopped by the
                         restart; first round's GDS without the notch
                         fill: FAIL, M2.b at 13 places (below)
-lvs            not run  no verdict on any database yet
+lvs            not run  second round: no database; the rebuilt route
+                        before the ECOs: PASS (``rebuild.rst``)
 =============  =======  ==================================================
 
 .. [#] The kit's extraction rules are nominal only, so sign-off takes 1.12

@@ -30,11 +30,18 @@ database, and its build folder was lost. The layout group (placement, grid,
 power, ir, antenna, routing, macros), rtl, drc on the notch-filled GDS, lvs,
 `make idle-power`, and sdc, exceptions and constrained on commit 92a1414
 have no verdict on it; rows below that rest on an earlier database say so.
-`make flow-final` rebuilds it from committed files, each routing stage at
-its recorded thread count. From the recorded stage times (synthesis to placement
-1,418 s in this session's rebuild, detailed route 6,243 s, the ECO rounds 8,956 s and 10,045 s, placement,
-clock trees and global route besides) that takes over seven hours, and that the rebuilt database equals the
-lost one has not been checked.
+`make flow-final` then rebuilt the flow from an empty build folder through
+the detailed route (2 h 43 min, of which the detailed route took 5,799 s at
+14 threads and converged in five iterations) and the first ECO round
+(7,886 s at 12 threads), `runs/rebuild.rst`. After that round's route the
+flow's extraction reads -0.15 ns, TNS -2.29 ns and hold +0.06 ns in func,
+against -0.82 ns on the lost database. The second round has not run on it. The rebuilt database cannot equal the lost one:
+`crossings.sdc`, which every stage from global placement reads, lost a
+bound in 92a1414 after the lost database's early stages had been run. Its
+global route reads -1.87 ns in func at the slow corner, TNS -401 ns, and
+the flow's extraction before the first ECO round -0.75 ns, TNS -37.3 ns.
+Sign-off must therefore run in full on the rebuilt final database, which
+needs the second round's 10,045 s as well.
 
 Closed in this state of the repository:
 
@@ -57,7 +64,7 @@ Open, and why (each failing check has a row in `signoff/pending`):
 - Clocks: one register clock pin (`u_chan_store/u_bank2_b`) at 205 ps of slew at the typical corner against 150 ps.
 - Antennas: sign-off's check did not end on the second round's database. The flow's `check_antennas` found 24 nets after its route; sign-off found 33 (ratio up to 420) on the first round's.
 - drc: not ended on the notch-filled GDS. On the first round's GDS without the notch fill, M2.b broke at 13 places (notches 5 to 20 nm wide where a routed wire lies 5 nm off its via's centre); `flow/gds/notch.py` found and filled exactly those 13 there, and 4 on the second round's GDS. The extra rules are left out (`[decks] extra_rules = false`), as a release run does above 10,000 cells.
-- lvs, routing and macros: no verdict on any database yet; each run was stopped, for a route or by the restart.
+- lvs: passes on the rebuilt route before the ECOs (469,685 instances, 165,701 nets and 78 ports compared, no open or short, `runs/rebuild.rst`), and has not run on a final database. routing and macros have no verdict on any database yet.
 - exceptions and constrained: on b97bffa, exceptions failed on a bound in `crossings.sdc` that matched no path once the second round gated that scan input, and constrained only on its stale pending row. Commit 92a1414 removed both; they were not run again.
 - Size: the synthesized netlist holds 121,830 cells without buffers and ties, against the ceiling of 96,000 (finding R21).
 - rtl: on the first round's database, 89 of 13,470 registers differ from the RTL in sign-off's proof. Synthesis packed two register arrays of `llr_maxlog` (`first_value`, 8 x 4 bits, and `slot_pick_s3`, 16 x 5 bits) into two wide words each, so pairing by name is off, and `noise_track`'s `stage4_index` has no register of that name in the netlist. equiv and gatesim pass. Keeping those arrays as registers needs a new synthesis. The run on the second round's database did not end.
@@ -94,7 +101,7 @@ propagated clocks, unless the source says otherwise.
 | Decap | at least half of free row space | 91.5% | `make check-layout`, final database |
 | Spare cells | about 2% of instances, each cell within 250 um of a group | 2.02%, worst 186.8 um | `make check-layout`, final database |
 | Fill | foundry density windows on every layer | met: Metal2 40.9%, Metal3 46.2%, Metal4 47.1%, Metal5 48.3%, no window marker | `make flow-gds`, kit density deck, final database |
-| DRC and LVS | clean, no waiver | drc on the first round's GDS: M2.b at 13 notches, which the GDS stage now fills; not ended on the final GDS. lvs: not ended on any database | `signoff run`, drc and lvs |
+| DRC and LVS | clean, no waiver | drc on the first round's GDS: M2.b at 13 notches, which the GDS stage now fills; not ended on the final GDS. lvs: clean on the rebuilt route before the ECOs; not run on a final database | `signoff run`, drc and lvs (`runs/signoff.rst`, `runs/rebuild.rst`) |
 
 ## Layout of the repository
 
