@@ -56,6 +56,16 @@ nets. On the lost database the same round came out at -0.82 ns and TNS
 cores to CI, so ``build/flow/5_4_eco.odb`` is the furthest stage of the
 rebuild.
 
+The rebuilt first round holds only 5 ``rebuffer`` cells, none in a chain
+(a short session on ``5_4_eco.odb``). The lost second round's database held
+484 (``rebuffer67605`` to ``rebuffer70367``), among them the two chains of
+12 and 19 ``sg13g2_buf_1`` on its worst path (``eco.rst``), so the chains
+come from the second round's own repairs: setup at a 0.15 ns margin on the
+extracted route, or slew and capacitance on global-route parasitics. On the
+rebuilt route, setup repair at a 0.05 ns margin on extracted parasitics made
+no ``rebuffer`` cell either (a scratch session, +0.003 ns after 56 buffers
+and 172 resized cells).
+
 A make trap
 -----------
 

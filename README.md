@@ -70,7 +70,7 @@ Open, and why (each failing check has a row in `signoff/pending`):
 - rtl: on the first round's database, 89 of 13,470 registers differ from the RTL in sign-off's proof. Synthesis packed two register arrays of `llr_maxlog` (`first_value`, 8 x 4 bits, and `slot_pick_s3`, 16 x 5 bits) into two wide words each, so pairing by name is off, and `noise_track`'s `stage4_index` has no register of that name in the netlist. equiv and gatesim pass. Keeping those arrays as registers needs a new synthesis. The run on the second round's database did not end.
 - The router misreads routed wires that it reads back (DRT-1010 on paths that end in a wire extension, and a million violations in its first iteration once those were cleared), so every ECO here costs a full detailed route of two to two and a half hours.
 - Two control-logic mutants survive: a stage-valid bit in `noise_track`'s held-value load and the capture cycle of a host read in `copy_comb`. We found no input within the specification that lets either reach a port (`tb/README.rst`), but that is reasoning, not a proof. A third, `noise_track`'s stage-1 valid bit held at 1, is now caught by channel store reads during `snr_step`'s traffic.
-- CI takes about 27 to 37 minutes against the 20 aimed for.
+- CI takes about 23 to 37 minutes against the 20 aimed for.
 
 ## RTL freeze
 
@@ -130,7 +130,7 @@ packages that it uses.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI (23 minutes on 15 cores in the last check, on commit 4b451d5 from a clean clone with an empty HOME, beside the flow's rebuild at 8 threads, against the 20 aimed for): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
+| `make test` | The test command, run by CI (26 minutes on 15 cores in the last check, on commit dc9caca from a clean clone with an empty HOME, beside a sign-off run at 3 threads, against the 20 aimed for): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make function` | `signoff run signoff/mdet_chip.toml --only lock,design,bench,mutants,coverage` |
 | `make signoff` | Every result from a clean checkout: the flow to GDS, the hand-off views (`build/views/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), `signoff run` and our own checks; hours, outside CI |
 | `make ci-flow` | Synthesis to global placement, constraint checks, floorplan check and `signoff run --early` |
