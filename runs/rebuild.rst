@@ -102,3 +102,12 @@ whose edges passed (0 faults at each macro's edge). The only failing item
 was the pending row for lvs, which was then removed. This is the first lvs
 of this design to end. It was not run on a final database, since neither
 ECO round's database exists now, and drc was not run on this GDS.
+
+Sign-off's layout group then ran on the same database (``--only
+placement,grid,power,ir,antenna,routing,macros -j 3``) and was stopped after
+an hour, to land. placement passed (3 of 3). antenna found 38 nets over the
+ratio, up to 355 on ``u_core/bist_address[0]`` (Metal4), as expected before
+the ECO rounds' diodes. routing had checked one tile and one part of it, with
+16 and 39 markers (47 of them Metal2 spacing, the rest Metal3 and Metal4,
+one minimum width) that the router's own check had not reported; they were
+not analysed further. grid, power, ir and macros had not ended.

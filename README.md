@@ -64,7 +64,7 @@ Open, and why (each failing check has a row in `signoff/pending`):
 - Clocks: one register clock pin (`u_chan_store/u_bank2_b`) at 205 ps of slew at the typical corner against 150 ps.
 - Antennas: sign-off's check did not end on the second round's database. The flow's `check_antennas` found 24 nets after its route; sign-off found 33 (ratio up to 420) on the first round's.
 - drc: not ended on the notch-filled GDS. On the first round's GDS without the notch fill, M2.b broke at 13 places (notches 5 to 20 nm wide where a routed wire lies 5 nm off its via's centre); `flow/gds/notch.py` found and filled exactly those 13 there, and 4 on the second round's GDS. The extra rules are left out (`[decks] extra_rules = false`), as a release run does above 10,000 cells.
-- lvs: passes on the rebuilt route before the ECOs (469,685 instances, 165,701 nets and 78 ports compared, no open or short, `runs/rebuild.rst`), and has not run on a final database. routing and macros have no verdict on any database yet.
+- lvs: passes on the rebuilt route before the ECOs (469,685 instances, 165,701 nets and 78 ports compared, no open or short, `runs/rebuild.rst`), and has not run on a final database. routing and macros have no verdict on any database yet: on the rebuilt route, routing was stopped after its first tile, which showed 55 markers (mostly Metal2 spacing) that the router had not reported.
 - exceptions and constrained: on b97bffa, exceptions failed on a bound in `crossings.sdc` that matched no path once the second round gated that scan input, and constrained only on its stale pending row. Commit 92a1414 removed both; they were not run again.
 - Size: the synthesized netlist holds 121,830 cells without buffers and ties, against the ceiling of 96,000 (finding R21).
 - rtl: on the first round's database, 89 of 13,470 registers differ from the RTL in sign-off's proof. Synthesis packed two register arrays of `llr_maxlog` (`first_value`, 8 x 4 bits, and `slot_pick_s3`, 16 x 5 bits) into two wide words each, so pairing by name is off, and `noise_track`'s `stage4_index` has no register of that name in the netlist. equiv and gatesim pass. Keeping those arrays as registers needs a new synthesis. The run on the second round's database did not end.
