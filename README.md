@@ -136,6 +136,7 @@ packages that it uses.
 | `make ci-flow` | Synthesis to global placement, constraint checks, floorplan check and `signoff run --early` |
 | `make flow-place` / `make flow-timing` | Full placement and slack in every mode |
 | `make flow-cts` / `flow-grt` / `flow-route` / `flow-eco` / `flow-final` / `flow-gds` | Clock trees and hold repair, global route, detailed route, two rounds of antenna, electrical, clock and timing ECO, each with a new detailed route from the guides (`runs/eco.rst`), filler, GDS with the notch fill |
+| `make flow-route-final` | The detailed route before the ECO rounds with its fillers (`build/flow/5_3_final.odb`), for the decks while the ECO rounds run; `make flow-gds GDS_DATABASE=build/flow/5_3_final.odb` streams it |
 | `make check-layout` / `scan-sim` / `reset-check` / `idle-power` | Our own checks; each has a `-case` target that must fail on its bad input |
 | `make cases` / `make model-check` | Regenerate the bench vectors; the model's own checks |
 | `make unit` | Unit benches of the RTL blocks |
