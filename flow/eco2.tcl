@@ -22,6 +22,12 @@
 #   -0.19 ns after it on the same paths).
 # - Antennas: the diodes now go in on the global route, before the detailed
 #   route, with a ratio margin.
+# - After the lost database of this round (runs/eco.rst): the rebuffer
+#   chains that its setup repair strung are removed and their paths repaired
+#   again by sizing alone; the scan-shift hold margin goes from 0.03 to
+#   0.06 ns; slew and capacitance margins from 10% to 20%; the antenna ratio
+#   margin from 30% to 50%; and no clock net is split where its driver's
+#   input net is already at the fanout limit.
 # - Register clock pins over 150 ps of slew at the typical corner: the split
 #   threshold at the slow corner is lowered from 0.2 to 0.15 ns.
 #
@@ -75,17 +81,64 @@ proc repair_electrical {} {
   # The mode registers are constants in func, and the repair passes over
   # constant nets, yet sign-off judges their slew.
   unset_case_analysis $::mode_pins
-  repair_design -slew_margin 10 -cap_margin 10
+  # 10% left 33 slew and 38 capacitance pins at sign-off on the lost
+  # database, most on nets that the new route took round a macro
+  repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 $::mode_pins
+}
+# Buffers that timing repair strings into chains (rebuffer* cells that
+# drive or are driven by another): on the lost second-round database the
+# worst setup path ran through two such chains of sg13g2_buf_1, 12 and 19
+# long (runs/eco.rst). remove_buffers with an empty or unmatched list strips
+# every buffer, the clock trees too, so the list is checked first.
+proc rebuffer_chains {} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set linked 0
+    foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
+      set other [$iterm getInst]
+      if {$other ne $inst && [string match rebuffer* [$other getName]]} {
+        set linked 1
+      }
+    }
+    if {$linked} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+proc remove_chains {title} {
+  set names [rebuffer_chains]
+  puts "$title: [llength $names] chained rebuffer cells"
+  if {[llength $names] == 0} {
+    return
+  }
+  set cells [get_cells $names]
+  if {[llength $cells] != [llength $names]} {
+    error "ECO: [llength $names] chained rebuffer cells, but get_cells matched [llength $cells]"
+  }
+  remove_buffers {*}$names
+  set left [rebuffer_chains]
+  puts "$title: [llength $left] chained rebuffer cells left after their removal"
 }
 proc repair_all {title passes margin} {
   puts "$title: setup repair, at most $passes passes: [clock format [clock seconds]]"
   repair_timing -setup -skip_pin_swap -setup_margin $margin -max_passes $passes
+  report_eco "$title, after the first setup repair"
+  # The chains go, and their paths are repaired again without buffering.
+  remove_chains $title
+  report_eco "$title, after the chains are removed"
+  repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $margin -max_passes $passes
+  report_eco "$title, after the setup repair without buffering"
   puts "$title: hold repair: [clock format [clock seconds]]"
   repair_timing -hold -hold_margin 0.05
   shift_mode
   report_eco "$title, shift mode before its hold repair"
-  repair_timing -hold -hold_margin 0.03
+  # 0.03 ns left one scan input at -0.003 ns at sign-off on the lost database
+  repair_timing -hold -hold_margin 0.06
   func_mode
 }
 # Only new and resized cells move: the others are locked while the
@@ -233,7 +286,21 @@ foreach pin [get_pins -hierarchical */CLK] {
     }
   }
 }
+# The twin joins its driver's input net, so a driver whose input net
+# already has 8 loads (the library's fanout limit) is not split: on the lost
+# database one split took clkbuf_2_0_0_u_core_u_tonemap_gate_u_cell_buffer_regs
+# to fanout 9.
 dict for {name driver} $clock_drivers {
+  set parent_loads 0
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr parent_loads
+    }
+  }
+  if {$parent_loads >= 8} {
+    puts "ECO: $name not split, its input net has $parent_loads loads"
+    continue
+  }
   split_clock_net $driver _split 2
 }
 
@@ -281,12 +348,16 @@ global_route -end_incremental
 
 # Antennas on the global route
 # The diodes are new cells, so the legalization moves them alone.
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
+# A ratio margin of 30% left 24 nets to check_antennas after the lost
+# database's route, since the detailed route does not follow the guides
+# exactly: 50% here.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 global_route -start_incremental
 legalize_new
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_eco "Guides, before the detailed route"
+puts "ECO: [llength [rebuffer_chains]] chained rebuffer cells before the detailed route"
 
 filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose

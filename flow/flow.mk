@@ -4,10 +4,10 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_THREADS ?= 8
 # Detailed route and the two ECO rounds' reroutes: each pinned to the count
 # that built the recorded database, since the router repeats exactly only at
-# a fixed thread count (first route 14, first ECO round 12, second round 9)
+# a fixed thread count (first route 14, first ECO round 12, second round 12)
 ROUTE_THREADS ?= 14
 ECO_THREADS ?= 12
-ECO2_THREADS ?= 9
+ECO2_THREADS ?= 12
 FLOW_BUILD = build/flow
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/mdet_chip/base
 ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/mdet_chip/base
