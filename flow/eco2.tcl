@@ -225,11 +225,9 @@ proc nearest_scan_en {xy} {
   }
   return $best
 }
-proc gate_scan_input {flop expected} {
-  set scd [[find_inst $flop] findITerm SCD]
-  set net [$scd getNet]
-  # The source is checked: a buffer chain back to the expected driver.
-  set source $net
+# The driver of a scan input, through buffers and delay cells
+proc scan_source {scd} {
+  set source [$scd getNet]
   while 1 {
     set driver ""
     foreach iterm [$source getITerms] {
@@ -250,6 +248,29 @@ proc gate_scan_input {flop expected} {
     set driver_name [$driver getName]
     break
   }
+  return $driver_name
+}
+# The one flop whose scan input comes from the given driver: the rebuilt
+# placement stitches the chains in another order, so the first chain's
+# first flop is found by its source, not by name.
+proc scan_input_from {expected} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set scd [$inst findITerm SCD]
+    if {$scd ne "NULL" && [$scd getNet] ne "NULL" && [string match $expected [scan_source $scd]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "ECO: [llength $found] scan inputs come from $expected: $found"
+  }
+  return [lindex $found 0]
+}
+proc gate_scan_input {flop expected} {
+  set scd [[find_inst $flop] findITerm SCD]
+  set net [$scd getNet]
+  # The source is checked: a buffer chain back to the expected driver.
+  set driver_name [scan_source $scd]
   if {![string match $expected $driver_name]} {
     error "ECO: $flop/SCD comes from $driver_name, not $expected"
   }
@@ -269,7 +290,7 @@ proc gate_scan_input {flop expected} {
 set scan_gates {}
 # The database keeps the bus brackets of a flattened name escaped.
 gate_scan_input {u_core/u_tx_link/tx_frame$_DFF_PN0_} {*lockup*}
-gate_scan_input {u_core/u_chan_store/u_bank3_a/bist_read_data\[9\]$_DFF_P_} {u_pad_jtag_tdi/u_cell}
+gate_scan_input [scan_input_from u_pad_jtag_tdi/u_cell] {u_pad_jtag_tdi/u_cell}
 
 # Clock nets over the slew limit
 # A net whose register clock pins exceed 0.15 ns at the slow corner gets a
