@@ -277,3 +277,48 @@ stand out for the next round:
   database holds 484 such cells (``rebuffer67605`` to ``rebuffer70367``),
   from the repairs of placement, the tree and both ECO rounds. Removing
   the chains, and repairing those paths again, needs another route.
+
+Second round on the rebuilt database
+------------------------------------
+
+The lost database above is gone. ``make flow-eco`` ran the second round
+again on the rebuilt first round's database (``rebuild.rst``) at commit
+b62069e, with these changes to ``flow/eco2.tcl`` after the lost run:
+
+- The setup repair is followed by a search for chained ``rebuffer`` cells
+  (one that drives or is driven by another), their removal, and a second
+  setup repair without buffering. On this database the first repair strung
+  none, so nothing was removed.
+- The first chain's scan input from jtag_tdi is found by its source: the
+  rebuilt placement stitched the chains in another order, and the round
+  first stopped on the old flop's name. It is now the channel store's
+  ``u_bank3_a/bist_read_data[13]``.
+- Hold margin in scan shift 0.06 ns (0.03), slew and capacitance margins
+  20% (10%), antenna ratio margin 50% (30%) in five iterations (three).
+- No clock driver is split where its input net already has 8 loads.
+
+It took 8,027 s at 12 threads (``ECO2_THREADS``), of which the detailed
+route from the guides took 1 h 48 min (34,989, 8,579, 7,002, 140, 17, 6,
+6, then 0 violations). The flow's figures (slow corner for setup, fast for
+hold, func SDC; extraction as in the first round)::
+
+   Before the ECO                      -0.15 ns, TNS -2.29 ns, hold 0.06 ns
+   After the repair on extraction      +0.13 ns, TNS 0, hold 0.06 ns
+   At global route (its parasitics)    -0.84 ns, TNS -220 ns, hold -0.30 ns
+   After the ECO (extracted again)     -0.11 ns, TNS -0.48 ns, hold 0.01 ns
+
+Ten register clock nets over 0.15 ns of slew were split (15 in the lost
+run), none held back by the fanout rule. Slew and capacitance repair on extraction found 63 slew, 113
+capacitance and one fanout violation and inserted 44 buffers; on
+global-route parasitics it found 40 and 31 and inserted 66. Setup repair
+found 222 endpoints, sized up 200 cells and inserted buffers; the second
+pass without buffering sized up 23. Hold repair inserted 10 buffers in func
+and 17 in scan shift. Antenna repair on the global route inserted 105
+jumpers on 97 nets and 119 diodes; ``check_antennas`` still found 28 nets
+after the detailed route.
+
+The diodes count as loads. Seven nets went over the fanout limit of 8 with
+them (11 on ``u_core/net62257``, with 3 diodes; 10, with 4, on a
+``chan_store`` net; five at 9), which the round's own report lists and the
+first round's did not. ``repair_antennas`` does not look at fanout, and
+the round repairs fanout before it puts the diodes in.

@@ -226,6 +226,15 @@ standard-cell area in mm2 at the stage reached.
      - 0
      -
      - rebuild.rst
+   * - Rebuild, second ECO round, 12 threads (b62069e)
+     - ECO, routed
+     - -0.11 [#eco2]_
+     - -0.48
+     - 0.01
+     - 0
+     - 0
+     -
+     - eco.rst, signoff.rst
 
 .. [#eco] The flow's figures after its repair, with OpenRCX parasitics and
    placement estimates on the changed nets, before the route that stopped.
