@@ -1,5 +1,49 @@
-Sign-off's routing check on the route before the ECOs
-=====================================================
+Sign-off's routing check
+========================
+
+The final database: islands under the minimum area
+--------------------------------------------------
+
+On the final database (the second ECO round's, ``signoff.rst``) sign-off's
+routing check reported 10,013 markers in its first strip (``tile37``, x
+below 1,275.088 um): 10,000 "Min Area" (9,029 on Metal2, 829 on Metal3, 155
+on Metal4; the count looks capped) and 13 Metal Spacing. The route before
+the ECOs gave 16 in the same strip, none of them Min Area. The first one,
+``rx_data_in[0]`` at (360.96, 569.10) um, is a Via2 stacked on a Via1 at
+a hold buffer's input, with no Metal2 wire: the Metal2 there is the two
+vias' landing pads, 0.21 by 0.29 um, 0.0609 um2 in the GDS, against the
+technology LEF's AREA of 0.144 um2 (the kit's rule Mn.d).
+
+``runs/probes/min_area.py`` counts the merged Metal2 to Metal5 shapes under
+0.144 um2, outside the seal ring, in a GDS (about 5 minutes and 4.6 GB
+each):
+
+=====================================  =======  ======  ======  ======
+``build/gds/NAME/filled.gds``          Metal2   Metal3  Metal4  Metal5
+=====================================  =======  ======  ======  ======
+``5_3_final`` (route before the ECOs)  0        0       0       0
+``6_final`` (final)                    125,358  14,406  4,205   0
+=====================================  =======  ======  ======  ======
+
+The DEF of the route before the ECOs holds 251,274 patch shapes (``RECT``
+in a net's routing); those of the first ECO round's database and of the
+final one hold 8 each. Both ECO rounds route from the guides with the same
+``detailed_route`` options as the first route (``flow/eco.tcl``,
+``flow/eco2.tcl``, ``flow/detail_route.tcl``), and each reported no
+violation at its end, so the router did not count these islands as faults
+and did not patch them. Why it patches after the first route and not in
+the ECO sessions has not been found; the ECO sessions differ in that they
+destroy the wires, route globally, repair antennas and place decap in the
+same session before the detailed route. The kit's main deck, which
+sign-off's drc runs, has no minimum-area rule; the maximal deck has
+(``M2.d`` to ``M5.d``), and was not run.
+
+These are real faults of the final layout, not of the check, and the
+routing item is open without a 'tool:' reason. Closing them needs a reroute
+that patches them, and this probe run on its GDS.
+
+The route before the ECOs
+-------------------------
 
 Sign-off's layout group ran on ``build/flow/5_3_final.odb`` (the rebuilt
 route before the ECO rounds, ``rebuild.rst``) and was stopped after an hour.
@@ -12,7 +56,7 @@ part of the flow, and sign-off's verdict on the final database is in
 ``signoff.rst``.
 
 What the markers are
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 All but a few are "Metal Spacing" on Metal2 with a single net as source,
 0.2 um wide and 0.13 um tall, lined up on a handful of x positions (706.94,
@@ -25,7 +69,7 @@ are Metal3 or Metal4 spacing, and one is a Metal2 minimum width on a spare
 cell's tie net.
 
 The gcell grid decides them
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``runs/probes/routing_grid.tcl`` repeats sign-off's tile script on the same
 database and the same ``nets.def``, in the box x 1,285 to 1,300 um, y
@@ -46,7 +90,7 @@ read-back, also gives 0 in the box. So the same wires pass or fail by the
 gcell grid that the check is run on.
 
 The kit's deck finds nothing there
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``runs/probes/clip.py`` cut three windows out of the filled GDS of the same
 database (``build/gds/5_3_final/filled.gds``): x 1,280 to 1,300 um by y
@@ -58,7 +102,7 @@ no density, no extra rules) gave 94, 131 and 155 markers, every one within
 and no Metal2 spacing rule fires at the markers' places.
 
 Reading
--------
+~~~~~~~
 
 On this evidence the markers are made by the check's gcell grid and are not
 spacing faults of the layout: the kit's deck, which sign-off's drc runs on
