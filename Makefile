@@ -42,6 +42,7 @@ signoff: flow-final flow-gds flow-views
 	$(MAKE) scan-sim SCAN_DATABASE=build/flow/6_final.odb || status=1; \
 	$(MAKE) reset-check RESET_NETLIST=build/scan/netlists/6_final.v || status=1; \
 	$(MAKE) idle-power || status=1; \
-	$(MAKE) check-layout check-floorplan || status=1; \
+	$(MAKE) check-layout CHECK_LAYOUT_SPEF=build/signoff/mdet_chip/parasitics/slow_1p08V_125C.spef || status=1; \
+	$(MAKE) check-floorplan CHECK_DATABASE=$(FLOW_BUILD)/6_final.odb || status=1; \
 	$(MAKE) flow-drc || status=1; \
 	exit $$status

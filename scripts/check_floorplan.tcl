@@ -312,9 +312,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$layer getRoutingLevel] > $top_signal} {
+  # Each path, point and via of the wire names its layer
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
       incr wrong_layers
     }
   }
@@ -337,13 +340,33 @@ if {$wrong_layers} {
 # Every flop must already be a scan flop at placement. Once chains are
 # stitched, no scan input may float: a flop is on a chain or has its scan
 # enable tied off (the TAP, the test controller and the synchronizers).
+# The spare flops that flow/spares.tcl adds after placement (spare_*, a
+# plain sg13g2_dfrbp_1 in each group) drive nothing until an ECO uses one,
+# and stay off the chains.
 set plain {}
+set spare_flops 0
 set scan 0
 set stitched 0
 set floating {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_df} $master]} {
+  if {[regexp {^sg13g2_df} $master] && [string match spare_* [$inst getName]]} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+    }
+    if {$loads} {
+      lappend plain [$inst getName]
+    } else {
+      incr spare_flops
+    }
+  } elseif {[regexp {^sg13g2_df} $master]} {
     lappend plain [$inst getName]
   } elseif {[regexp {^sg13g2_sdf} $master]} {
     incr scan
@@ -355,6 +378,9 @@ foreach inst [$block getInsts] {
       lappend floating [$inst getName]
     }
   }
+}
+if {$spare_flops} {
+  pass "$spare_flops spare flops that drive nothing, off the chains"
 }
 if {[llength $plain]} {
   miss "[llength $plain] flops are no scan flops, first [lindex $plain 0]"
