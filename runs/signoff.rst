@@ -4,27 +4,28 @@ Sign-off of the routed design
 .. image:: final.png
    :width: 450
 
-The final database is the second ECO round's (``eco.rst``): repairs on
-the first round's detailed route, a new detailed route of the whole design
-from its guides, and the filler stage (``flow/final.tcl``). ``make
-flow-gds`` streamed it with seal ring and fill, before the notch fill was
-added to that stage, and the kit's density deck passed. ``signoff run signoff/mdet_chip.toml`` ran on it in groups side by
-side, each with ``--only``, ``--record`` and a folder of its own, so none of
-them is a sign-off run by itself. The timing and logic groups ran with the
-configuration of commit b97bffa. Commit 92a1414 then removed one bound from
-``crossings.sdc`` and added the notch fill to the GDS stage (below).
+The final database is ``build/flow/6_final.odb``: the flow of commit
+b62069e from an empty build folder (``rebuild.rst``), the second ECO round
+on the first round's route (``eco.rst``, "Second round on the rebuilt
+database") and the filler stage (``flow/final.tcl``). ``make flow-gds``
+streamed it with the notch fill (7 notches on Metal2), seal ring and fill,
+and the kit's density deck passed on it (below).
 
-The machine restarted while the rest was running, and the build folder,
-with this database, was lost. These did not end and have no verdict on the
-second round's database: the layout group (placement, grid, power, ir,
-antenna, routing, macros), rtl, sdc, exceptions and constrained on commit
-92a1414, drc on the notch-filled GDS, lvs, and ``make idle-power``. Each row
-below says which database its figure comes from. The database
-that ``make flow-final`` later rebuilt from an empty build folder differs
-from this one, since ``crossings.sdc`` changed after this one's early
-stages were run (``rebuild.rst``). ``runs/signoff.csv`` holds the figures that the runs wrote with ``--record``; sign-off writes
-that file, and it is not edited by hand. lock, design, bench, coverage and
-mutants did not change with the layout and were run by CI.
+One full run, not split into groups, judged it::
+
+   signoff run signoff/mdet_chip.toml -j 12 \
+     -D gds_file=build/gds/6_final/filled.gds --record
+
+``gds_file`` names the filled GDS, which ``make flow-gds`` copies to
+``build/flow/6_final.gds`` once its density check has passed; the two files
+are the same. The run started at 20:00 on 2026-12-21. At this commit its routing check
+was still running, on a third tile size, and it had printed no verdict line.
+
+``runs/signoff.csv`` holds the figures that the run wrote with
+``--record``; sign-off writes that file, and it is not edited by hand. The
+pending rows (``signoff/pending``) that the run printed beside its
+failures were those of the lost database; the rows were brought up to
+date after the run, from its figures.
 
 Verdicts
 --------
@@ -32,185 +33,176 @@ Verdicts
 =============  =======  ==================================================
 Check          Verdict  Figure or reason
 =============  =======  ==================================================
-lock           PASS     CI
-design         PASS     CI
-bench          PASS     CI, 17 of 17 items
-coverage       PASS     CI, 100% of lines and branches
-mutants        PASS     CI
-gatesim        PASS     24 of 24 items, final netlist included; the
-                        bench of 9f8a7c6 (reads in snr_step) not yet run
-                        on the netlists
-size           open     121,830 cells against 96,000
-equiv          PASS     6 of 6 items
+lock           PASS     2 of 2 items
+design         PASS     14 of 14 items
+bench          PASS     17 of 17 items
+coverage       PASS     3 of 3 items, 100% of lines and branches
+mutants        PASS     2 of 2 items; control mutants 18 of 20
 structure      PASS     7 of 7 items
+equiv          PASS     6 of 6 items
+gatesim        PASS     24 of 24 items, final netlist included
+size           open     121,830 cells against 96,000
 crossings      PASS     13 of 13 items
-placement      not run  second round: stopped by the restart; first
-                        round: PASS
-grid           not run  second round: stopped by the restart; first
-                        round: PASS
-power          not run  second round: stopped by the restart; first
-                        round: PASS
-ir             not run  second round: stopped by the restart; PASS on
-                        the route before the ECOs (same grid)
-antenna        not run  second round: stopped by the restart; first
-                        round: open, 33 nets up to a ratio of 420
-routing        not run  no verdict on any database yet
-macros         not run  no verdict on any database yet
+placement      PASS     3 of 3 items
+grid           PASS     11 of 11 items
+power          PASS     4 of 4 items
+ir             PASS     2 of 2 items
+macros         PASS     11 of 11 items
+antenna        open     27 nets, ratio up to 707
+routing        FAIL     over 10,000 markers in every strip that
+                        ended, nearly all Min Area on Metal2 to Metal4
+                        (``routing_check.rst``); its pending row was
+                        written after the run had started
 corners        PASS     18 of 18 items [#]_
 parasitics     PASS     3 of 3 items
 slack          open     74 of 84 items (below)
-electrical     open     9 of 37 items (below)
-clocks         open     28 of 32 items (below)
+electrical     open     21 of 37 items (below)
+clocks         FAIL     32 of 33 items: every clock item passes; the one
+                        failure is the pending row of the lost database,
+                        which nothing fails under any more, and which was
+                        removed after the run
 sdc            PASS     44 of 44 items
-exceptions     FAIL     b97bffa: ``crossings.sdc`` line 64 matched no
-                        path; 92a1414 removed it, not run again
-constrained    FAIL     b97bffa: every crossing bounded; the one failing
-                        item was the stale pending row, since removed;
-                        not run again
-rtl            not run  second round: stopped by the restart; first
-                        round: open, 89 of 13,470 registers (below)
-drc            not run  second round's notch-filled GDS: stopped by the
-                        restart; first round's GDS without the notch
-                        fill: FAIL, M2.b at 13 places (below)
-lvs            not run  second round: no database; the rebuilt route
-                        before the ECOs: PASS (``rebuild.rst``)
+exceptions     PASS     2 of 2 items
+constrained    PASS     33 of 33 items
+rtl            open     5 of 6 items: 89 of 13,470 registers
+                        (below)
+drc            FAIL     3 of 4 items: every rule item passes; the
+                        one failure is the pending row of the earlier
+                        build's GDS, removed after the run
+lvs            PASS     24 of 24 items: no open, short, port or device
+                        fault; the kit's macros and pads are compared at
+                        their pins
 =============  =======  ==================================================
 
 .. [#] The kit's extraction rules are nominal only, so sign-off takes 1.12
    and 0.88 times their capacitance for the maximum and minimum RC corners.
 
-drc runs the kit's main rules and its density rules. The extra rules, which a
-release run leaves out above 10,000 cells, are left out by
-``[decks] extra_rules = false``: on this die they ran for over an hour
-beside the main deck. Of them, the latch-up part (LU.a) had finished with no
-marker on the first round's GDS when that run was stopped.
+drc runs the kit's main rules and its density rules. The extra rules, which
+a release run leaves out above 10,000 cells, are left out by ``[decks]
+extra_rules = false``. The main rules have no minimum-area rule, so the
+islands of ``routing_check.rst`` do not show in drc.
 
 Timing
 ------
 
-Slow corner, func and bist::
+Slow corner, func and bist, and the fast corner in the scan modes::
 
-   fail setup/func/slow_1p08V_125C: -0.41668 ns (at least 0),
-     u_core/u_cand_select/im_part_q_s4[0][8]$_DFF_P_/Q to
-     u_core/u_cand_select/distance[0][46]$_DFF_P_/D; 21 of 15297 endpoints
-     miss, by 2.991 ns in all
-   fail output_hold/func/slow_1p08V_125C: -1.6788 ns (at least 0),
-     u_core/u_tx_link/tx_data[7]$_DFF_PN0_/Q to tx_data[7]; 34 of 37 endpoints miss
-   fail hold/scan_shift/fast_1p32V_m40C: -0.002901 ns (at least 0),
-     u_core/u_copy_comb/host_read_data[21]$_DFFE_PP_/Q to
-     u_core/u_tonemap_est/u_store/bist_read_data[7]$_DFF_P_/SCD; 1 of 28557 endpoints miss
+   fail setup/func/slow_1p08V_125C: -0.10952 ns (at least 0),
+     u_core/lanes[0].u_lane/entry_s3[0][0]$_DFF_P_/Q to
+     u_core/lanes[0].u_lane/e2_s4[1]$_DFF_P_/D; 9 of 15296 endpoints
+     miss, by 0.4795 ns in all
+   fail output_hold/func/slow_1p08V_125C: -1.7123 ns (at least 0),
+     u_core/u_tx_link/tx_data[7]$_DFF_PN0_/Q to tx_data[7]; 34 of 37
+     endpoints miss
+   fail hold/scan_shift/fast_1p32V_m40C: -0.026285 ns (at least 0),
+     u_core/u_frame_ctrl/issue_carrier[0]$_DFFE_PN0P_/Q to
+     u_core/u_cand_select/r11_pipe[1][6]$_DFF_P_/SCD; 1 of 28557
+     endpoints miss
 
-==========================  ===================  ===================  ===================
-Item                        Route before ECOs    First round          Second round
-==========================  ===================  ===================  ===================
-Setup, func, slow           -0.80 ns, 168        -0.82 ns, 38         -0.42 ns, 21
-                            endpoints, TNS       endpoints, TNS       endpoints, TNS
-                            -20.5 ns             -4.04 ns             -2.99 ns
-Hold, scan modes, fast      -0.036 ns, 10        met                  -0.003 ns, 1
-Output link hold            -1.74 / -1.67 /      -1.67 / -1.63 /      -1.68 / -1.63 /
-                            -1.57 ns             -1.55 ns             -1.55 ns
-Slew, slow corner           138 pins, 6.9 ns     25 pins, 4.39 ns     33 pins, 3.80 ns
-Capacitance, slow corner    58 pins, 458 fF      38 pins, 412 fF      38 pins, 435 fF
-Fanout                      2 clock roots at 16  met                  1 clock buffer at 9
-Clock slew, typical         17 pins, 321 ps      9 pins, 170 ps       1 pin, 205 ps
-tck port skew, scan modes   2.61 ns, 23 of 90    2.66 ns, 14 of 90    met
-tck port skew, func, bist   0.57 ns              1.58 ns, 1 of 21     met
-Unbounded crossings         2                    2                    none
-Antenna nets                32, ratio up to 978  33, ratio up to 420  not run [#]_       
-core_clk insertion (own)    3.53 ns              3.555 ns             3.475 ns
-==========================  ===================  ===================  ===================
+bist repeats func's setup miss, and scan_capture the scan hold miss. The
+output link misses hold by -1.71, -1.67 and -1.59 ns at the slow, typical
+and fast corners, as ``output_link.rst`` predicted.
 
-.. [#] The flow's ``check_antennas`` found 24 nets after the second round's
-   route (``eco.rst``); sign-off's antenna check did not end on it.
+The worst setup path starts at a ``sdfrbpq_1`` whose Q drives two
+``sg13g2_buf_1`` fanout buffers from placement in series (124 fF and 57 fF
+of load, 1.3 ns between them) before about 30 levels of adder logic. The
+round's repair had read +0.13 ns on extraction before its route, and the
+flow's extraction after it -0.11 ns.
 
-The worst setup path now runs through two chains of ``rebuffer`` cells
-(``sg13g2_buf_1``), 12 and 19 long, which add about 3.4 ns to it
-(``eco.rst``); the MBIST path of the first round is no longer among the
-misses. The scan hold miss of 3 ps is on a scan input that the second
-round's route left 3 ps short at the fast corner; the flow's own hold repair
-in shift mode had read it met. The output link misses hold as
-``output_link.rst`` predicted.
+==========================  =================  =================  =================  =================
+Item                        Before the ECOs    First round        Second round       Final database
+                            (earlier build)    (earlier build)    (earlier build,
+                                                                  lost)
+==========================  =================  =================  =================  =================
+Setup, func, slow           -0.80 ns, 168      -0.82 ns, 38       -0.42 ns, 21       -0.11 ns, 9
+                            endpoints          endpoints          endpoints          endpoints
+TNS, func, slow             -20.5 ns           -4.04 ns           -2.99 ns           -0.48 ns
+Hold, scan modes, fast      -0.036 ns, 10      met                -0.003 ns, 1       -0.026 ns, 1
+Output link hold, slow      -1.74 ns           -1.67 ns           -1.68 ns           -1.71 ns
+Slew, slow corner           138 pins           25 pins            33 pins            8 pins, 4.08 ns
+Capacitance, slow corner    58 pins            38 pins            38 pins            9 pins, 411 fF
+Fanout                      2 clock roots      met                1 clock buffer     met
+                            at 16                                 at 9
+Clock slew, typical         17 pins, 321 ps    9 pins, 170 ps     1 pin, 205 ps      met
+tck port skew               2.61 ns            2.66 ns            met                met
+Antenna nets                32, up to 978      33, up to 420      not run            27, up to 707
+==========================  =================  =================  =================  =================
 
-The tck port skew passes in every mode, now that the TAP's twin root buffer
-sits behind the tck delay with its original. ``constrained`` finds every
-crossing bounded: the two scan inputs that crossed clocks without a bound
-are gated by scan enable, which func and bist hold at 0. Its only failing
-item on the b97bffa run was the pending row itself, now removed, and
-``exceptions`` failed on the lockup latch's bound in ``crossings.sdc``,
-which matched no path once its scan input was gated; commit 92a1414 removed
-it. sdc, exceptions and constrained were not run again on 92a1414.
+The first three columns are from the earlier build, whose database was
+lost; the rebuilt route before the ECOs read -0.75 ns in the flow's own
+extraction (``rebuild.rst``).
 
-The new fanout miss is the second round's own: its clock-net split hung the
-new buffer of ``clkbuf_5_1_0_u_core_u_tonemap_gate_u_cell_buffer_regs`` on
-a parent that already drove 8.
+Sign-off counts antenna diodes as capacitance and not as fanout, so the
+seven nets that the diodes took over a fanout of 8 in the flow's own report
+(``eco.rst``) pass here.
 
 RTL against the final netlist
 -----------------------------
 
-On the first round's database ``rtl`` took 68 minutes and found the same 89
-of 13,470 registers as on the route before the ECOs, all in ``llr_maxlog``;
-on the second round's it had not ended at the restart. Synthesis packed the arrays
-``first_value`` (8 entries of 4 bits) and ``slot_pick_s3`` (16 of 5 bits)
+``rtl`` (5,284 s into the run) found 89 of 13,470 registers whose next
+states differ from the RTL, the same count as on the first round's database
+of the earlier build, with 6 registers of the RTL and 60 of the netlist
+left without a partner. Synthesis packed the arrays ``first_value`` (8
+entries of 4 bits) and ``slot_pick_s3`` (16 of 5 bits) of ``llr_maxlog``
 into two wide words each, so the netlist names ``first_value[0][0]`` to
 ``first_value[1][15]`` and ``slot_pick_s3[0][0]`` to ``slot_pick_s3[1][39]``,
-and pairing by name meets the wrong bits. ``noise_track``'s ``stage4_index``
-has no register of that name in the netlist; that was not traced further.
-equiv and gatesim pass on the final netlist.
+and pairing by name meets the wrong bits. ``noise_track``'s
+``stage4_index`` (5 bits) has no register of that name in the netlist; that
+was not traced further. equiv and gatesim pass on the final netlist.
+Keeping those arrays as registers needs a new synthesis, which was not made
+after RTL freeze.
 
 GDS density and notches
 -----------------------
 
-The fill cuts Metal2 to Metal5 boxes from the free area at the kit's fill
-spaces (``flow/gds/fill.py``, 472 s at 4 threads on this database), and the
-kit's density deck, run by ``make flow-gds``, passes on the routed layout::
+The kit's density deck, run by ``make flow-gds`` on the final GDS
+(3,238 s)::
 
    Layer       Density     Min     Max
    Activ        38.38%   35.00   55.00
    GatPoly      17.67%   15.00       -
    Metal1       43.13%   35.00   60.00
-   Metal2       40.89%   35.00   60.00
-   Metal3       46.18%   35.00   60.00
-   Metal4       47.10%   35.00   60.00
-   Metal5       48.31%   35.00   60.00
+   Metal2       41.01%   35.00   60.00
+   Metal3       46.11%   35.00   60.00
+   Metal4       47.25%   35.00   60.00
+   Metal5       48.34%   35.00   60.00
    TopMetal1    43.40%   25.00   70.00
    TopMetal2    40.49%   25.00   70.00
    DENSITY PASS global and 800 um window rules of every layer
 
-Sign-off's drc on the first round's GDS (main rules and density, extra
-rules left out, 6,392 s) found one broken rule, M2.b, at 13 places. Each is
-a notch 5 to 20 nm wide and 0.175 um deep in the merged Metal2, where a
-routed wire lies 5 nm off the centre of the via it joins (a wire edge at
-x = 705.695 um beside a via pad edge at 705.705 um). The router's own check
-did not report them. ``flow/gds/notch.py`` fills each notch of Metal1 to
-Metal5 narrower than the kit's rule with the box that spans it, in the top
-cell; sign-off allows extra shapes there. On that GDS it found exactly
-those 13 places, and on the second round's 4 (Metal2, none on the other
-layers; 4 min 16 s at 3 threads).
-
-With the earlier fill (0.8 um of keep-out and boxes of at least 1.4 um on a fixed
-pitch), Metal2 reached 31.84% and 65 window markers fell on Metal2 to
-Metal5. In a trial on the route before the ECO, a 300 um window of the
-macro channels gave the same design-rule markers in the kit's main and
-extra decks with no fill, the old fill and the new one, apart from boxes
-that the window's edge cut.
+``flow/gds/notch.py`` filled 7 notches on Metal2 and none on the other
+layers (218 s at 6 threads). On the first round's GDS of the earlier build,
+before that script existed, sign-off's drc had found 13 such notches
+(rule M2.b), each where a routed wire lies 5 nm off the centre of its via.
 
 Our own checks on the final database
 ------------------------------------
 
+Run by make after the GDS stage, on ``build/flow/6_final.odb`` and its
+netlist (``check-floorplan`` with ``CHECK_DATABASE`` set to it, after the
+fix of commit 4bf2a35):
+
 ==========================  =================================================
 Check                       Result
 ==========================  =================================================
-``make scan-sim``           PASS, 53,184 shifts through 13,280 flops, one
-                            capture edge per load at each of 2,454 probed
-                            flops (second round)
+``make scan-sim``           PASS, 53,184 shifts through the chain of 13,280
+                            flops, one capture edge per load at each of
+                            2,450 probed flops
 ``make reset-check``        PASS, 6 control outputs known for 4,000 ns after
-                            release, RTL and final netlist (second round)
-``make idle-power``         not run on the second round (stopped by the
-                            restart); first round: PASS, 6.97% (11.50 of
-                            164.95 mW, slow corner; 7.04% typical)
-``make check-layout``       decap 91.5%, spares 2.02% in 248 groups with the
-                            worst cell 186.8 um away, utilization 58.0%;
-                            core_clk insertion 3.475 ns against 3.5 ns
-                            (PASS), 2.356 ns shortest, sign-off's slow SPEF
-                            (second round)
+                            release, RTL and final netlist
+``make idle-power``         PASS, 6.92% at the slow corner (11.442 of
+                            165.248 mW), 6.99% at the typical corner;
+                            limit 15%
+``make check-layout``       decap 91.5% of free row space, spares 2.02% in
+                            248 groups with the worst cell 184.7 um away,
+                            utilization 58.1% (all PASS); core_clk
+                            insertion MISS at 3.602 ns against 3.5 ns with
+                            sign-off's slow SPEF (2.429 ns shortest, at the
+                            tone-map SRAM), and 3.493 ns with the check's
+                            own extraction
+``make check-floorplan``    PASS, every floorplan and scan target
+                            (13,385 scan flops, all stitched or tied off)
 ==========================  =================================================
+
+The insertion rose from 3.475 ns on the lost database; the longest branch
+ends at ``noise_track``'s ``line_a[107]``, and was not analysed further.
