@@ -44,13 +44,13 @@ Closed in this state of the repository:
 - RTL freeze (below).
 - Flow stages from synthesis to the hand-off views (`flow/`), with two ECO stages on the routed database, each ending with no violation that the router reports.
 - The GDS stage (`make flow-gds`): stream-out, a fill of the routed metal's notches (`flow/gds/notch.py`, 7 on Metal2 in the final GDS), seal ring and fill. The density deck passes on every layer (Metal2 41.0%, no window marker).
-- On the final database, sign-off's lock, design, bench, coverage, mutants, structure, equiv, gatesim, crossings, placement, grid, power, parasitics, macros, ir, corners, clocks, sdc, exceptions and constrained pass, and drc and lvs find no fault: drc's only failing item was the pending row of an earlier database, removed after the run, and lvs compared every instance, net and port with no open, short, port or device fault. drc runs the kit's main and density rules (extra rules left out above 10,000 cells, as a release run does); the main rules have no minimum-area rule.
-- Clocks: every clock check passes in every mode and corner, tck port skew included.
+- On the final database, sign-off's lock, design, bench, coverage, mutants, structure, equiv, gatesim, crossings, placement, grid, power, parasitics, macros, ir, corners, sdc, exceptions and constrained pass, and drc and lvs find no fault: drc's only failing item was the pending row of an earlier database, removed after the run, and lvs compared every instance, net and port with no open, short, port or device fault. drc runs the kit's main and density rules (extra rules left out above 10,000 cells, as a release run does); the main rules have no minimum-area rule.
+- Clocks: every clock item passes in every mode and corner, tck port skew included; the check's one failing item was the pending row of an earlier database, removed after the run.
 - Our own checks on the final database, each seen to fail on its bad input in `tests/cases/`: scan shift through the TAP (53,184 shifts through the chain of 13,280 flops, one capture edge per load at each of 2,450 probed flops), no control output unknown after reset on the RTL and on the final netlist, idle standard-cell power 6.92% of the full-band workload's at the slow corner (11.44 of 165.25 mW), decap 91.5% of free row space, 2,976 spare cells in 248 groups (2.02% of logic instances, worst cell 184.7 um from a group), utilization 58.1%, and every floorplan and scan target.
 
 Open, and why (each failing check has a row in `signoff/pending`):
 
-- Routing: Metal2 to Metal4 islands under the minimum area of 0.144 um2, left by both ECO rounds' detailed routes (above). Sign-off's check reports over 10,000 Min Area markers in its first strip. A few Metal2 spacing markers of the same check follow its gcell grid, and the kit's deck found nothing at three of them on the route before the ECOs.
+- Routing: Metal2 to Metal4 islands under the minimum area of 0.144 um2, left by both ECO rounds' detailed routes (above). Sign-off's check reports over 10,000 markers, nearly all Min Area, in every strip that ended (six, at two tile sizes). A few Metal2 spacing markers of the same check follow its gcell grid, and the kit's deck found nothing at three of them on the route before the ECOs.
 - Setup: -0.11 ns in func and bist at the slow corner, 9 of 15,296 endpoints, TNS -0.48 ns (the lost database of the earlier run read -0.42 ns, 21 endpoints). The worst path runs from `entry_s3[0][0]` to `e2_s4[1]` in `lanes[0]`, through two `sg13g2_buf_1` fanout buffers at 124 and 57 fF. The round's repair had read +0.13 ns on extraction before its route.
 - Scan hold: -0.026 ns on one scan input at the fast corner in scan_shift and scan_capture (`issue_carrier[0]` to `cand_select`'s `r11_pipe[1][6]` SCD), left by the second round's route, which the round's own hold repair had read met with 0.06 ns of margin.
 - Output link hold: -1.71 ns (slow), -1.67 ns (typical), -1.59 ns (fast) on the 34 tx ports. The data leaves before the forwarded tx_clk, and delay cells cannot close it (`runs/output_link.rst`). The fix is a falling-edge launch of the port registers, the first RTL change after freeze, not made.
@@ -61,6 +61,7 @@ Open, and why (each failing check has a row in `signoff/pending`):
 - Size: the synthesized netlist holds 121,830 cells without buffers and ties, against the ceiling of 96,000 (finding R21).
 - The router misreads routed wires that it reads back (DRT-1010 on paths that end in a wire extension, and a million violations in its first iteration once those were cleared), so every ECO here costs a full detailed route of about two hours.
 - Two control-logic mutants survive: a stage-valid bit in `noise_track`'s held-value load and the capture cycle of a host read in `copy_comb`. We found no input within the specification that lets either reach a port (`tb/README.rst`), but that is reasoning, not a proof.
+- check_floorplan's two new parts (signal layers read from a routed database's wires, spare flops counted apart) have no bad-input case of their own; the check as a whole fails on its flipped-macro case.
 - CI takes about 23 minutes against the 20 aimed for.
 
 ## RTL freeze
