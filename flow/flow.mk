@@ -19,7 +19,7 @@ FLOW_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 FLOW_SDC := $(wildcard flow/constraints/*.sdc)
 TIMING_MODES = func bist scan_shift scan_capture
 
-.PHONY: flow-route-final flow-synth flow-synth-timing flow-floorplan flow-pdn flow-global-place flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-views flow-timing flow-global-timing flow-image check-floorplan check-floorplan-case check-timing-case ci-flow flow-clean
+.PHONY: flow-route-final flow-synth flow-synth-timing flow-floorplan flow-pdn flow-global-place flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-views flow-timing flow-global-timing flow-image check-floorplan check-floorplan-case check-floorplan-spare-case check-timing-case ci-flow flow-clean
 
 flow-synth: $(FLOW_BUILD)/1_synth.v
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -169,6 +169,19 @@ check-floorplan-case:
 	fi
 	grep "MISS N1: .*u_bank0_a/u_macro stands MX" $(FLOW_BUILD)/cases/flipped_macro.log
 
+# A spare flop that drives a cell must count as a plain flop on the final
+# database (make check-floorplan-spare-case, outside CI, which has no spares)
+SPARE_CASE_DATABASE ?= $(FLOW_BUILD)/6_final.odb
+check-floorplan-spare-case:
+	mkdir -p $(FLOW_BUILD)/cases
+	PLACED_DB=$(SPARE_CASE_DATABASE) openroad -exit -no_init tests/cases/used_spare_flop/use_spare_flop.tcl \
+	  > $(FLOW_BUILD)/cases/used_spare_flop_input.log 2>&1
+	if PLACED_DB=$(FLOW_BUILD)/cases/used_spare_flop.odb openroad -exit -no_init scripts/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/cases/used_spare_flop.log; then \
+	  echo "check_floorplan passed a spare flop that drives a cell"; exit 1; \
+	fi
+	grep "MISS 1 flops are no scan flops, first spare_" $(FLOW_BUILD)/cases/used_spare_flop.log
+
 # A constraint that matches nothing must fail the timing checks
 check-timing-case: $(CHECK_DATABASE)
 	mkdir -p $(FLOW_BUILD)/cases
@@ -192,7 +205,7 @@ flow-image: $(IMAGE_DATABASE)
 CI_DATABASE = $(FLOW_BUILD)/4_1_global_place.odb
 ci-flow: $(CI_DATABASE)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j 4 CHECK_DATABASE=$(CI_DATABASE) \
-	  flow-global-timing check-floorplan check-floorplan-case check-timing-case
+	  flow-global-timing check-floorplan check-floorplan-case check-floorplan-spare-case check-timing-case
 	$(STAGE_TIMER) signoff run signoff/mdet_chip.toml --early $(CI_DATABASE) -j $(FLOW_THREADS)
 
 flow-clean:

@@ -61,7 +61,7 @@ Open, and why (each failing check has a row in `signoff/pending`):
 - Size: the synthesized netlist holds 121,830 cells without buffers and ties, against the ceiling of 96,000 (finding R21).
 - The router misreads routed wires that it reads back (DRT-1010 on paths that end in a wire extension, and a million violations in its first iteration once those were cleared), so every ECO here costs a full detailed route of about two hours.
 - Two control-logic mutants survive: a stage-valid bit in `noise_track`'s held-value load and the capture cycle of a host read in `copy_comb`. We found no input within the specification that lets either reach a port (`tb/README.rst`), but that is reasoning, not a proof.
-- check_floorplan's two new parts (signal layers read from a routed database's wires, spare flops counted apart) have no bad-input case of their own; the check as a whole fails on its flipped-macro case.
+- check_floorplan's new reading of signal layers from a routed database's wires has no bad-input case of its own (its spare-flop count has one, `make check-floorplan-spare-case`, run on the final database).
 - CI takes about 23 minutes against the 20 aimed for.
 
 ## RTL freeze
