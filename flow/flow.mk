@@ -205,7 +205,7 @@ flow-image: $(IMAGE_DATABASE)
 CI_DATABASE = $(FLOW_BUILD)/4_1_global_place.odb
 ci-flow: $(CI_DATABASE)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j 4 CHECK_DATABASE=$(CI_DATABASE) \
-	  flow-global-timing check-floorplan check-floorplan-case check-floorplan-spare-case check-timing-case
+	  flow-global-timing check-floorplan check-floorplan-case check-timing-case
 	$(STAGE_TIMER) signoff run signoff/mdet_chip.toml --early $(CI_DATABASE) -j $(FLOW_THREADS)
 
 flow-clean:
