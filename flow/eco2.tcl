@@ -390,8 +390,12 @@ detailed_route -output_drc build/flow/reports/${eco_name}_drc.rpt \
   -droute_end_iter 64 -drc_report_iter_step 10 -or_seed 42 -verbose 1
 check_antennas -report_file build/flow/reports/${eco_name}_antennas.log
 source flow/supplies.tcl
+# The database is written before the extraction, which drops the router's
+# patch wires: written after it, the final database of this round held 8
+# patches where the route before the ECOs held 251,274, and 125,358 Metal2
+# islands under the minimum area (runs/routing_check.rst).
+write_db $eco_output
 
 extract_corners ${eco_name}_after
 read_corners ${eco_name}_after
 report_eco "After the ECO"
-write_db $eco_output
