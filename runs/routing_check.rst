@@ -31,16 +31,18 @@ final one hold 8 each. Both ECO rounds route from the guides with the same
 ``detailed_route`` options as the first route (``flow/eco.tcl``,
 ``flow/eco2.tcl``, ``flow/detail_route.tcl``), and each reported no
 violation at its end, so the router did not count these islands as faults
-and did not patch them. Why it patches after the first route and not in
-the ECO sessions has not been found; the ECO sessions differ in that they
-destroy the wires, route globally, repair antennas and place decap in the
-same session before the detailed route. The kit's main deck, which
+and did not patch them. The full sign-off run then gave the cause in a
+note of its routing check: extract_parasitics drops the patch wires, and
+both ECO rounds write their database after their closing extraction, while
+the first route writes it with no extraction. ``flow/eco2.tcl`` now writes
+the database before the extraction (commit 29ab9fe); that takes another
+run of the round and its route, which this session did not have time for. The kit's main deck, which
 sign-off's drc runs, has no minimum-area rule; the maximal deck has
 (``M2.d`` to ``M5.d``), and was not run.
 
 These are real faults of the final layout, not of the check, and the
-routing item is open without a 'tool:' reason. Closing them needs a reroute
-that patches them, and this probe run on its GDS.
+routing item is open without a 'tool:' reason. The full run counted 25,153
+Min Area markers on Metal2, 2,517 on Metal3 and 671 on Metal4.
 
 The route before the ECOs
 -------------------------

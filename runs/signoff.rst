@@ -18,8 +18,12 @@ One full run, not split into groups, judged it::
 
 ``gds_file`` names the filled GDS, which ``make flow-gds`` copies to
 ``build/flow/6_final.gds`` once its density check has passed; the two files
-are the same. The run started at 20:00 on 2026-12-21. At this commit its routing check
-was still running, on a third tile size, and it had printed no verdict line.
+are the same. The run started at 20:00 on 2026-12-21 and ended at 22:43; its last
+check, routing, took 9,747 s. Its verdict line was::
+
+   SIGNOFF FAIL mdet_chip (not signed off): 21 passed; failed: routing,
+   drc, clocks; open: size, rtl, antenna, slack, electrical; not
+   applicable: frozen, rebuilt, levels, faults, record
 
 ``runs/signoff.csv`` holds the figures that the run wrote with
 ``--record``; sign-off writes that file, and it is not edited by hand. The
@@ -49,10 +53,9 @@ power          PASS     4 of 4 items
 ir             PASS     2 of 2 items
 macros         PASS     11 of 11 items
 antenna        open     27 nets, ratio up to 707
-routing        FAIL     over 10,000 markers in every strip that
-                        ended, nearly all Min Area on Metal2 to Metal4
-                        (``routing_check.rst``); its pending row was
-                        written after the run had started
+routing        FAIL     4 of 9 items: Min Area 25,153 on Metal2, 2,517
+                        on Metal3, 671 on Metal4; Metal2 spacing 20 at one
+                        notch; 74 port nets on TopMetal2 (below)
 corners        PASS     18 of 18 items [#]_
 parasitics     PASS     3 of 3 items
 slack          open     74 of 84 items (below)
@@ -69,6 +72,7 @@ rtl            open     5 of 6 items: 89 of 13,470 registers
 drc            FAIL     3 of 4 items: every rule item passes; the
                         one failure is the pending row of the earlier
                         build's GDS, removed after the run
+goals          PASS     2 of 2 items
 lvs            PASS     24 of 24 items: no open, short, port or device
                         fault; the kit's macros and pads are compared at
                         their pins
@@ -81,6 +85,17 @@ drc runs the kit's main rules and its density rules. The extra rules, which
 a release run leaves out above 10,000 cells, are left out by ``[decks]
 extra_rules = false``. The main rules have no minimum-area rule, so the
 islands of ``routing_check.rst`` do not show in drc.
+
+routing's own note gives the cause of the Min Area markers: "no wire has a
+patch: extract_parasitics drops them, so write the database and the DEF
+before it". Both ECO rounds wrote their database after their closing
+extraction; ``flow/eco2.tcl`` now writes it before (commit 29ab9fe), which
+takes another run of the round and its route. The 20 Metal2 spacing markers
+lie at one notch of ``u_core/bist_read_data[225]`` (1,756.3, 2,708.0 um),
+which ``flow/gds/notch.py`` fills in the GDS, where drc passes. The
+``top_layer`` item names 74 port nets with TopMetal2 shapes at the die's
+edge, where the pad ring joins the pads to their bond pads; they were not
+analysed against the limit here.
 
 Timing
 ------

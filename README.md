@@ -26,15 +26,18 @@ Figures below come from one full `signoff run signoff/mdet_chip.toml -j 12
 -D gds_file=build/gds/6_final/filled.gds --record` on the final database,
 built from an empty build folder by the flow of commit b62069e (synthesis
 to the first ECO round in `runs/rebuild.rst`, the second round in
-`runs/eco.rst`), unless a row says otherwise. At this commit the run's
-routing check was still running and no verdict line had been printed; the
-verdict cannot be a pass, since routing, slack and other checks fail
+`runs/eco.rst`), unless a row says otherwise. Its verdict is SIGNOFF FAIL:
+21 checks pass, routing, drc and clocks fail (drc and clocks only on
+pending rows of the earlier build, removed after the run), and size, rtl,
+antenna, slack and electrical are open on their pending rows
 (`runs/signoff.rst`). The largest fault that it found is in the
 routing: both ECO rounds' detailed routes left Metal2 to Metal4 islands
 under the minimum area (125,358 on Metal2 in the final GDS, none in the
 route before the ECOs), which the router did not report and the kit's main
-DRC deck does not check (`runs/routing_check.rst`). The cause is not found,
-and the layout needs another route before it can be taped out.
+DRC deck does not check (`runs/routing_check.rst`). Sign-off's note gives
+the cause: the ECO rounds wrote their database after extract_parasitics,
+which drops the router's patch wires. `flow/eco2.tcl` now writes it before
+(29ab9fe); the round and its route must run again before tape-out.
 
 Closed in this state of the repository:
 
@@ -50,7 +53,7 @@ Closed in this state of the repository:
 
 Open, and why (each failing check has a row in `signoff/pending`):
 
-- Routing: Metal2 to Metal4 islands under the minimum area of 0.144 um2, left by both ECO rounds' detailed routes (above). Sign-off's check reports over 10,000 markers, nearly all Min Area, in every strip that ended (six, at two tile sizes). A few Metal2 spacing markers of the same check follow its gcell grid, and the kit's deck found nothing at three of them on the route before the ECOs.
+- Routing: Min Area markers, 25,153 on Metal2, 2,517 on Metal3 and 671 on Metal4, from the patch wires that the ECO rounds' extraction dropped (above). 20 Metal2 spacing markers at one notch that the GDS stage fills, and 74 port nets with TopMetal2 shapes where the pad ring joins pads to bond pads (`top_layer`, not analysed against the limit). A few Metal2 spacing markers of the same check follow its gcell grid, and the kit's deck found nothing at three of them on the route before the ECOs.
 - Setup: -0.11 ns in func and bist at the slow corner, 9 of 15,296 endpoints, TNS -0.48 ns (the lost database of the earlier run read -0.42 ns, 21 endpoints). The worst path runs from `entry_s3[0][0]` to `e2_s4[1]` in `lanes[0]`, through two `sg13g2_buf_1` fanout buffers at 124 and 57 fF. The round's repair had read +0.13 ns on extraction before its route.
 - Scan hold: -0.026 ns on one scan input at the fast corner in scan_shift and scan_capture (`issue_carrier[0]` to `cand_select`'s `r11_pipe[1][6]` SCD), left by the second round's route, which the round's own hold repair had read met with 0.06 ns of margin.
 - Output link hold: -1.71 ns (slow), -1.67 ns (typical), -1.59 ns (fast) on the 34 tx ports. The data leaves before the forwarded tx_clk, and delay cells cannot close it (`runs/output_link.rst`). The fix is a falling-edge launch of the port registers, the first RTL change after freeze, not made.
