@@ -322,3 +322,11 @@ them (11 on ``u_core/net62257``, with 3 diodes; 10, with 4, on a
 ``chan_store`` net; five at 9), which the round's own report lists and the
 first round's did not. ``repair_antennas`` does not look at fanout, and
 the round repairs fanout before it puts the diodes in.
+
+Both rounds wrote their database after the closing ``extract_corners``,
+and ``extract_parasitics`` drops the router's patch wires (sign-off's note,
+``routing_check.rst``): the final database carries 8 patches, and Metal2 to
+Metal4 islands under the minimum area. ``flow/eco2.tcl`` now writes the
+database before the extraction (29ab9fe). The first round's database has the
+same fault, but the second round removes every signal wire of it and routes
+again, so only the second round needs to run again.
