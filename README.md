@@ -65,7 +65,7 @@ Open, and why (each failing check has a row in `signoff/pending`):
 - The router misreads routed wires that it reads back (DRT-1010 on paths that end in a wire extension, and a million violations in its first iteration once those were cleared), so every ECO here costs a full detailed route of about two hours.
 - Two control-logic mutants survive: a stage-valid bit in `noise_track`'s held-value load and the capture cycle of a host read in `copy_comb`. We found no input within the specification that lets either reach a port (`tb/README.rst`), but that is reasoning, not a proof.
 - check_floorplan's new reading of signal layers from a routed database's wires has no bad-input case of its own (its spare-flop count has one, `make check-floorplan-spare-case`, run on the final database).
-- CI takes about 23 minutes against the 20 aimed for.
+- CI takes about 21 to 23 minutes against the 20 aimed for.
 
 ## RTL freeze
 
@@ -126,7 +126,7 @@ packages that it uses.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI (22 min 48 s on 15 cores in the last check, on commit 4bf2a35 from a clean clone with an empty HOME, beside a sign-off run, against the 20 aimed for): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
+| `make test` | The test command, run by CI (21 min 18 s on 15 cores in the last check, on commit 9dc89c0 from a clean clone with an empty HOME, beside a sign-off run, against the 20 aimed for): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make function` | `signoff run signoff/mdet_chip.toml --only lock,design,bench,mutants,coverage` |
 | `make signoff` | Every result from a clean checkout: the flow to GDS, the hand-off views (`build/views/`: GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode), `signoff run` and our own checks; hours, outside CI |
 | `make ci-flow` | Synthesis to global placement, constraint checks, floorplan check and `signoff run --early` |
