@@ -51,8 +51,10 @@ top-level testbench, and runs marked "not yet run" are future work.
        finished.
      - A gate's enable also has a pending host access term and
        ``bist_mode``. MBIST is on the always-on branch.
-     - bench run host_access, bench run mbist, and the mbist run on the
-       synthesized and globally routed netlists (sign-off gatesim)
+     - bench run host_access, bench run mbist, the mbist run on the
+       synthesized and globally routed netlists (sign-off gatesim), and
+       ``make bist-sim``: MBIST through the TAP on a netlist written from a
+       layout database, with its stuck-bit case (``make bist-sim-case``)
    * - R4
      - high
      - In scan shift the reset synchronizers and the register reset bits were

@@ -541,8 +541,10 @@ follows:
    and no store command pending.
 2. Load MBIST (0011) into the instruction register. ``bist_mode`` is set on
    Update-IR.
-3. Wait in Run-Test/Idle for at least 900 cycles of ``jtag_tck`` (45 us).
-   ``core_clk`` must keep running.
+3. Wait in Run-Test/Idle for at least 1,000 cycles of ``jtag_tck`` (50 us
+   at 20 MHz). ``core_clk`` must keep running at 115 MHz; at a lower core
+   clock the wait grows with its period (5,132 ``core_clk`` cycles and 2
+   ``jtag_tck`` cycles, below).
 4. Read the 16-bit status with a DR scan, which MBIST selects. done must be 1
    and fail_any 0. BIST_STATUS over SPI gives the same bits.
 5. Read the results before rst_n, which clears them. rst_n is also the only
@@ -568,17 +570,20 @@ Status read, Select-DR to Update-DR       20 TCK           1.0 us
 Total at 20 MHz TCK                                        46.2 us
 ========================================  ===============  =========
 
-The BIST and the crossing of done take 44.7 us, so a wait of 900 cycles
-(45 us) covers them, and the whole run then takes 46.5 us.
+The BIST and the crossing of done take 44.7 us. A wait of 1,000 cycles
+(50 us) covers them with 5.3 us (12%) to spare for a slow ``core_clk``
+source or a late start, and the whole run then takes 51.5 us. The 900
+cycles (45 us) of earlier issues of this page left under 1% of margin.
 
 BIST leaves zeros in all macros.
 
 ``make bist-sim`` runs these steps on a netlist of the final database with the
 kit's functional SRAM models, and passes only with done set and no fail bit.
-Over the last 60 cycles of the wait it makes ten one-bit status reads, which
-time done to within 0.3 us. On the clock tree database of the current build
-(``5_1_cts.odb``), done was first read 5,163 core cycles (44.9 us) after
-Update-IR, and the status read after the full wait captured it at 45.2 us.
+From cycle 860 of the wait it makes one-bit status reads until done is set,
+which time done to within 0.3 us. On the clock tree database of the current
+build (``5_1_cts.odb``, 22 December), done was first read 5,175 core cycles
+(45.0 us) after Update-IR, and the status read after the full wait of 1,000
+cycles captured it at 50.2 us.
 
 Leaving a test mode
 ~~~~~~~~~~~~~~~~~~~

@@ -7,9 +7,11 @@ module bist_tap_tb;
   localparam real TCK_HALF_NS = 25.0;
   localparam logic [3:0] MBIST = 4'b0011;
   localparam logic [31:0] IDCODE_VALUE = 32'h10D4_E001;
-  localparam int WAIT_TCK = 900;
+  localparam int WAIT_TCK = 1000;
   localparam int POLL_TCK = 6;
-  localparam int POLL_FROM_TCK = WAIT_TCK - 10 * POLL_TCK;
+  // One-bit status reads from 860 TCK cycles, ahead of the 5,132 core cycles
+  // (about 893 TCK) that the run takes, time done to 6 TCK cycles
+  localparam int POLL_FROM_TCK = 860;
   localparam int LATE_LIMIT_TCK = 2 * WAIT_TCK;
   localparam int MACROS = 12;
 
@@ -172,9 +174,8 @@ module bist_tap_tb;
     end
 
     // Wait in Run-Test/Idle
-    // Ten one-bit status reads at the end of the wait time done to 6 TCK cycles.
-    // The last one ends with the documented wait, so the full read below starts
-    // after exactly WAIT_TCK.
+    // One-bit status reads from POLL_FROM_TCK until done is seen; the wait
+    // then runs out, so the full read below starts after exactly WAIT_TCK.
     while (tck_cycles < POLL_FROM_TCK) tck_cycle(1'b0, 1'b0, tdo);
     while (tck_cycles + POLL_TCK <= WAIT_TCK && done_cycles < 0) begin
       dr_scan(1, scanned);
