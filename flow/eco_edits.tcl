@@ -183,6 +183,64 @@ proc changed_nets {before named} {
 # and the router reads them back as it drew them. A route that stops on
 # DRT-0206 (a net that it left in pieces) names the net in its log: that
 # net's wire goes too, and the route runs once more.
+#
+# The guides come from a global route of the changed nets alone
+# (grt::add_net_to_route), which writes them into the database, where the
+# detailed router reads them. The incremental global route that served
+# before (global_route -start_incremental and -end_incremental in this
+# session) takes only edits made after its start, and the edits come
+# first: it left every net that the ECO created without a guide. A trial on
+# the K = 2 route showed it: two noise_track buffer nets, whose driver and
+# load lie on either side of a macro, had no guide after it, and the ECO's
+# detailed route drew them over the macro with 52 Metal5 shorts against its
+# supply straps; routed alone, the same nets were guided round the macro's
+# end. A changed net of two pins or more without a guide now stops the stage.
+
+# Guides of the changed nets that lie over a macro on Metal4 or Metal5,
+# more than a gcell in from its edge (reported)
+proc guides_over_macros {changed} {
+  set boxes {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set over 0
+  set gcell [expr {8 * [$::block getDbUnitsPerMicron]}]
+  foreach net $changed {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {Metal4 Metal5}} {
+        continue
+      }
+      set g [$guide getBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$g xMax] > $x0 + $gcell && [$g xMin] < $x1 - $gcell && [$g yMax] > $y0 + $gcell && [$g yMin] < $y1 - $gcell} {
+          incr over
+          puts "ECO: guide of [$net getName] over a macro on [[$guide getLayer] getName]"
+          break
+        }
+      }
+    }
+  }
+  puts "ECO: $over guides of changed nets over a macro"
+}
+
+# Every changed net with two pins or more has a guide
+proc check_guides {changed} {
+  set missing {}
+  foreach net $changed {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] changed nets have no guide after the global route: [lrange $missing 0 19]"
+  }
+  puts "ECO: every changed net has its guides"
+}
+
 proc route_changed {changed} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment Metal2 0.65
@@ -192,13 +250,15 @@ proc route_changed {changed} {
   set log $::env(LOG_DIR)/$::eco_name.log
   for {set attempt 1} {1} {incr attempt} {
     puts "ECO: route attempt $attempt, [llength $changed] nets"
-    global_route -start_incremental
     foreach net $changed {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      grt::add_net_to_route $net
     }
-    global_route -end_incremental
+    global_route
+    check_guides $changed
+    guides_over_macros $changed
     puts "detailed route: [clock format [clock seconds]]"
     if {![catch {detailed_route -output_drc build/flow/reports/$::eco_name\_drc.rpt \
         -droute_end_iter 64 -drc_report_iter_step 10 -or_seed 42 -verbose 1} message]} {
