@@ -60,12 +60,13 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 puts "ECO: [dict size $slow_clock_drivers] clock drivers with a pin over 0.15 ns"
+# Each twin stands at the centre of the loads that it takes. Placed at its
+# driver instead (an earlier ECO did so near macros, for route shorts whose
+# cause was the new net's missing guides, flow/eco_edits.tcl), a twin drove
+# its loads over the driver's span, up to 497 um, and one clock pin read
+# 152 ps at the typical corner.
 dict for {name driver} $slow_clock_drivers {
   split_clock_net $driver _slew 2
-  set twin [$block findInst ${name}_slew]
-  if {$twin ne "NULL"} {
-    place_twin_clear $twin $driver 40
-  }
 }
 # The edits upset the parasitics that were read (EST-0104): estimates and
 # extraction are read again.

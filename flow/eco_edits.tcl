@@ -65,28 +65,6 @@ proc moved_cells {} {
   return $moved
 }
 
-# Twin placement away from the macros
-# A clock-slew twin at the centre of loads that lie in a channel beside a
-# macro made its input net cross the macro's Metal4 supply pins, and that
-# route ended with 26 shorts there. Such a twin is placed at its driver
-# instead, so that only its own net reaches into the channel.
-proc place_twin_clear {twin driver keepout_um} {
-  set keepout [expr {round($keepout_um * [$::block getDbUnitsPerMicron])}]
-  lassign [$twin getLocation] x y
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {$x > [$box xMin] - $keepout && $x < [$box xMax] + $keepout
-        && $y > [$box yMin] - $keepout && $y < [$box yMax] + $keepout} {
-      $twin setLocation {*}[$driver getLocation]
-      puts "ECO: [$twin getName] would sit within $keepout_um um of [$inst getName], placed at its driver"
-      return
-    }
-  }
-}
-
 # A buffer at each driver over a slew or capacitance limit
 # The ECO's repair_design judges a net that it has not changed by the
 # placement estimate, which saw a fifth of the routed capacitance on the

@@ -101,6 +101,14 @@ if {[check_antennas]} {
 read_corners 5_4_eco
 report_eco "ECO route, extracted"
 
+# Chained rebuffer cells that the ECO left (flow/eco_procs.tcl, remove_chains:
+# an ECO before the leaf-name match left 542), and the fanout that their
+# removal can leave
+remove_chains "ECO fix"
+repair_electrical
+read_corners 5_4_eco
+report_eco "After the chains"
+
 # Drivers over a slew or capacitance limit
 lappend rerouted {*}[buffer_violators build/flow/reports/5_5_fix.violators.rpt eco_fix]
 # The edits upset the parasitics that were read (EST-0104)

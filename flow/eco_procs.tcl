@@ -105,16 +105,23 @@ proc repair_electrical {} {
 # ran through two such chains of sg13g2_buf_1, 12 and 19 long.
 # remove_buffers with an empty or unmatched list strips every buffer, the
 # clock trees too, so the list is checked first.
+# The leaf name is matched: under the kept hierarchy the repair names its
+# cells u_core/u_cand_select/rebuffer64546 and the like, which a match on
+# the name's start missed (0 chains found on the K = 2 ECO, whose worst
+# setup path then ran through 16 in series; 542 such cells in all).
+proc is_rebuffer {inst} {
+  return [regexp {(^|/)rebuffer\d+$} [$inst getName]]
+}
 proc rebuffer_chains {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {![is_rebuffer $inst] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       continue
     }
     set linked 0
     foreach iterm [concat [[[$inst findITerm A] getNet] getITerms] [[[$inst findITerm X] getNet] getITerms]] {
       set other [$iterm getInst]
-      if {$other ne $inst && [string match rebuffer* [$other getName]]} {
+      if {$other ne $inst && [is_rebuffer $other]} {
         set linked 1
       }
     }
@@ -140,7 +147,9 @@ proc remove_chains {title} {
 
 # Setup and hold with margins
 # Setup is repaired with buffering first. The chains that it strings go, and
-# their paths are repaired again by sizing alone. Hold is repaired in func;
+# their paths are repaired again by sizing alone. A removal joins nets, which
+# can put a driver over the fanout limit (9 of 8 on the K = 2 build), so the
+# electrical repair runs again before the sizing. Hold is repaired in func;
 # the test modes' hold is repaired after the tree, each mode in a session of
 # its own (flow/hold.tcl).
 proc repair_all {title margin hold_margin buffering} {
@@ -148,6 +157,7 @@ proc repair_all {title margin hold_margin buffering} {
   if {$buffering} {
     repair_timing -setup -skip_pin_swap -setup_margin $margin
     remove_chains $title
+    repair_electrical
   }
   repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $margin
   puts "$title: hold repair: [clock format [clock seconds]]"

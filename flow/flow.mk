@@ -19,7 +19,7 @@ FLOW_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 FLOW_SDC := $(wildcard flow/constraints/*.sdc)
 TIMING_MODES = func bist scan_shift scan_capture
 
-.PHONY: flow-route-timing flow-route-final flow-synth flow-synth-timing flow-floorplan flow-pdn flow-global-place flow-place flow-cts flow-grt flow-route flow-eco flow-eco-fix flow-final flow-views flow-timing flow-global-timing flow-image check-floorplan check-floorplan-case check-floorplan-spare-case check-floorplan-layer-case check-timing-case ci-flow flow-clean
+.PHONY: flow-route-timing flow-route-final flow-synth flow-synth-timing flow-floorplan flow-pdn flow-global-place flow-place flow-cts flow-grt flow-route flow-eco flow-eco-fix flow-eco-third flow-final flow-views flow-timing flow-global-timing flow-image check-floorplan check-floorplan-case check-floorplan-spare-case check-floorplan-layer-case check-timing-case ci-flow flow-clean
 
 flow-synth: $(FLOW_BUILD)/1_synth.v
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -33,6 +33,7 @@ flow-final: $(FLOW_BUILD)/6_final.odb
 flow-route-final: $(FLOW_BUILD)/5_3_final.odb
 flow-eco: $(FLOW_BUILD)/5_4_eco.odb
 flow-eco-fix: $(FLOW_BUILD)/5_5_fix.odb
+flow-eco-third: $(FLOW_BUILD)/5_6_third.odb
 
 # Synthesis
 # Of design.json only the top and the file list reach synthesis. The stamp
@@ -134,7 +135,12 @@ $(FLOW_BUILD)/reports/5_4_eco_slow.spef: $(FLOW_BUILD)/5_4_eco.odb flow/extract.
 $(FLOW_BUILD)/5_5_fix.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/reports/5_4_eco_slow.spef flow/eco_fix.tcl flow/eco_procs.tcl flow/eco_edits.tcl flow/parasitics.tcl
 	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO_FIX_THREADS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix
 
-FINAL_SOURCE ?= $(FLOW_BUILD)/5_5_fix.odb
+# Third ECO step: clock-slew twins at the centre of their loads, and
+# antenna rounds (flow/eco_third.tcl)
+$(FLOW_BUILD)/5_6_third.odb: $(FLOW_BUILD)/5_5_fix.odb flow/eco_third.tcl flow/eco_procs.tcl flow/eco_edits.tcl flow/parasitics.tcl
+	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO_FIX_THREADS) run RUN_SCRIPT=flow/eco_third.tcl RUN_LOG_NAME_STEM=5_6_third
+
+FINAL_SOURCE ?= $(FLOW_BUILD)/5_6_third.odb
 $(FLOW_BUILD)/6_final.odb: $(FINAL_SOURCE) flow/final.tcl
 	$(STAGE_TIMER) $(FLOW_STAGE)=flow/final.tcl RUN_LOG_NAME_STEM=6_final FINAL_INPUT=$<
 
