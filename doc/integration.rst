@@ -581,7 +581,8 @@ BIST leaves zeros in all macros.
 kit's functional SRAM models, and passes only with done set and no fail bit.
 From cycle 860 of the wait it makes one-bit status reads until done is set,
 which time done to within 0.3 us. On the clock tree database of the current
-build (``5_1_cts.odb``, 22 December), done was first read 5,175 core cycles
+build (``5_1_cts.odb``, 22 December) and on its final database
+(``6_final.odb``, not signed off), done was first read 5,175 core cycles
 (45.0 us) after Update-IR, and the status read after the full wait of 1,000
 cycles captured it at 50.2 us.
 
@@ -646,7 +647,9 @@ written from a session of its own with the typical corner.
    * - SPEF
      - ``mdet_chip_slow.spef``, ``mdet_chip_typ.spef``,
        ``mdet_chip_fast.spef``
-     - final database, extracted with the kit's nominal rules
+     - final database, extracted with the kit's nominal rules, with the
+       capacitance scaled by 1.12 (slow) and 0.88 (fast) as in sign-off
+       (``flow/views.tcl``)
      - slow, typical, fast
      - none
    * - SDC
@@ -659,10 +662,6 @@ written from a session of its own with the typical corner.
 
 A complete hand-off still lacks the following:
 
-* Corner parasitics. The three SPEF files hold the same nominal extraction.
-  Sign-off takes 1.12 times the nominal capacitance at the slow corner and
-  0.88 times at the fast one, and ``flow/views.tcl`` does not, so the slow
-  and fast SPEF are not the parasitics that sign-off timed.
 * Timing models for the bist and scan modes. The Liberty models are of the
   func mode only.
 * The figures that go with the hand-off (IR drop, idle power, decap, spare
@@ -682,7 +681,7 @@ figure under "Open, and why", and ``signoff/pending`` holds a row for each
 failing check. These items bear on this page:
 
 * The power and IR figures are those of the earlier K = 4 build.
-* Scan shift and BIST were last simulated on the earlier build's final
-  netlist, whose chain differs from the current one (``README.md``).
+* Scan shift and BIST were simulated on the current build's final database
+  of 22 December, which is not signed off (``README.md``).
 * The hand-off views lack the items listed under Hand-off views.
 * The I/O rails have no power or drop figure.

@@ -1,5 +1,5 @@
 # Third ECO step on the second step's route: clock-slew twins back at the
-# centre of their loads, then antenna rounds
+# centre of their loads, diodes, sizing and the nets with router markers
 #
 # Twins at their driver
 # An earlier ECO placed each clock-slew twin whose loads lay within 40 um of
@@ -14,17 +14,26 @@
 # nets are routed again with guides; on an ECO database of the current flow
 # none is that far.
 #
-# Antenna rounds
-# A route of changed nets can draw new wires over the antenna ratio. Each
-# round puts diodes at the gates that check_antennas names, on the routed
-# wires, and routes again without taking any wire away, so that the router
-# only joins the diodes, as the stock flow's detailed route stage does. At
-# most three rounds.
+# Diodes, sizing and markers
+# Diodes go in first: repair_antennas after a global route in the same
+# session crashed (SIGSEGV in GlobalRouter::addDirtyNet, 22 December), so
+# this step makes one round of diodes, on the second step's routed wires,
+# before anything else. A net that changed only by a diode keeps its wire
+# and its guides, and the router joins the diode, as the stock flow's
+# detailed route stage does. Setup is then sized once more on the second
+# step's extraction: sign-off read one endpoint at -0.031 ns on that route
+# (func and bist, slow corner), with electrical clean. The nets that the
+# second step's route left with markers are routed again, and one detailed
+# route serves all of it. Antennas that remain are reported, not repaired,
+# since a further round would need a session of its own.
 
 source flow/libraries.tcl
 read_db build/flow/5_5_fix.odb
 source flow/parasitics.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+source flow/flow_exceptions.sdc
 set block [ord::get_db_block]
 source flow/eco_procs.tcl
 source flow/eco_edits.tcl
@@ -43,9 +52,12 @@ foreach inst [$block getInsts] {
   dict set ::masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Twins away from their loads
 decap_out
-set rerouted {}
+if {[check_antennas]} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+}
+
+# Twins away from their loads
 foreach twin [$block getInsts] {
   if {![string match *_slew [$twin getName]] || ![string match sg13g2_buf* [[$twin getMaster] getName]]} {
     continue
@@ -78,6 +90,12 @@ foreach twin [$block getInsts] {
   dict unset ::masters [$twin getName]
   puts [format "ECO third: %s %.0f um from the centre of its %d loads, moved there" [$twin getName] $distance $loads]
 }
+# Setup by sizing on the second step's extraction, with the ECO's margin
+read_corners 5_5_fix
+report_eco "Second step's route, extracted"
+repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.05
+report_eco "After the sizing"
+
 set moved [moved_cells]
 legalize_new
 restore_decap $moved
@@ -117,31 +135,31 @@ foreach name $marked {
   }
 }
 set changed [changed_nets $before $marked]
-puts "ECO third: [llength $changed] nets to route: [lmap net $changed {$net getName}]"
-if {[llength $changed]} {
-  route_changed $changed
-}
 
-# Antenna rounds
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas]} {
-    puts "ECO third: no antenna violation before round $round"
-    break
+# A net whose pins differ only by a diode keeps its wire
+set rerouted {}
+set diode_only 0
+foreach net $changed {
+  set name [$net getName]
+  if {[dict exists $before $name] && $name ni $marked} {
+    set now {}
+    foreach pin [net_signature $net] {
+      if {![string match */sg13g2_antennanp/* $pin]} {
+        lappend now $pin
+      }
+    }
+    if {$now eq [dict get $before $name]} {
+      incr diode_only
+      continue
+    }
   }
-  # Decap goes out so that the diodes find sites (DPL-0036 otherwise), and
-  # comes back where no diode or moved cell now stands.
-  foreach inst [$block getInsts] {
-    dict set ::masters [$inst getName] [[$inst getMaster] getName]
-  }
-  decap_out
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-  set moved [moved_cells]
-  legalize_new
-  restore_decap $moved
-  check_placement -verbose
-  source flow/supplies.tcl
-  puts "ECO third: antenna round $round, detailed route: [clock format [clock seconds]]"
+  lappend rerouted $net
+}
+puts "ECO third: $diode_only nets changed only by a diode keep their wires; [llength $rerouted] nets to route: [lmap net $rerouted {$net getName}]"
+if {[llength $rerouted]} {
+  route_changed $rerouted
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -output_drc build/flow/reports/5_6_third_drc.rpt \
     -droute_end_iter 64 -drc_report_iter_step 10 -or_seed 42 -verbose 1
 }

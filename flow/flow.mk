@@ -135,9 +135,13 @@ $(FLOW_BUILD)/reports/5_4_eco_slow.spef: $(FLOW_BUILD)/5_4_eco.odb flow/extract.
 $(FLOW_BUILD)/5_5_fix.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/reports/5_4_eco_slow.spef flow/eco_fix.tcl flow/eco_procs.tcl flow/eco_edits.tcl flow/parasitics.tcl
 	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO_FIX_THREADS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix
 
-# Third ECO step: clock-slew twins at the centre of their loads, and
-# antenna rounds (flow/eco_third.tcl)
-$(FLOW_BUILD)/5_6_third.odb: $(FLOW_BUILD)/5_5_fix.odb flow/eco_third.tcl flow/eco_procs.tcl flow/eco_edits.tcl flow/parasitics.tcl
+# Third ECO step: clock-slew twins at the centre of their loads, diodes,
+# sizing on the second step's extraction and markers (flow/eco_third.tcl)
+$(FLOW_BUILD)/reports/5_5_fix_slow.spef: $(FLOW_BUILD)/5_5_fix.odb flow/extract.tcl flow/eco_procs.tcl
+	$(STAGE_TIMER) $(FLOW_STAGE)=flow/extract.tcl RUN_LOG_NAME_STEM=5_6_extract \
+	  EXTRACT_INPUT=$< EXTRACT_NAME=5_5_fix
+
+$(FLOW_BUILD)/5_6_third.odb: $(FLOW_BUILD)/5_5_fix.odb $(FLOW_BUILD)/reports/5_5_fix_slow.spef flow/eco_third.tcl flow/eco_procs.tcl flow/eco_edits.tcl flow/parasitics.tcl
 	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO_FIX_THREADS) run RUN_SCRIPT=flow/eco_third.tcl RUN_LOG_NAME_STEM=5_6_third
 
 FINAL_SOURCE ?= $(FLOW_BUILD)/5_6_third.odb

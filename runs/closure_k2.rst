@@ -250,3 +250,140 @@ those rows are gone from ``signoff/pending``. Not run on this database:
 routing, drc, lvs and the rest of sign-off, and our own checks. The second
 step (``make flow-eco-fix``, diodes for the 6 nets and a new route of the
 marked nets) was started at landing and had not ended.
+
+Second rebuild: guides for the ECO's new nets, and the rebuffer chains
+----------------------------------------------------------------------
+
+The build folder was lost again with the machine and rebuilt from commit
+9765958 (``build/flow/stage_times.txt``: synthesis 119 s, floorplan 35 s,
+global placement 220 s, placement 286 s, clock trees 1,051 s, global route
+612 s). The detailed route came out as before: 30,668, 7,054, ... 2, 0
+violations, 16 antenna nets. ``make bist-sim`` on its clock-tree database
+passed with the wait of 1,000 TCK cycles (done 45.0 us after Update-IR),
+and its stuck-bit case failed on bank 0A as it must.
+
+Cause of the 52 Metal5 shorts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two noise_track drivers (``_23193_``, ``_23225_``, sg13g2_a22oi_1 at
+x 2,534 um, y 2,536 um) lie in the channel above the noise store's second
+macro (y 2,299 to 2,491 um), and their loads below it (y 2,260 um). The
+global route takes both nets round the macro's east end (Metal5 along
+y 2,534 and 2,261 um, Metal4 down x 2,960 um). A trial session on the route
+built the ECO's buffers on the same drivers and ran the ECO's global route
+(``global_route -start_incremental`` and ``-end_incremental``, with the
+edits made before its start, as the ECO did): the new nets came out with no
+guide at all, and the old nets kept their long guides, both with and
+without a wire touched after the start. The incremental router takes only
+edits made after its start, and the detailed router reads its guides from
+the database, so it drew the guide-less nets straight over the macro and
+into its Metal5 supply straps. The same trial with the changed nets given
+to ``grt::add_net_to_route`` and one ``global_route`` wrote guides for
+them, round the macro's west end, and left the 1,072,009 guides of the
+other nets in place. ``route_changed`` (``flow/eco_edits.tcl``) now does
+so, and stops if a changed net of two pins or more has no guide. The
+ECO's route of 499 nets then went 3,051, 681, 636, 4, 0 (1,311 s for the
+stage, commit bb8ab2d); the shorts were gone.
+
+Rebuffer chains hidden by the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off on that ECO database (``build/signoff/eco_k2b``: slack,
+electrical, clocks, -j 4) read setup -0.523 ns in func and bist at the
+slow corner, where the ECO's own figure after its repair had been
++0.05 ns. The worst path, ``u_cand_select/stage_valid[0]`` to ``z_s1[12]``,
+ran through 16 ``sg13g2_buf_1`` rebuffer cells in series (2.0 ns). The
+ECO's chain removal (``rebuffer_chains`` in ``flow/eco_procs.tcl``)
+matched names that start with ``rebuffer``, and with the hierarchy kept
+the repair names its cells ``u_core/u_cand_select/rebuffer64546`` and the
+like, so it had found none. Matched by leaf name, the ECO database held
+542 chained rebuffer cells, and a rebuilt ECO found and removed 549. The
+same run also failed one clock pin (152.16 ps at the typical corner
+against 150, ``u_chan_store/record[17]``), whose twin the ECO had placed
+at its driver 465 um away, and one capacitance pin (``fanout64420``,
+307 fF against 300).
+
+The fixes (commit 0d0108f): the leaf-name match, an electrical repair
+after the removal (it had left one driver at fanout 9), each clock-slew
+twin left at the centre of its loads (the placement at the driver served
+shorts whose cause was the missing guides), and a third ECO step
+(``flow/eco_third.tcl``) that moves any twin more than 100 um from its
+loads, reroutes the nets that the second step's route left with markers
+and runs up to three antenna rounds that only join diodes. The procedures
+that changed in ``flow/eco_procs.tcl`` are called by the ECO stage alone
+(``repair_all``, ``remove_chains``, ``rebuffer_chains``), so the clock
+tree, global route, detailed route and extraction products of this rebuild
+were kept (their dates moved forward by hand), and the ECO and later
+stages were run again.
+
+The ECO chain on the rebuild
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run from commit 0d0108f (and the third step's rewrite after it, below):
+
+ECO (``5_4_eco``)
+   549 chained rebuffer cells removed; flow's setup +0.09 ns on its
+   estimates after buffers and sizing, hold +0.07 ns; route of 528 nets
+   3,051 ... 4, 0 violations; 34 antenna nets; 1,467 s. Sign-off
+   (``build/signoff/eco_k2c``): setup -0.301 ns on 4 endpoints
+   (``u_regs/store_index[10]`` to ``u_noise_track/host_read_data[10]``,
+   through ``fanout64420``, a ``sg13g2_buf_1`` at 306 fF), hold +0.023 ns,
+   one capacitance pin (306 fF), clocks pass.
+
+Second step (``5_5_fix``)
+   Read -0.30 ns on the ECO route's extraction, so the ECO's estimate was
+   0.39 ns high; no chain left; a buffer on ``fanout64420``; -0.03 ns after
+   sizing; route of 55 nets stopped on DRT-0206 (core_clk trunk nets 1 to 3
+   in pieces, which it had not changed), and the retry of 58 nets ended at
+   4 markers (trunk 3 beside a scan-gate leaf net at the root mux, x 1,690
+   um, y 1,605 um); 3 antenna nets; 2,154 s. Sign-off
+   (``build/signoff/fix_k2c``): setup -0.031 ns on 1 endpoint (func and
+   bist, slow corner), hold +0.025 ns, electrical pass (37 of 37).
+
+Third step (``5_6_third``)
+   Rewritten after its first run crashed (SIGSEGV in
+   ``GlobalRouter::addDirtyNet`` from ``repair_antennas`` after a global
+   route in the same session): diodes first (3 nets), no twin over 100 um
+   from its loads, sizing on the second step's extraction (-0.03 ns before
+   and after: the worst path's weak driver has no larger size), the 2
+   marked nets and 3 resized cells' nets routed again, the 3 diode nets
+   kept their wires; route 278 ... 0 violations, 0 antenna nets; 1,005 s.
+
+Final (``6_final``)
+   Fillers (233,975), 27 s.
+
+
+Sign-off on the final database (``build/signoff/final_k2``: slack,
+electrical, clocks, antenna, parasitics, corners, placement, structure,
+macros, grid; -j 10; commit of this record)::
+
+   PASS  structure, placement, grid, macros, corners, electrical (37 of 37),
+         clocks (32 of 32)
+   PASS  antenna      every item; only its stale pending row failed, and the
+                      row is removed
+   FAIL  slack        setup -0.031 ns on 1 of 14,158 endpoints (func and
+                      bist, slow corner), u_cand_select/stage_valid[0] to
+                      z_s1[25]; hold +0.027 ns
+   FAIL  parasitics   core_clk_trunk_1_net and core_clk_trunk_2_net have no
+                      or partial parasitics at each corner
+
+The setup miss runs through ``u_cand_select/_49731_``, a
+``sg13g2_o21ai_1`` (the kit's only size) that drives a 76 fF wire to its
+``sg13g2_buf_8`` load with a 1.16 ns slew and 0.94 ns of delay; sizing
+cannot reach it, a buffer at the driver can. The two trunk nets are the
+ones that the second step's first route attempt left in pieces (DRT-0206)
+although it had not changed them; its retry routed them again with guides,
+and the third step's route, which checks every net's connectivity, ended
+without a complaint about them, yet sign-off's extraction of the final
+database finds them open or partial. The router reading back the trunk's
+double-width wires differently from how it drew them is the likely cause
+(the DRT-1010 item of the closure); it was not traced.
+
+Not run on this database: routing, drc, lvs, power, ir, gatesim, rtl,
+equiv, crossings and the function checks. Our own checks on it:
+``make bist-sim`` passed (done 45.0 us after Update-IR, 125 s),
+``make scan-sim`` passed (48,556 shifts through the chain of 12,123 flops,
+one capture edge per load, 38 s), ``make check-floorplan`` passed (162 s).
+``make flow-gds`` wrote the filled GDS (fill 178 s); its density check and
+``make check-layout``, ``make idle-power`` and ``make reset-check`` were
+running at landing. ``runs/final_k2.png`` is the picture of this database.

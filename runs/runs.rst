@@ -280,6 +280,42 @@ standard-cell area in mm2 at the stage reached.
      - 52
      -
      - closure_k2.rst
+   * - Second rebuild, K = 2, ECO with guides for new nets, 12 threads (bb8ab2d)
+     - ECO route
+     - -0.523 [#k2so]_
+     - -1.442
+     - 0.023
+     - 0
+     - 0
+     -
+     - closure_k2.rst
+   * - Same, ECO with rebuffer chains removed by leaf name (0d0108f)
+     - ECO route
+     - -0.301 [#k2so]_
+     - -0.481
+     - 0.023
+     - 0
+     - 0
+     -
+     - closure_k2.rst
+   * - Same, second ECO step, 10 threads
+     - ECO route
+     - -0.031 [#k2so]_
+     - -0.031
+     - 0.025
+     - 0
+     - 4
+     -
+     - closure_k2.rst
+   * - Same, third ECO step and fillers, 10 threads
+     - final
+     - -0.031 [#k2so]_
+     - -0.031
+     - 0.027
+     - 0
+     - 0
+     - 2.10
+     - closure_k2.rst
 
 .. [#eco] The flow's figures after its repair, with OpenRCX parasitics and
    placement estimates on the changed nets, before the route that stopped.
@@ -303,3 +339,8 @@ standard-cell area in mm2 at the stage reached.
    (``build/signoff/eco_merged``); hold is scan shift and capture at the
    fast corner. DRC is the router's own count: 52 Metal5 shorts with the
    supply stripes on two new buffer nets.
+
+.. [#k2so] Sign-off's slack check on the database (``build/signoff/eco_k2b``,
+   ``eco_k2c``, ``fix_k2c``, ``final_k2``); TNS is the sum of the missed
+   endpoints that it prints, hold is its worst hold slack. DRC is the
+   router's own count. Area is sign-off's cell area.

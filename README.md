@@ -18,31 +18,32 @@ columns of the north and south macro rows, the noise tracker's two in the
 north-east, the tone map and copy combiner in the south-east, and between
 them the data path from the input link and rotation (west) through candidate
 selection and the detector lanes to the LLR unit, the copy combiner and the
-output link at the east pads. `runs/final.png` is the routed picture of the
+output link at the east pads. `runs/final_k2.png` is the picture of the K = 2
+final database (`runs/closure_k2.rst`), `runs/final.png` that of the
 earlier K = 4 build.
 
 ## Status
 
-The design is not signed off. The closure build at K = 2 (`runs/closure_k2.rst`) took the new synthesis (K = 2, falling-edge launch of the output link, register names kept; commit 2fd78fe) through the flow of commits c8ccb9e to 3878cc5, from an empty build folder, to a detailed route with no violation that the router reports. The flow now closes more of the design before the route: the earlier build's ECO-round fixes (MBIST pattern tree, mode-register slew, split clock nets, tck delay at the TAP) are in the clock-tree stage, the estimates use sign-off's capacitance scaling, the core_clk pad drives a buffered trunk with a double-width, double-spacing rule, the forwarded tx_clk is held back for the falling-edge launch, and decap is thinned to about 60% of free rows before the route so that the ECO has room.
-
-Layout figures below come from `signoff run signoff/mdet_chip.toml --only ... -D layout=5_3_final` on the detailed route with its fillers (`build/flow/5_3_final.odb`, before its ECO), in two runs started at 04:00 on 22 December (`build/signoff/route_k2`: parasitics, corners, slack, electrical, antenna, placement, structure, equiv, -j 8; `build/signoff/route_k2_more`: clocks, crossings, macros, grid, power, ir, gatesim, rtl, -j 4), plus a run of crossings alone after the fix of its entry order (`build/signoff/crossings_k2`) and of size on the synthesized netlist (`build/signoff/size`). The full run with routing, drc and lvs, and our own checks other than check-layout and scan-sim, have not been run on this build. The earlier K = 4 build's full sign-off is kept in `runs/signoff.rst`.
+The design is not signed off. The K = 2 build was rebuilt from an empty build folder on 22 December (from commit 9765958, synthesis to detailed route as before) and taken through the ECO steps of commit 0d0108f and the third step's rewrite (this commit) to a final database, `build/flow/6_final.odb`, whose routers ended with no violation and no antenna net. Sign-off on that database (`signoff run signoff/mdet_chip.toml --only slack,electrical,clocks,antenna,parasitics,corners,placement,structure,macros,grid -j 10 --out build/signoff/final_k2`, started 22:32 on 22 December) passed structure, placement, grid, macros, corners, electrical, clocks and antenna, and failed slack by 31 ps on one endpoint and parasitics on two core_clk trunk nets (`runs/closure_k2.rst`, "Second rebuild"). The full run with routing, drc and lvs was not made on it.
 
 Closed in this state of the repository:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`) and the review table (`doc/design_review.rst`, R1 to R22 and S1 to S6), at K = 2, with integration notes for chip integration (pad table, link timing, resets per domain, test access and run times, hand-off views).
-- The bit-accurate model, the twelve bench cases it writes (regenerated at K = 2) and the self-checking chip testbench, which now samples output words on tx_clk's rising edge and checks that they change 1.0 to 5.5 ns after it. Sign-off's lock, design, bench, coverage and mutants pass (30 of 30 over all modules, 18 of 20 in control logic); the two control survivors are shown equivalent to the design under their units' specified surroundings by proof (`tests/formal/mutant_equiv.sh`).
+- The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`) and the review table (`doc/design_review.rst`, R1 to R22 and S1 to S6), at K = 2, with integration notes for chip integration (pad table, link timing, resets per domain, test access and run times, hand-off views). The documented BIST wait is 1,000 TCK cycles (50 us), 12% over the run.
+- The bit-accurate model, the twelve bench cases it writes (regenerated at K = 2) and the self-checking chip testbench, which samples output words on tx_clk's rising edge and checks that they change 1.0 to 5.5 ns after it. Sign-off's lock, design, bench, coverage and mutants pass (30 of 30 over all modules, 18 of 20 in control logic); the two control survivors are shown equivalent to the design under their units' specified surroundings by proof (`tests/formal/mutant_equiv.sh`).
 - The whole RTL at full size, K = 2: 101,088 cells without buffers and ties, 12,262 registers, against 200,000 planned; size passes. rtl passes: every register pairs with the RTL by name (486 of 40,385 compare points rest on 20,000 random cycles rather than proof).
-- On the K = 2 route: placement, structure, equiv, parasitics, corners, crossings, grid, macros, power, gatesim and rtl pass. Hold passes in every mode and corner, the output link and the scan inputs included; the output link's words lag tx_clk by 3.9 ns (slow) and 3.2 ns (fast) against the 1.0 to 5.5 ns window (`runs/output_link.rst`).
-- core_clk insertion 3.490 ns from its pad with sign-off's slow SPEF of the route, within 3.5 ns (`make check-layout`). Decap 62.1% of free row space, 2,436 spare cells in 203 groups (1.92%, worst 211.5 um), utilization 58.1%. Scan shift through the TAP on the scan database: 48,556 shifts through the chain of 12,123 flops (`make scan-sim`).
-- CI (`make test`) passes: 9 min 51 s on commit 996132b from a clean clone with an empty HOME, beside the second ECO step at 10 threads; 23 min 19 s on commit 6636cfe from a clean clone with an empty HOME, beside the ECO's detailed route at 8 threads, and 15 min 2 s on commit c8ccb9e beside a clock-tree run.
+- The ECO's route now gives each new net its guides (the 52 Metal5 shorts of the last landing came from new nets with none), and its chain removal finds the rebuffer chains under the kept hierarchy (549 cells; one chain of 16 had put -0.52 ns on the worst path).
+- On the final database (`build/signoff/final_k2`): structure, placement, grid, macros, corners, electrical (37 of 37), clocks (32 of 32) and antenna pass; hold +0.027 ns. Our own checks on it: `make bist-sim` passed (all twelve macros, done 45.0 us after Update-IR), `make scan-sim` passed (48,556 shifts through the chain of 12,123 flops, one capture per load), `make check-floorplan` passed, and `make check-layout` with sign-off's slow SPEF of it passed the decap (61.9% of free row space), spare-cell (2,436 cells in 203 groups, 1.93%, worst 211.5 um) and utilization (58.1%) targets.
+- On the K = 2 detailed route before its ECO (`build/signoff/route_k2` and `route_k2_more`, the route that the rebuild reproduced): equiv, crossings, power, ir, gatesim and rtl passed (`runs/closure_k2.rst`).
+- CI (`make test`) passes: 9 min 51 s on commit 996132b from a clean clone with an empty HOME.
 
 Open, and why (each failing check has a row in `signoff/pending`):
 
-- ECO on the route (`flow/eco.tcl`, commit 996132b, rebuilt from an empty build folder on 22 December): sign-off's slack, electrical and clocks pass on its database (`build/signoff/eco_merged`): setup +0.054 ns in func and bist at the slow corner, hold +0.017 ns, no slew, capacitance or fanout miss, clock slew 102 ps. Its route ended with 52 Metal5 shorts between the supply stripes and the two nets of new buffers at noise_track drivers, and 6 antenna nets (ratio up to 389), so it is not a clean database. The second ECO step (`make flow-eco-fix`) had not ended at landing.
-- The route before the ECO (same figures as the earlier run of this build): setup -0.31 ns, 32 slew and 18 capacitance pins, 16 antenna nets.
-- Not run on this build: routing (9,747 s on the earlier build), drc, lvs, the reset check, idle power, the floorplan check on the routed database, the hand-off views, the GDS and its density check. The earlier build's routing faults (Min Area islands from patch wires that extraction dropped) have their cause removed in the flow; `top_layer`'s 74 port nets are a `tool:` row: the shapes above Metal5 are the pad cells' and bond pads' pins, with no routed wire.
+- Setup misses by 0.031 ns on one endpoint in func and bist at the slow corner (`u_cand_select/stage_valid[0]` to `z_s1[25]`): a `sg13g2_o21ai_1`, the kit's only size, drives a 76 fF wire (0.94 ns). Sizing on the extraction could not reach it; a buffer at its driver can, in a further ECO round. The ECO's own estimate read 0.39 ns better than its route's extraction, which is why each step left a residue.
+- Parasitics: sign-off's extraction finds `core_clk_trunk_1_net` and `core_clk_trunk_2_net` open or partial on the final database, although the third step's route checked every net connected. The second step's first route attempt had left them in pieces without changing them (DRT-0206); the likely cause is the router reading back the trunk's double-width wires differently from how it drew them. Not traced.
+- Not run on the final database: routing (9,747 s on the earlier build), drc, lvs, power, ir, gatesim, rtl and the function checks; the density check of its GDS, `make check-layout`'s insertion figure, `make idle-power` and `make reset-check` were running at landing. `top_layer`'s 74 port nets are a `tool:` row: the shapes above Metal5 are the pad cells' and bond pads' pins, with no routed wire.
 - The model's R2 check (`make model-check`) fails at K = 2: 48 of 4,200 clipped bits are wrong against 21 allowed, and 48 full-scale LLRs have the wrong sign against 9.6. The review's R2 fix held at K = 4; K = 2 is the plan's size rule. At K = 2, 86.7% of the workload's first-stream bits are clipped, against 65.7% at K = 4 (`doc/plan.rst`).
-- core_clk insertion meets 3.5 ns by 10 ps, not the 3.3 ns aimed at; a trial that buffered the long wires from the root gates to their subtrees (`repair_clock_nets`) made it 1 ns worse (`runs/closure_k2.rst`).
+- core_clk insertion met 3.5 ns by 10 ps on the detailed route (3.490 ns), not the 3.3 ns aimed at; a trial that buffered the long wires from the root gates to their subtrees (`repair_clock_nets`) made it 1 ns worse (`runs/closure_k2.rst`).
+- Release 1.0, the hand-off views from a signed-off database and its figures wait on SIGNOFF PASS.
 
 ## RTL freeze
 
@@ -50,13 +51,13 @@ The RTL was frozen at commit 5c23968 (the RTL of f73cc9d). Three changes came af
 
 ## Targets against results
 
-Layout figures come from the sign-off runs on the K = 2 detailed route named under Status (sign-off's own extraction, each corner alone, 5% derates, uncertainty and propagated clocks), bench figures from sign-off's bench check in CI on commits c8ccb9e and 6636cfe. A row that names the earlier build gives its last figure, which this build has not measured yet.
+Slack, hold, decap and spare figures come from the final database named under Status; the other layout figures from the sign-off runs on the K = 2 detailed route (`runs/closure_k2.rst`) (sign-off's own extraction, each corner alone, 5% derates, uncertainty and propagated clocks), bench figures from sign-off's bench check in CI on commits c8ccb9e and 6636cfe. A row that names the earlier build gives its last figure, which this build has not measured yet.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| core_clk in func and bist, slow corner | 8.695 ns, WNS >= 0 | +0.054 ns on the ECO's database (52 router shorts left), -0.31 ns on the route before it | `signoff run`, slack (`build/signoff/eco_merged`, commit 996132b) |
+| core_clk in func and bist, slow corner | 8.695 ns, WNS >= 0 | -0.031 ns on 1 endpoint on the final database (missed) | `signoff run`, slack (`build/signoff/final_k2`, commit of this README) |
 | tck in scan shift and capture | 50 ns | met, setup and hold | `signoff run`, slack |
-| Hold, every mode and corner | >= 0 with 0.05 ns uncertainty | met in every mode and corner, the output link and scan inputs included | `signoff run`, slack |
+| Hold, every mode and corner | >= 0 with 0.05 ns uncertainty | +0.027 ns on the final database, every mode and corner | `signoff run`, slack (`build/signoff/final_k2`) |
 | Output link at the pins | words change 1.0 to 5.5 ns after tx_clk rises | 3.9 ns (slow), 3.2 ns (fast), flow's one-corner sessions on the repaired tree | `runs/output_link.rst` |
 | Latency, carrier in to first LLR out | at most 40 core cycles | 36 cycles | `signoff run`, bench |
 | Throughput, full-band 256-QAM | at least 48,500 carriers/ms | 49,897 carriers/ms | `signoff run`, bench |
@@ -65,8 +66,8 @@ Layout figures come from the sign-off runs on the K = 2 detailed route named und
 | Static IR drop at 1.25x full-band power | 2% per rail | 1.21% on VDD, 1.14% on VSS (107 mW in the check), fed at the pads | `signoff run`, ir |
 | Idle standard-cell power | at most 15% of the full-band load | not run on this build (earlier build 6.92%) | `make idle-power` |
 | core_clk insertion from its pad | at most 3.5 ns | 3.490 ns with sign-off's slow SPEF of the route | `make check-layout` |
-| Decap | at least half of free row space | 62.1% (route) | `make check-layout` |
-| Spare cells | about 2% of instances, each cell within 250 um of a group | 1.92%, worst 211.5 um | `make check-layout` |
+| Decap | at least half of free row space | 61.9% (final database) | `make check-layout` |
+| Spare cells | about 2% of instances, each cell within 250 um of a group | 1.93%, worst 211.5 um (final database) | `make check-layout` |
 | Fill, DRC and LVS | density windows, clean, no waiver | not run on this build (earlier build: density met, drc and lvs without fault, Min Area islands in routing) | `make flow-gds`, `signoff run` |
 
 ## Layout of the repository
@@ -105,8 +106,9 @@ packages that it uses.
 | `make flow-cts` / `flow-grt` / `flow-route` | Clock trees with setup and hold repair, test-mode hold in one-mode sessions and the output link in one-corner sessions; global route with slew, capacitance, hold and antenna repair and decap; detailed route |
 | `make flow-route-timing` | Slack of the detailed route on the flow's extraction, one corner and mode a session |
 | `make flow-eco` / `flow-final` / `flow-gds` | One ECO on the route's extracted parasitics (sizing, the odd buffer and diode, a route of the changed nets only), filler, GDS with the notch fill, seal ring and fill |
+| `make flow-eco-fix` / `flow-eco-third` | Second ECO step on the ECO route's extraction (chains, buffers at drivers over a limit, sizing, diodes, route of what changed) and third step (far twins, diodes, sizing, nets with router markers); `flow-final` reads the third step's database |
 | `make flow-route-final` | The detailed route with its fillers (`build/flow/5_3_final.odb`), for the decks without the ECO; `make flow-gds GDS_DATABASE=build/flow/5_3_final.odb` streams it |
 | `make flow-unit-image` / `flow-image` | Placement picture with cells coloured by unit / plain layout picture |
-| `make check-layout` / `scan-sim` / `bist-sim` / `reset-check` / `idle-power` | Our own checks; each has a `-case` target that must fail on its bad input (`bist-sim` passed on the clock-tree database of this build, done 44.9 us after Update-IR; not yet run on a final database) |
+| `make check-layout` / `scan-sim` / `bist-sim` / `reset-check` / `idle-power` | Our own checks; each has a `-case` target that must fail on its bad input (`bist-sim` and `scan-sim` passed on the final database of 22 December) |
 | `make cases` / `make model-check` | Regenerate the bench vectors; the model's own checks (R2 fails at K = 2, see Open) |
 | `make unit` | Unit benches of the RTL blocks |
