@@ -384,6 +384,11 @@ equiv, crossings and the function checks. Our own checks on it:
 ``make bist-sim`` passed (done 45.0 us after Update-IR, 125 s),
 ``make scan-sim`` passed (48,556 shifts through the chain of 12,123 flops,
 one capture edge per load, 38 s), ``make check-floorplan`` passed (162 s).
-``make flow-gds`` wrote the filled GDS (fill 178 s); its density check and
-``make check-layout``, ``make idle-power`` and ``make reset-check`` were
-running at landing. ``runs/final_k2.png`` is the picture of this database.
+``make check-layout`` with sign-off's slow SPEF of it passed (decap 61.9%
+of free row space, 2,436 spare cells in 203 groups, 1.93%, worst 211.5 um,
+utilization 58.1%, core_clk insertion 3.426 ns from its pad against 3.5,
+not the 3.3 aimed at), ``make idle-power`` passed (8.11% at the slow corner,
+11.174 of 137.790 mW), ``make reset-check`` passed on the RTL and on the
+final netlist, and ``make flow-gds`` wrote the filled GDS (fill 178 s),
+whose density check passed on every layer. ``runs/final_k2.png`` is the
+picture of this database.

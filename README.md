@@ -32,7 +32,7 @@ Closed in this state of the repository:
 - The bit-accurate model, the twelve bench cases it writes (regenerated at K = 2) and the self-checking chip testbench, which samples output words on tx_clk's rising edge and checks that they change 1.0 to 5.5 ns after it. Sign-off's lock, design, bench, coverage and mutants pass (30 of 30 over all modules, 18 of 20 in control logic); the two control survivors are shown equivalent to the design under their units' specified surroundings by proof (`tests/formal/mutant_equiv.sh`).
 - The whole RTL at full size, K = 2: 101,088 cells without buffers and ties, 12,262 registers, against 200,000 planned; size passes. rtl passes: every register pairs with the RTL by name (486 of 40,385 compare points rest on 20,000 random cycles rather than proof).
 - The ECO's route now gives each new net its guides (the 52 Metal5 shorts of the last landing came from new nets with none), and its chain removal finds the rebuffer chains under the kept hierarchy (549 cells; one chain of 16 had put -0.52 ns on the worst path).
-- On the final database (`build/signoff/final_k2`): structure, placement, grid, macros, corners, electrical (37 of 37), clocks (32 of 32) and antenna pass; hold +0.027 ns. Our own checks on it: `make bist-sim` passed (all twelve macros, done 45.0 us after Update-IR), `make scan-sim` passed (48,556 shifts through the chain of 12,123 flops, one capture per load), `make check-floorplan` passed, and `make check-layout` with sign-off's slow SPEF of it passed the decap (61.9% of free row space), spare-cell (2,436 cells in 203 groups, 1.93%, worst 211.5 um) and utilization (58.1%) targets.
+- On the final database (`build/signoff/final_k2`): structure, placement, grid, macros, corners, electrical (37 of 37), clocks (32 of 32) and antenna pass; hold +0.027 ns. Our own checks on it: `make bist-sim` passed (all twelve macros, done 45.0 us after Update-IR), `make scan-sim` passed (48,556 shifts through the chain of 12,123 flops, one capture per load), `make check-floorplan` passed, `make check-layout` with sign-off's slow SPEF of it passed the decap (61.9% of free row space), spare-cell (2,436 cells in 203 groups, 1.93%, worst 211.5 um), utilization (58.1%) and core_clk insertion (3.426 ns) targets, `make idle-power` passed (8.11%), `make reset-check` passed on the RTL and the final netlist, and `make flow-gds` streamed it with fill, whose density check passed on every layer.
 - On the K = 2 detailed route before its ECO (`build/signoff/route_k2` and `route_k2_more`, the route that the rebuild reproduced): equiv, crossings, power, ir, gatesim and rtl passed (`runs/closure_k2.rst`).
 - CI (`make test`) passes: 9 min 51 s on commit 996132b from a clean clone with an empty HOME.
 
@@ -40,9 +40,9 @@ Open, and why (each failing check has a row in `signoff/pending`):
 
 - Setup misses by 0.031 ns on one endpoint in func and bist at the slow corner (`u_cand_select/stage_valid[0]` to `z_s1[25]`): a `sg13g2_o21ai_1`, the kit's only size, drives a 76 fF wire (0.94 ns). Sizing on the extraction could not reach it; a buffer at its driver can, in a further ECO round. The ECO's own estimate read 0.39 ns better than its route's extraction, which is why each step left a residue.
 - Parasitics: sign-off's extraction finds `core_clk_trunk_1_net` and `core_clk_trunk_2_net` open or partial on the final database, although the third step's route checked every net connected. The second step's first route attempt had left them in pieces without changing them (DRT-0206); the likely cause is the router reading back the trunk's double-width wires differently from how it drew them. Not traced.
-- Not run on the final database: routing (9,747 s on the earlier build), drc, lvs, power, ir, gatesim, rtl and the function checks; the density check of its GDS, `make check-layout`'s insertion figure, `make idle-power` and `make reset-check` were running at landing. `top_layer`'s 74 port nets are a `tool:` row: the shapes above Metal5 are the pad cells' and bond pads' pins, with no routed wire.
+- Not run on the final database: routing (9,747 s on the earlier build), drc, lvs, power, ir, gatesim, rtl and the function checks, and the hand-off views. `top_layer`'s 74 port nets are a `tool:` row: the shapes above Metal5 are the pad cells' and bond pads' pins, with no routed wire.
 - The model's R2 check (`make model-check`) fails at K = 2: 48 of 4,200 clipped bits are wrong against 21 allowed, and 48 full-scale LLRs have the wrong sign against 9.6. The review's R2 fix held at K = 4; K = 2 is the plan's size rule. At K = 2, 86.7% of the workload's first-stream bits are clipped, against 65.7% at K = 4 (`doc/plan.rst`).
-- core_clk insertion met 3.5 ns by 10 ps on the detailed route (3.490 ns), not the 3.3 ns aimed at; a trial that buffered the long wires from the root gates to their subtrees (`repair_clock_nets`) made it 1 ns worse (`runs/closure_k2.rst`).
+- core_clk insertion is 3.426 ns on the final database (3.490 ns on the detailed route), within 3.5 ns but not the 3.3 ns aimed at; a trial that buffered the long wires from the root gates to their subtrees (`repair_clock_nets`) made it 1 ns worse (`runs/closure_k2.rst`).
 - Release 1.0, the hand-off views from a signed-off database and its figures wait on SIGNOFF PASS.
 
 ## RTL freeze
@@ -64,11 +64,11 @@ Slack, hold, decap and spare figures come from the final database named under St
 | Synthesized size | 200,000 cells planned, 1.5 times allowed | 101,088 cells without buffers and ties, K = 2 | `signoff run`, size |
 | Die area | at most 11.45 mm2 | 10.81 mm2 (3,374 by 3,204 um) | floorplan stage; sign-off's goals check not run on this build |
 | Static IR drop at 1.25x full-band power | 2% per rail | 1.21% on VDD, 1.14% on VSS (107 mW in the check), fed at the pads | `signoff run`, ir |
-| Idle standard-cell power | at most 15% of the full-band load | not run on this build (earlier build 6.92%) | `make idle-power` |
-| core_clk insertion from its pad | at most 3.5 ns | 3.490 ns with sign-off's slow SPEF of the route | `make check-layout` |
+| Idle standard-cell power | at most 15% of the full-band load | 8.11% at the slow corner (11.174 of 137.790 mW), final database | `make idle-power` |
+| core_clk insertion from its pad | at most 3.5 ns | 3.426 ns with sign-off's slow SPEF of the final database | `make check-layout` |
 | Decap | at least half of free row space | 61.9% (final database) | `make check-layout` |
 | Spare cells | about 2% of instances, each cell within 250 um of a group | 1.93%, worst 211.5 um (final database) | `make check-layout` |
-| Fill, DRC and LVS | density windows, clean, no waiver | not run on this build (earlier build: density met, drc and lvs without fault, Min Area islands in routing) | `make flow-gds`, `signoff run` |
+| Fill, DRC and LVS | density windows, clean, no waiver | density passed on every layer of the final GDS; drc and lvs not run on this build (earlier build: drc and lvs without fault) | `make flow-gds`, `signoff run` |
 
 ## Layout of the repository
 
