@@ -34,7 +34,7 @@ Closed in this state of the repository:
 - The ECO's route now gives each new net its guides (the 52 Metal5 shorts of the last landing came from new nets with none), and its chain removal finds the rebuffer chains under the kept hierarchy (549 cells; one chain of 16 had put -0.52 ns on the worst path).
 - On the final database (`build/signoff/final_k2`): structure, placement, grid, macros, corners, electrical (37 of 37), clocks (32 of 32) and antenna pass; hold +0.027 ns. Our own checks on it: `make bist-sim` passed (all twelve macros, done 45.0 us after Update-IR), `make scan-sim` passed (48,556 shifts through the chain of 12,123 flops, one capture per load), `make check-floorplan` passed, `make check-layout` with sign-off's slow SPEF of it passed the decap (61.9% of free row space), spare-cell (2,436 cells in 203 groups, 1.93%, worst 211.5 um), utilization (58.1%) and core_clk insertion (3.426 ns) targets, `make idle-power` passed (8.11%), `make reset-check` passed on the RTL and the final netlist, and `make flow-gds` streamed it with fill, whose density check passed on every layer.
 - On the K = 2 detailed route before its ECO (`build/signoff/route_k2` and `route_k2_more`, the route that the rebuild reproduced): equiv, crossings, power, ir, gatesim and rtl passed (`runs/closure_k2.rst`).
-- CI (`make test`) passes: 9 min 51 s on commit 996132b from a clean clone with an empty HOME.
+- CI (`make test`) passes: 9 min 44 s on commit c7e44cf from a clean clone with an empty HOME (22 December), 9 min 51 s on commit 996132b.
 
 Open, and why (each failing check has a row in `signoff/pending`):
 
