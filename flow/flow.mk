@@ -8,6 +8,7 @@ FLOW_THREADS ?= 8
 ROUTE_THREADS ?= 14
 ECO_THREADS ?= 12
 ECO_FIX_THREADS ?= 10
+ECO_LAST_THREADS ?= 6
 FLOW_BUILD = build/flow
 ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/mdet_chip/base
 ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/ihp-sg13g2/mdet_chip/base
@@ -19,7 +20,7 @@ FLOW_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 FLOW_SDC := $(wildcard flow/constraints/*.sdc)
 TIMING_MODES = func bist scan_shift scan_capture
 
-.PHONY: flow-route-timing flow-route-final flow-synth flow-synth-timing flow-floorplan flow-pdn flow-global-place flow-place flow-cts flow-grt flow-route flow-eco flow-eco-fix flow-eco-third flow-final flow-views flow-timing flow-global-timing flow-image check-floorplan check-floorplan-case check-floorplan-spare-case check-floorplan-layer-case check-timing-case ci-flow flow-clean
+.PHONY: flow-route-timing flow-route-final flow-synth flow-synth-timing flow-floorplan flow-pdn flow-global-place flow-place flow-cts flow-grt flow-route flow-eco flow-eco-fix flow-eco-third flow-eco-last flow-final flow-views flow-timing flow-global-timing flow-image check-floorplan check-floorplan-case check-floorplan-spare-case check-floorplan-layer-case check-timing-case wire-dots-case ci-flow flow-clean
 
 flow-synth: $(FLOW_BUILD)/1_synth.v
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -34,6 +35,7 @@ flow-route-final: $(FLOW_BUILD)/5_3_final.odb
 flow-eco: $(FLOW_BUILD)/5_4_eco.odb
 flow-eco-fix: $(FLOW_BUILD)/5_5_fix.odb
 flow-eco-third: $(FLOW_BUILD)/5_6_third.odb
+flow-eco-last: $(FLOW_BUILD)/5_7_last.odb
 
 # Synthesis
 # Of design.json only the top and the file list reach synthesis. The stamp
@@ -144,7 +146,27 @@ $(FLOW_BUILD)/reports/5_5_fix_slow.spef: $(FLOW_BUILD)/5_5_fix.odb flow/extract.
 $(FLOW_BUILD)/5_6_third.odb: $(FLOW_BUILD)/5_5_fix.odb $(FLOW_BUILD)/reports/5_5_fix_slow.spef flow/eco_third.tcl flow/eco_procs.tcl flow/eco_edits.tcl flow/parasitics.tcl
 	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO_FIX_THREADS) run RUN_SCRIPT=flow/eco_third.tcl RUN_LOG_NAME_STEM=5_6_third
 
-FINAL_SOURCE ?= $(FLOW_BUILD)/5_6_third.odb
+# Fourth ECO step (flow/eco_last.tcl). An incremental route can write a
+# segment of a core_clk trunk net back as a lone point (flow/wire_dots.py),
+# so the trunk wires are joined before the step reads them and after its
+# route.
+WIRE_DOTS = openroad -python -no_splash -exit flow/wire_dots.py
+$(FLOW_BUILD)/5_6_joined.odb: $(FLOW_BUILD)/5_6_third.odb flow/wire_dots.py
+	$(STAGE_TIMER) $(WIRE_DOTS) repair $< $@ > $(FLOW_BUILD)/reports/5_6_joined.log 2>&1 || { cat $(FLOW_BUILD)/reports/5_6_joined.log; exit 1; }
+	grep -v '^lone point' $(FLOW_BUILD)/reports/5_6_joined.log
+
+$(FLOW_BUILD)/reports/5_6_joined_slow.spef: $(FLOW_BUILD)/5_6_joined.odb flow/extract.tcl flow/eco_procs.tcl
+	$(STAGE_TIMER) $(FLOW_STAGE)=flow/extract.tcl RUN_LOG_NAME_STEM=5_7_extract \
+	  EXTRACT_INPUT=$< EXTRACT_NAME=5_6_joined
+
+$(FLOW_BUILD)/5_7_routed.odb: $(FLOW_BUILD)/5_6_joined.odb $(FLOW_BUILD)/reports/5_6_joined_slow.spef flow/eco_last.tcl flow/eco_procs.tcl flow/eco_edits.tcl flow/parasitics.tcl
+	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO_LAST_THREADS) run RUN_SCRIPT=flow/eco_last.tcl RUN_LOG_NAME_STEM=5_7_last
+
+$(FLOW_BUILD)/5_7_last.odb: $(FLOW_BUILD)/5_7_routed.odb flow/wire_dots.py
+	$(STAGE_TIMER) $(WIRE_DOTS) repair $< $@ > $(FLOW_BUILD)/reports/5_7_joined.log 2>&1 || { cat $(FLOW_BUILD)/reports/5_7_joined.log; exit 1; }
+	grep -v '^lone point' $(FLOW_BUILD)/reports/5_7_joined.log
+
+FINAL_SOURCE ?= $(FLOW_BUILD)/5_7_last.odb
 $(FLOW_BUILD)/6_final.odb: $(FINAL_SOURCE) flow/final.tcl
 	$(STAGE_TIMER) $(FLOW_STAGE)=flow/final.tcl RUN_LOG_NAME_STEM=6_final FINAL_INPUT=$<
 
@@ -203,6 +225,16 @@ check-floorplan-case:
 	  echo "check_floorplan passed a flipped macro"; exit 1; \
 	fi
 	grep "MISS N1: .*u_bank0_a/u_macro stands MX" $(FLOW_BUILD)/cases/flipped_macro.log
+
+# The third step's route holds two trunk nets that lone points leave open,
+# so the guard of the joins must fail on it (outside CI)
+WIRE_DOTS_CASE_DATABASE ?= $(FLOW_BUILD)/5_6_third.odb
+wire-dots-case:
+	mkdir -p $(FLOW_BUILD)/cases
+	if $(WIRE_DOTS) check $(WIRE_DOTS_CASE_DATABASE) > $(FLOW_BUILD)/cases/wire_dots.log 2>&1; then \
+	  echo "wire_dots.py passed a database with open trunk nets"; exit 1; \
+	fi
+	grep "open nets at lone points: core_clk_trunk_1_net core_clk_trunk_2_net" $(FLOW_BUILD)/cases/wire_dots.log
 
 # A spare flop that drives a cell must count as a plain flop on the final
 # database (make check-floorplan-spare-case, outside CI, which has no spares)

@@ -392,3 +392,81 @@ not the 3.3 aimed at), ``make idle-power`` passed (8.11% at the slow corner,
 final netlist, and ``make flow-gds`` wrote the filled GDS (fill 178 s),
 whose density check passed on every layer. ``runs/final_k2.png`` is the
 picture of this database.
+
+Lone points in the trunk wires, and a fourth ECO step
+------------------------------------------------------
+
+The two trunk nets that sign-off read open on the final database are open
+in the database itself. Decoding their wires (``odb.dbWireDecoder``) shows,
+in place of one straight segment each, a path that holds a single point
+with an extension of 200 nm and nothing after it::
+
+   PATH Metal4 ROUTED, RULE clock_trunk
+   POINT (2058720, 1814400) ext 200      <- core_clk_trunk_2_net
+   (the segment up to (2058720, 1850400) is missing)
+
+The full detailed route wrote none of these lone points. Each incremental
+route that changed a trunk net wrote some: the first ECO's route left five
+on trunk nets 1 to 3 (which is why the second step's first attempt read
+those nets as broken and stopped on DRT-0206), the second step's retry
+routed them again and wrote none, and the third step's route left two, on
+trunk nets 1 and 2. Plain nets never had one. In each case the missing end
+is a point of the same net that the router's own wire reaches, and the
+router's log ends with no violation and no connectivity error, so the
+router held the segment and lost it on writing.
+
+The cause, from the router's source (``io::Writer::updateDbConn`` in
+``src/drt/src/io/io.cpp``, read at two recent commits of OpenROAD): when a
+path segment is written back, the test for its end point's style checks
+the begin style a second time, so a segment whose end is "variable" and
+whose begin is not is written with its begin point only. Points
+written with an explicit extension, which every point of a double-width
+net gets, are read back as variable at both ends
+(``io::Parser::updateNetRouting``), and the router then cuts such a
+segment at its route boxes with an extended begin
+(``FlexDRWorker::endRemoveNets_pathSeg``), so only non-default-rule nets
+that the incremental route touches are hit. The same reader also ignores
+the rule's width on wires that it reads back, so inside the router the
+trunk wires read at the default 0.2 um width.
+
+``flow/wire_dots.py`` finds the lone points. Where they leave a net's pins
+apart, it draws the missing segment from the point along the layer's
+direction to the nearest point of the same net in another piece, with the
+rule and extension of the point, and fails unless each such net then joins
+all its pins. It joined both trunk nets of the third step's database
+(1.26 um of Metal2 and 36.0 um of Metal4, which match the neighbouring
+wires exactly), and sign-off's parasitics check passed on the result at
+all three corners (``build/signoff/joined_par``, 684 s); only its pending
+row, now removed, failed. ``make wire-dots-case`` shows the guard failing
+on the third step's database as it was routed. The flow now joins the
+third step's wires before the fourth step reads them
+(``5_6_joined.odb``), and joins again after the fourth step's route.
+
+The fourth step (``flow/eco_last.tcl``, ``make flow-eco-last``) reads the
+joined database and its extraction (setup -0.031 ns, the same as
+sign-off's). Each output on a path with less than 0.15 ns of slack that
+switches slower than 0.5 ns gets a ``sg13g2_buf_4`` beside it that takes
+its loads: two drivers in ``u_cand_select``, the ``sg13g2_o21ai_1`` of the
+worst path (1.16 ns) and a ``sg13g2_nand3_1`` (0.54 ns). The extraction of
+a buffered net still holds its whole wire on the driver's pin, so the two
+nets are taken out of the SPEF copies read afterwards and take the
+placement estimate, as the new nets do; reading the SPEF whole stopped the
+sizing with EST-0104. Sizing with 0.1 ns of margin then resized 5 cells.
+19 nets were routed (231 markers at the first pass, 0 after the third),
+with no antenna violation, in 1,715 s at 6 threads. The route again wrote
+lone points on two trunk nets (``core_clk_trunk_2_net`` and
+``core_clk_trunk_3_net``, 36.0, 21.1 and 10.1 um), which the join after
+it restored, with every pin joined.
+
+======================================  ==========  ==========  ==========
+Flow's figure, slow corner, func        Setup (ns)  TNS (ns)    Hold (ns)
+======================================  ==========  ==========  ==========
+Third step's route, extracted           -0.031      -0.031      +0.09
+After the buffers, estimate             +0.05       0           +0.09
+After the sizing, estimate              +0.06       0           +0.09
+Fourth step's route, extracted          +0.061      0           +0.09
+======================================  ==========  ==========  ==========
+
+The estimate and the extraction of the route agree within 1 ps here,
+since only 19 short nets changed; on the first ECO, with 528 changed nets,
+they were 0.39 ns apart.

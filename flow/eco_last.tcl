@@ -1,0 +1,130 @@
+# Fourth ECO step on the third step's route: a buffer at each weak driver of
+# a near-critical path, sizing, and the route of what changed
+#
+# On the third step's route one endpoint missed setup by 0.031 ns (func and
+# bist, slow corner) on its extraction and at sign-off alike. Its path runs
+# through a sg13g2_o21ai_1, the only size of that gate, which drives a
+# 76 fF wire at 1.16 ns slew, so sizing could not mend it. Each output on a
+# path with less than 0.15 ns of slack and more than 0.5 ns of slew, of a
+# net with eight loads or fewer, gets a sg13g2_buf_4 beside it that takes
+# the net's loads and drives the long wire. Sizing with 0.1 ns of margin
+# follows.
+#
+# The database read is the third step's with its trunk wires joined
+# (flow/wire_dots.py), since the router would read the open trunk nets as
+# broken and route them again.
+
+source flow/libraries.tcl
+read_db build/flow/5_6_joined.odb
+source flow/parasitics.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc flow/constraints/func.sdc
+source flow/flow_exceptions.sdc
+set block [ord::get_db_block]
+source flow/eco_procs.tcl
+source flow/eco_edits.tcl
+set ::block $block
+set ::eco_name 5_7_last
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+set ::masters [dict create]
+foreach inst [$block getInsts] {
+  dict set ::masters [$inst getName] [[$inst getMaster] getName]
+}
+
+decap_out
+read_corners 5_6_joined
+report_eco "Third step's route, extracted"
+
+# Weak drivers on near-critical paths
+set drivers [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0.15] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.5} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "path pin $name is not in the database"
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 9} {
+      puts "ECO last: $name drives [expr {[llength [$net getITerms]] - 1}] loads, left"
+      continue
+    }
+    dict set drivers $name $iterm
+  }
+}
+puts "ECO last: [dict size $drivers] weak drivers: [dict keys $drivers]"
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set count 0
+dict for {name output} $drivers {
+  set net [$output getNet]
+  set buffer [odb::dbInst_create $block $buffer_master eco_last_buffer_$count]
+  set buffered [odb::dbNet_create $block eco_last_net_$count]
+  foreach load [$net getITerms] {
+    if {$load ne $output} {
+      $load disconnect
+      $load connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation {*}[[$output getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "ECO last: eco_last_buffer_$count after $name"
+  incr count
+}
+
+# Parasitics after the edits
+# The extraction of a buffered net still holds the whole wire with the
+# driver's pin, so the driver would see its old load. Those nets leave the
+# SPEF copies that are read again, and take the placement estimate, as the
+# new nets do.
+set edited [lsort -unique [lmap {name output} $drivers {[$output getNet] getName}]]
+foreach corner {slow fast} {
+  exec awk -v "nets=[join $edited { }]" {
+    BEGIN { count = split(nets, list, " "); for (i = 1; i <= count; i++) wanted[list[i]] = 1 }
+    /^\*NAME_MAP/ { in_map = 1 }
+    /^\*D_NET/ { in_map = 0 }
+    in_map && /^\*[0-9]+ / { name = $2; gsub(/\\/, "", name); if (name in wanted) dropped[$1] = 1 }
+    /^\*D_NET / { skip = ($2 in dropped); if (skip) removed++ }
+    skip && /^\*END/ { skip = 0; next }
+    !skip { print }
+    END { print "*REMOVED " removed + 0 > "/dev/stderr" }
+  } build/flow/reports/5_6_joined_$corner.spef > build/flow/reports/5_7_edit_$corner.spef 2> build/flow/reports/5_7_edit_$corner.count
+  set removed [lindex [exec cat build/flow/reports/5_7_edit_$corner.count] 1]
+  if {$removed != [llength $edited]} {
+    error "$removed of [llength $edited] edited nets left the $corner SPEF"
+  }
+}
+read_corners 5_7_edit
+report_eco "After the buffers"
+
+repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.1
+report_eco "After the sizing"
+
+set moved [moved_cells]
+legalize_new
+restore_decap $moved
+check_placement -verbose
+source flow/supplies.tcl
+
+set changed [changed_nets $before {}]
+puts "ECO last: [llength $changed] nets to route"
+route_changed $changed
+check_antennas -report_file build/flow/reports/5_7_last_antennas.log
+source flow/supplies.tcl
+write_db build/flow/5_7_routed.odb
