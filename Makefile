@@ -48,5 +48,4 @@ signoff: flow-final flow-gds flow-views
 	$(MAKE) idle-power || status=1; \
 	$(MAKE) check-layout CHECK_LAYOUT_SPEF=build/signoff/mdet_chip/parasitics/slow_1p08V_125C.spef || status=1; \
 	$(MAKE) check-floorplan CHECK_DATABASE=$(FLOW_BUILD)/6_final.odb || status=1; \
-	$(MAKE) flow-drc || status=1; \
 	exit $$status

@@ -10,7 +10,7 @@ GDS_TIMER = /usr/bin/time -f "$@ %e s %M KB" -a -o $(GDS_BUILD)/stage_times.txt
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
 
-.PHONY: flow-gds flow-drc gds-density-case
+.PHONY: flow-gds gds-density-case
 
 flow-gds: $(GDS_RESULT)
 
@@ -66,22 +66,6 @@ $(GDS_RESULT): $(GDS_WORK)/filled.gds flow/gds/check_density.sh flow/gds/density
 	rm -f $@
 	GDS_THREADS=$(GDS_THREADS) $(GDS_TIMER) flow/gds/check_density.sh $< $(GDS_WORK)/density
 	cp $< $@
-
-# Full DRC with the kit's deck
-# The extra rule set runs on one core and is left out (--disable_extra_rules).
-# Density is left to flow-gds (--no_density), whose copy of the GDS the deck
-# reads in a fraction of the time. The summary reads the runner's parallel
-# mode, so GDS_THREADS must be 2 or more here.
-DRC_GDS ?= $(GDS_RESULT)
-flow-drc: $(DRC_GDS)
-	rm -rf $(GDS_BUILD)/drc
-	mkdir -p $(GDS_BUILD)/drc
-	$(KIT_ENV) $(GDS_TIMER) $(PYTHON_EXE) $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(DRC_GDS) \
-	  --run_dir=$(GDS_BUILD)/drc --mp=$(GDS_THREADS) --density_thr=1 --disable_extra_rules --no_density \
-	  > $(GDS_BUILD)/drc/run_drc.log 2>&1 || true
-	$(PYTHON_EXE) flow/gds/drc_summary.py $(GDS_BUILD)/drc $(KIT_KLAYOUT)/tech/drc > $(GDS_BUILD)/drc_summary.txt \
-	  || { cat $(GDS_BUILD)/drc_summary.txt; exit 1; }
-	cat $(GDS_BUILD)/drc_summary.txt
 
 # The same density check must fail on a GDS without TopMetal2 fill, on TM2.c
 gds-density-case: $(GDS_WORK)/filled.gds

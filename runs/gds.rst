@@ -167,10 +167,12 @@ runs the same check, which must fail on TM2.c. It did, in 20 minutes::
 DRC
 ---
 
-``make flow-drc`` runs the kit's ``run_drc.py --mp=4 --disable_extra_rules
+``make flow-drc`` ran the kit's ``run_drc.py --mp=4 --disable_extra_rules
 --no_density`` and writes the violations by rule to
 ``build/gds/drc_summary.txt``. Density is left out because ``flow-gds``
-checks it on the faster copy. The extra rule set (sg13g2_maximal) is left out
+checks it on the faster copy. The target and its summary script were later
+removed, since sign-off's drc check runs the same deck and is the sign-off
+of the GDS; the figures below are kept as the record of that run. The extra rule set (sg13g2_maximal) is left out
 for time, so the fill's own width and space rules (AFil.a, AFil.a1, AFil.b,
 GFil.a to GFil.c, GFil.j, MFil.a1, MFil.b, TM1Fil.a, TM1Fil.b) are held by
 the patterns above and not by the deck. The runner logs a failing table and
