@@ -1,5 +1,6 @@
 # Fourth ECO step on the third step's route: a buffer at each weak driver of
-# a near-critical path, sizing, and the route of what changed
+# a near-critical path, sizing, a wider wire on the latest clock branch, and
+# the route of what changed
 #
 # On the third step's route one endpoint missed setup by 0.031 ns (func and
 # bist, slow corner) on its extraction and at sign-off alike. Its path runs
@@ -116,13 +117,29 @@ report_eco "After the buffers"
 repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.1
 report_eco "After the sizing"
 
+# Latest core_clk branch
+# With the trunk wires whole, sign-off's slow SPEF gave the insertion check
+# 3.503 ns from the pad against its limit of 3.5 ns, at the 35 noise-tracker
+# registers of five leaf nets under one branch buffer, 45 ps later than any
+# other leaf. The buffer drives 0.21 pF to its five leaves, so its net takes
+# the trunk's double-width rule, which halves the wire's resistance, and is
+# routed again. A twin of the buffer at its far leaves was tried first and
+# made them 7 ps later, from the long wire that it put on the net above.
+set branch [$block findInst clkbuf_5_29__f_u_core_u_noise_track_u_slot_gate_u_cell_buffer_net]
+if {$branch eq "NULL"} {
+  error "no branch buffer clkbuf_5_29__f of the noise tracker's slot gate"
+}
+set branch_net [[$branch findITerm X] getNet]
+$branch_net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+puts "ECO last: [$branch_net getName] takes the clock_trunk rule"
+
 set moved [moved_cells]
 legalize_new
 restore_decap $moved
 check_placement -verbose
 source flow/supplies.tcl
 
-set changed [changed_nets $before {}]
+set changed [changed_nets $before [list [$branch_net getName]]]
 puts "ECO last: [llength $changed] nets to route"
 route_changed $changed
 check_antennas -report_file build/flow/reports/5_7_last_antennas.log

@@ -452,11 +452,23 @@ a buffered net still holds its whole wire on the driver's pin, so the two
 nets are taken out of the SPEF copies read afterwards and take the
 placement estimate, as the new nets do; reading the SPEF whole stopped the
 sizing with EST-0104. Sizing with 0.1 ns of margin then resized 5 cells.
-19 nets were routed (231 markers at the first pass, 0 after the third),
-with no antenna violation, in 1,715 s at 6 threads. The route again wrote
-lone points on two trunk nets (``core_clk_trunk_2_net`` and
-``core_clk_trunk_3_net``, 36.0, 21.1 and 10.1 um), which the join after
+The first run of the step routed 19 nets (231 markers at the first pass, 0
+after the third) with no antenna violation, in 1,715 s at 6 threads. The
+route again wrote lone points on two trunk nets (``core_clk_trunk_2_net``
+and ``core_clk_trunk_3_net``, 36.0, 21.1 and 10.1 um), which the join after
 it restored, with every pin joined.
+
+On that database sign-off passed slack, parasitics and electrical
+(``build/signoff/mdet_chip``, stopped after 20 minutes), but
+``make check-layout`` read the core_clk insertion at 3.503 ns from the pad
+against 3.5 ns. The 3.426 ns of the third step's database had been read with
+two trunk nets open, whose missing wire and load made the tree look faster.
+The 35 latest registers hang on five leaf nets under one branch buffer of
+the noise tracker's slot gate, ``clkbuf_5_29__f_...``, which drives 0.21 pF
+and reads 45 ps later than any other leaf (3.497 to 3.503 ns, the next
+leaves 3.458 ns). The step now also gives that buffer a twin that takes its
+three farthest leaves (``split_clock_net``), and was run again at 12
+threads.
 
 ======================================  ==========  ==========  ==========
 Flow's figure, slow corner, func        Setup (ns)  TNS (ns)    Hold (ns)
