@@ -15,3 +15,5 @@ estimates a tone map for the host.
   what the baseband and host must do.
 * `Design review <design_review.rst>`__: the faults found in the plan and
   since, their fixes or why they stay open, and the runs that cover them.
+* `Release notes <release.rst>`__: what the hand-off candidate passes, what
+  is open, the tools and how to rebuild.

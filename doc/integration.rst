@@ -286,12 +286,11 @@ DROP_COUNT shows dropped words on both links.
 Power and IR drop
 -----------------
 
-The figures below come from the last full sign-off run (``runs/signoff.rst``
-and ``README.md``). That run judged the final database of the earlier build
-at K = 4, made by the flow of commit b62069e. They will be replaced by the
-figures of the sign-off of the current K = 2 build. The workload is the
-bench's full-band 256-QAM MIMO frame, and idle means ``rx_clk`` running and
-no frames.
+The figures below come from the full sign-off run on the final database of
+commit 8ad892b (``build/signoff/mdet_chip``, 23 December) and from
+``make idle-power`` on the same database. The workload is the bench's
+full-band 256-QAM MIMO frame, and idle means ``rx_clk`` running and no
+frames.
 
 .. list-table:: Power on the core rails (VDD and VSS)
    :header-rows: 1
@@ -302,13 +301,13 @@ no frames.
      - Idle
      - Source
    * - Final netlist, sign-off's power check
-     - 170.6 mW
+     - 152.2 mW
      - not reported
      - ``power_mw`` in ``runs/signoff.csv``
    * - Standard cells, slow corner
-     - 165.25 mW
-     - 11.44 mW (6.92%, limit 15%)
-     - ``make idle-power`` in ``runs/signoff.rst``
+     - 137.79 mW
+     - 11.17 mW (8.11%, limit 15%)
+     - ``make idle-power``
 
 The IR limit is 2% per core rail at 1.25 times the workload's power. Static
 drop is linear in current, so the drop at the workload itself must stay
@@ -324,17 +323,18 @@ within 1.6%.
      - Limit
      - Source
    * - VDD
-     - 1.43%
-     - 1.79%
+     - 1.21%
+     - 1.52% (derived)
      - 2%
      - sign-off's ir check
    * - VSS
-     - 1.25%
-     - 1.56%
+     - 1.14%
+     - 1.42% (derived)
      - 2%
      - sign-off's ir check
 
-That run gives no power or drop for IOVDD and IOVSS.
+The run gives no power or drop for IOVDD and IOVSS, which feed no logic cell
+or macro.
 
 
 Resets
@@ -481,13 +481,13 @@ the macro order.
 Scan chain
 ~~~~~~~~~~
 
-The figures come from the current build's scan stitching
-(``build/flow/reports/scan_chains.rpt``, written by ``flow/scan.tcl``). They
-follow the synthesized netlist, so the hand-off build's report gives the
-final ones.
+The figures come from the scan stitching of the hand-off build
+(``build/flow/reports/scan_chains.rpt``, written by ``flow/scan.tcl``), and
+``make scan-sim`` shifted 48,556 bits through the chain of the final
+netlist with one capture edge per load.
 
 ==============================  =====================================
-Item                            Current build
+Item                            Hand-off build
 ==============================  =====================================
 Chains                          1, from ``jtag_tdi`` to ``jtag_tdo``
 Length                          12,123 flops
@@ -580,11 +580,12 @@ BIST leaves zeros in all macros.
 ``make bist-sim`` runs these steps on a netlist of the final database with the
 kit's functional SRAM models, and passes only with done set and no fail bit.
 From cycle 860 of the wait it makes one-bit status reads until done is set,
-which time done to within 0.3 us. On the clock tree database of the current
-build (``5_1_cts.odb``, 22 December) and on its final database
-(``6_final.odb``, not signed off), done was first read 5,175 core cycles
-(45.0 us) after Update-IR, and the status read after the full wait of 1,000
-cycles captured it at 50.2 us.
+which time done to within 0.3 us. On the final database of 23 December
+(``build/flow/6_final.odb``, commit 8ad892b) done was first read 5,175 core
+cycles (45.0 us) after Update-IR, and the status read after the full wait of
+1,000 cycles captured it. ``make bist-sim-case`` repeats the run with one
+data bit of bank 0A's model stuck, and reads back the fail of that macro
+alone (``BIST FAIL macros 0 (channel bank 0A), fail_any 1``).
 
 Leaving a test mode
 ~~~~~~~~~~~~~~~~~~~
@@ -665,12 +666,12 @@ A complete hand-off still lacks the following:
 * Timing models for the bist and scan modes. The Liberty models are of the
   func mode only.
 * The figures that go with the hand-off (IR drop, idle power, decap, spare
-  cells and density). They are in ``runs/signoff.rst``, not in
-  ``build/views/``.
+  cells and density). They are in ``README.md`` and ``doc/release.rst``, not
+  in ``build/views/``.
 
-The views are as current as the database that ``make flow-views`` last read,
-so they must be written again from the current build's final database before
-they are handed off.
+The views of the hand-off were written from the final database of commit
+8ad892b on 23 December. ``make views`` writes them again from whatever
+database ``build/flow/6_final.odb`` holds.
 
 
 Open items

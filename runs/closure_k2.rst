@@ -470,6 +470,16 @@ leaves 3.458 ns). The step now also gives that buffer a twin that takes its
 three farthest leaves (``split_clock_net``), and was run again at 12
 threads.
 
+The twin made it worse: with it, the flow's extraction of the step's route
+read 3.510 ns at the twin's leaves, since the twin put a long wire on the
+branch above, where the buffer itself had sat. The step now puts the branch
+buffer's net on the trunk's double-width rule instead, which roughly halves
+its wire resistance, and was run again at 12 threads (route of 20 nets,
+268 ... 0 markers, 1,041 s; three lone points on trunk nets 2 and 3
+joined). The flow's extraction of that route read setup +0.061 ns and
+insertion 3.497 ns; the two leaves nearest the branch buffer gained
+nothing (3.498 to 3.497 ns), so what is left lies above the branch.
+
 ======================================  ==========  ==========  ==========
 Flow's figure, slow corner, func        Setup (ns)  TNS (ns)    Hold (ns)
 ======================================  ==========  ==========  ==========
@@ -479,6 +489,46 @@ After the sizing, estimate              +0.06       0           +0.09
 Fourth step's route, extracted          +0.061      0           +0.09
 ======================================  ==========  ==========  ==========
 
-The estimate and the extraction of the route agree within 1 ps here,
-since only 19 short nets changed; on the first ECO, with 528 changed nets,
+In the first run of the step the estimate and the extraction of the route
+agreed within 1 ps, since only 19 short nets changed; on the first ECO, with 528 changed nets,
 they were 0.39 ns apart.
+
+Sign-off of the final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fourth step's database with its fillers (commit 8ad892b) was streamed
+with fill (density passed on every layer) and signed off in one full run
+(``signoff run signoff/mdet_chip.toml -j 13 --record -D
+gds_file=build/gds/6_final/filled.gds``, ``build/signoff/mdet_chip``,
+started 02:23 on 23 December)::
+
+   PASS  28 checks: lock, design, size, bench, structure, antenna, coverage,
+         equiv, crossings, mutants, gatesim, placement, parasitics,
+         electrical (37 of 37), slack (84 of 84), corners, grid, macros,
+         power (152.2 mW), clocks (32 of 32), constrained, exceptions, sdc,
+         rtl, ir (VDD 1.21%, VSS 1.14% against 1.6%), drc (0 markers, 2,835 s),
+         lvs (511,705 instances, 143,354 nets, 78 ports, 2,917 s), goals
+   OPEN  routing      5 of 6 items; top_layer (74 port nets), pending 'tool:'
+   N/A   frozen, rebuilt, levels, faults; record wrote runs/signoff.csv
+   SIGNOFF OPEN mdet_chip (not signed off): 28 passed; open: routing
+
+Timing at sign-off, worst over the modes' endpoints (``timing/*/sta.tsv``):
+
+============================  ================  ================
+Mode                          Setup (ns)        Hold (ns)
+============================  ================  ================
+func, bist (slow / fast)      +0.061 / +3.23    +0.245 / +0.086
+scan_shift (slow / fast)      +20.75 / +23.11   +0.103 / +0.026
+scan_capture (slow / fast)    +16.66 / +21.87   +0.103 / +0.026
+============================  ================  ================
+
+The routing check took 1,654 s (9,747 s on the earlier build) and passed
+every item but ``top_layer``, whose 74 port nets have no routed wire: their
+pins on TopMetal2 are the bond pads, so the row stays with its 'tool:'
+reason. Our own checks on the same database all passed: ``make scan-sim``
+(48,556 shifts through 12,123 flops), ``make bist-sim`` (done 45.0 us after
+Update-IR) and ``make bist-sim-case`` (bank 0A fails, as it must),
+``make reset-check``, ``make idle-power`` (8.11%), ``make check-floorplan``
+and ``make check-layout`` with sign-off's slow SPEF (decap 61.9%, spares
+1.93%, worst 211.5 um, utilization 58.1%, insertion 3.497 ns against 3.5).
+``runs/final_k2.png`` and ``runs/units.png`` are pictures of this database.

@@ -10,40 +10,40 @@ LLRs and returns them over a 32-bit link. Around the detector it tracks the
 noise of every carrier and stream, combines copies in the robust modes and
 estimates a tone map that the host reads over SPI.
 
-<img src="runs/units.png" width="420" alt="mdet_chip placement, cells coloured by unit">
+<img src="runs/units.png" width="420" alt="mdet_chip final database, cells coloured by unit">
 
-The picture is the placed database of the K = 2 build (`runs/closure_k2.rst`,
-`make flow-unit-image`): the channel store's eight SRAMs in the two west
-columns of the north and south macro rows, the noise tracker's two in the
-north-east, the tone map and copy combiner in the south-east, and between
-them the data path from the input link and rotation (west) through candidate
-selection and the detector lanes to the LLR unit, the copy combiner and the
-output link at the east pads. `runs/final_k2.png` is the picture of the K = 2
-final database (`runs/closure_k2.rst`), `runs/final.png` that of the
-earlier K = 4 build.
+The picture is the final database of the K = 2 build (`make flow-unit-image
+IMAGE_DATABASE=build/flow/6_final.odb`), with its standard cells coloured by
+unit: the channel store's eight SRAMs in the two west columns of the north
+and south macro rows, the noise tracker's two in the north-east, the tone
+map and copy combiner in the south-east, and between them the data path
+from the input link and rotation (west) through candidate selection and the
+detector lanes to the LLR unit, the copy combiner and the output link at the
+east pads. `runs/final_k2.png` beside it is the routed layout of the same
+database, `runs/final.png` that of the earlier K = 4 build.
 
 ## Status
 
-The design is not signed off. The K = 2 build was rebuilt from an empty build folder on 22 December (from commit 9765958, synthesis to detailed route as before) and taken through the ECO steps of commit 0d0108f and the third step's rewrite (this commit) to a final database, `build/flow/6_final.odb`, whose routers ended with no violation and no antenna net. Sign-off on that database (`signoff run signoff/mdet_chip.toml --only slack,electrical,clocks,antenna,parasitics,corners,placement,structure,macros,grid -j 10 --out build/signoff/final_k2`, started 22:32 on 22 December) passed structure, placement, grid, macros, corners, electrical, clocks and antenna, and failed slack by 31 ps on one endpoint and parasitics on two core_clk trunk nets (`runs/closure_k2.rst`, "Second rebuild"). The full run with routing, drc and lvs was not made on it.
+The design is not signed off: its full sign-off run ended in SIGNOFF OPEN, with every check passed but one item, which stands as a tool item. The K = 2 build's stages up to the detailed route were rebuilt from an empty build folder on 22 December (commit 9765958) and taken through four ECO steps to the final database `build/flow/6_final.odb` of commit 8ad892b. The full sign-off run on it (`signoff run signoff/mdet_chip.toml -j 13 --record -D gds_file=build/gds/6_final/filled.gds`, `build/signoff/mdet_chip`, 23 December) ended in SIGNOFF OPEN: 28 checks passed, drc (0 markers, 591 rules and density) and lvs (511,705 instances, 143,354 nets, 78 ports) among them, and the only item left is routing's `top_layer`, whose row in `signoff/pending` starts with 'tool:' (below). Every own check passed on the same database. This is not SIGNOFF PASS, so release 1.0 is not tagged (`doc/release.rst`).
 
 Closed in this state of the repository:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`) and the review table (`doc/design_review.rst`, R1 to R22 and S1 to S6), at K = 2, with integration notes for chip integration (pad table, link timing, resets per domain, test access and run times, hand-off views). The documented BIST wait is 1,000 TCK cycles (50 us), 12% over the run.
-- The bit-accurate model, the twelve bench cases it writes (regenerated at K = 2) and the self-checking chip testbench, which samples output words on tx_clk's rising edge and checks that they change 1.0 to 5.5 ns after it. Sign-off's lock, design, bench, coverage and mutants pass (30 of 30 over all modules, 18 of 20 in control logic); the two control survivors are shown equivalent to the design under their units' specified surroundings by proof (`tests/formal/mutant_equiv.sh`).
-- The whole RTL at full size, K = 2: 101,088 cells without buffers and ties, 12,262 registers, against 200,000 planned; size passes. rtl passes: every register pairs with the RTL by name (486 of 40,385 compare points rest on 20,000 random cycles rather than proof).
-- The ECO's route now gives each new net its guides (the 52 Metal5 shorts of the last landing came from new nets with none), and its chain removal finds the rebuffer chains under the kept hierarchy (549 cells; one chain of 16 had put -0.52 ns on the worst path).
-- On the final database (`build/signoff/final_k2`): structure, placement, grid, macros, corners, electrical (37 of 37), clocks (32 of 32) and antenna pass; hold +0.027 ns. Our own checks on it: `make bist-sim` passed (all twelve macros, done 45.0 us after Update-IR), `make scan-sim` passed (48,556 shifts through the chain of 12,123 flops, one capture per load), `make check-floorplan` passed, `make check-layout` with sign-off's slow SPEF of it passed the decap (61.9% of free row space), spare-cell (2,436 cells in 203 groups, 1.93%, worst 211.5 um), utilization (58.1%) and core_clk insertion (3.426 ns) targets, `make idle-power` passed (8.11%), `make reset-check` passed on the RTL and the final netlist, and `make flow-gds` streamed it with fill, whose density check passed on every layer.
-- On the K = 2 detailed route before its ECO (`build/signoff/route_k2` and `route_k2_more`, the route that the rebuild reproduced): equiv, crossings, power, ir, gatesim and rtl passed (`runs/closure_k2.rst`).
-- CI (`make test`) passes: 9 min 44 s on commit c7e44cf from a clean clone with an empty HOME (22 December), 9 min 51 s on commit 996132b.
+- The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`) and the review table (`doc/design_review.rst`, R1 to R22 and S1 to S6), at K = 2, with integration notes for chip integration (pad table, link timing, resets per domain, test access and run times, power and IR, hand-off views) and the release notes (`doc/release.rst`).
+- The bit-accurate model, the twelve bench cases it writes (regenerated at K = 2) and the self-checking chip testbench, which samples output words on tx_clk's rising edge and checks that they change 1.0 to 5.5 ns after it. Sign-off's bench, coverage and mutants pass (30 of 30 over all modules, 18 of 20 in control logic); the two control survivors are shown equivalent to the design under their units' specified surroundings by proof (`tests/formal/mutant_equiv.sh`).
+- The whole RTL at full size, K = 2: 101,088 cells without buffers and ties, 12,262 registers, against 200,000 planned.
+- Timing on the final database at sign-off: setup +0.061 ns (func and bist, slow corner), hold +0.026 ns (scan shift and capture, fast corner), every mode and corner, on sign-off's own extraction with 5% derates and uncertainty. The last miss (-0.031 ns) went with a buffer at its `sg13g2_o21ai_1` driver in a fourth ECO step.
+- The two core_clk trunk nets that read open are whole: the router's writer drops the end point of a segment whose end style is "variable" and whose begin is not, which hits only non-default-rule nets that an incremental route touches. `flow/wire_dots.py` restores each missing segment after every incremental route and fails on a net left open (`runs/closure_k2.rst`, "Lone points in the trunk wires").
+- Our own checks on the final database and its netlist: `make scan-sim` (48,556 shifts through the chain of 12,123 flops, one capture per load), `make bist-sim` (all twelve macros, done 45.0 us after Update-IR) and its stuck-bit case (fails on bank 0A as it must), `make reset-check` on the RTL and the final netlist, `make idle-power` (8.11%), `make check-floorplan`, `make check-layout` with sign-off's slow SPEF (decap 61.9%, spares 1.93% with the worst cell 211.5 um from a group, utilization 58.1%, core_clk insertion 3.497 ns), and the density check of `make flow-gds` on every layer of the filled GDS.
+- The hand-off views (`make views`) from the final database.
+- CI (`make test`) passes: 15 min 2 s on commit 8ad892b from a clean clone with an empty HOME (23 December), beside the full sign-off run.
 
-Open, and why (each failing check has a row in `signoff/pending`):
+Open, and why:
 
-- Setup misses by 0.031 ns on one endpoint in func and bist at the slow corner (`u_cand_select/stage_valid[0]` to `z_s1[25]`): a `sg13g2_o21ai_1`, the kit's only size, drives a 76 fF wire (0.94 ns). Sizing on the extraction could not reach it; a buffer at its driver can, in a further ECO round. The ECO's own estimate read 0.39 ns better than its route's extraction, which is why each step left a residue.
-- Parasitics: sign-off's extraction finds `core_clk_trunk_1_net` and `core_clk_trunk_2_net` open or partial on the final database, although the third step's route checked every net connected. The second step's first route attempt had left them in pieces without changing them (DRT-0206); the likely cause is the router reading back the trunk's double-width wires differently from how it drew them. Not traced.
-- Not run on the final database: routing (9,747 s on the earlier build), drc, lvs, power, ir, gatesim, rtl and the function checks, and the hand-off views. `top_layer`'s 74 port nets are a `tool:` row: the shapes above Metal5 are the pad cells' and bond pads' pins, with no routed wire.
+- Routing's `top_layer` item (`signoff/pending`, 'tool:'): it counts 74 signal port nets above Metal5. None of them has a routed wire; what lies on TopMetal2 is each port's pin at its bond pad, the pad pin of the kit's `sg13g2_IOPad` cell and the bond-pad cell's pin. A pad-ring die's ports are its bond pads, so the locked `top_layer = "Metal5"` cannot hold for them; every other routing item passed.
 - The model's R2 check (`make model-check`) fails at K = 2: 48 of 4,200 clipped bits are wrong against 21 allowed, and 48 full-scale LLRs have the wrong sign against 9.6. The review's R2 fix held at K = 4; K = 2 is the plan's size rule. At K = 2, 86.7% of the workload's first-stream bits are clipped, against 65.7% at K = 4 (`doc/plan.rst`).
-- core_clk insertion is 3.426 ns on the final database (3.490 ns on the detailed route), within 3.5 ns but not the 3.3 ns aimed at; a trial that buffered the long wires from the root gates to their subtrees (`repair_clock_nets`) made it 1 ns worse (`runs/closure_k2.rst`).
-- Release 1.0, the hand-off views from a signed-off database and its figures wait on SIGNOFF PASS.
+- core_clk insertion is 3.497 ns from the pad, 3 ps inside the 3.5 ns limit and not the 3.3 ns aimed at. The 3.426 ns read on the third ECO step's database came with two trunk nets open. Three attempts are recorded: buffering the root gates' long wires (`repair_clock_nets`, 1 ns worse), a twin of the latest branch buffer (7 ps worse) and the double-width rule on that branch's net (6 ps better); what is left lies above the branch (`runs/closure_k2.rst`).
+- Timing was not closed before the detailed route as the closure plan asked: four ECO steps after it were needed, the last two of them small. The router's writer bug (lone points on non-default-rule nets) is worked round by `flow/wire_dots.py`, not fixed; the router also reads those nets back at the default width, so its own spacing view of the trunk wires is narrower than drawn (sign-off's routing and drc checks passed on the result).
+- The two surviving control mutants are covered by equivalence proofs, not by bench tests; the timing views are of the func mode only; the I/O rails have no power or drop figure; the ECO stage scripts repeat their preamble (the `duplicates` tool lists it).
 
 ## RTL freeze
 
@@ -51,24 +51,24 @@ The RTL was frozen at commit 5c23968 (the RTL of f73cc9d). Three changes came af
 
 ## Targets against results
 
-Slack, hold, decap and spare figures come from the final database named under Status; the other layout figures from the sign-off runs on the K = 2 detailed route (`runs/closure_k2.rst`) (sign-off's own extraction, each corner alone, 5% derates, uncertainty and propagated clocks), bench figures from sign-off's bench check in CI on commits c8ccb9e and 6636cfe. A row that names the earlier build gives its last figure, which this build has not measured yet.
+Every layout figure comes from the final database of commit 8ad892b (`build/flow/6_final.odb`, fourth ECO step) and the full sign-off run on it (`signoff run signoff/mdet_chip.toml -j 13 --record -D gds_file=build/gds/6_final/filled.gds`, started 02:23 on 23 December, `build/signoff/mdet_chip`), with sign-off's own extraction, each corner alone, 5% derates, uncertainty and propagated clocks; our own checks ran on the same database. Bench figures are sign-off's bench check in the same run.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| core_clk in func and bist, slow corner | 8.695 ns, WNS >= 0 | -0.031 ns on 1 endpoint on the final database (missed) | `signoff run`, slack (`build/signoff/final_k2`, commit of this README) |
-| tck in scan shift and capture | 50 ns | met, setup and hold | `signoff run`, slack |
-| Hold, every mode and corner | >= 0 with 0.05 ns uncertainty | +0.027 ns on the final database, every mode and corner | `signoff run`, slack (`build/signoff/final_k2`) |
+| core_clk in func and bist, slow corner | 8.695 ns, WNS >= 0 | +0.061 ns | `signoff run`, slack |
+| tck in scan shift and capture | 50 ns | met, setup +16.66 ns at the slow corner | `signoff run`, slack |
+| Hold, every mode and corner | >= 0 with 0.05 ns uncertainty | +0.026 ns (scan shift and capture, fast corner); func and bist +0.086 ns | `signoff run`, slack |
 | Output link at the pins | words change 1.0 to 5.5 ns after tx_clk rises | 3.9 ns (slow), 3.2 ns (fast), flow's one-corner sessions on the repaired tree | `runs/output_link.rst` |
-| Latency, carrier in to first LLR out | at most 40 core cycles | 36 cycles | `signoff run`, bench |
+| Latency, carrier in to first LLR out | at most 40 core cycles | 36 cycles (37 at most, goals check) | `signoff run`, bench and goals |
 | Throughput, full-band 256-QAM | at least 48,500 carriers/ms | 49,897 carriers/ms | `signoff run`, bench |
 | Synthesized size | 200,000 cells planned, 1.5 times allowed | 101,088 cells without buffers and ties, K = 2 | `signoff run`, size |
-| Die area | at most 11.45 mm2 | 10.81 mm2 (3,374 by 3,204 um) | floorplan stage; sign-off's goals check not run on this build |
-| Static IR drop at 1.25x full-band power | 2% per rail | 1.21% on VDD, 1.14% on VSS (107 mW in the check), fed at the pads | `signoff run`, ir |
-| Idle standard-cell power | at most 15% of the full-band load | 8.11% at the slow corner (11.174 of 137.790 mW), final database | `make idle-power` |
-| core_clk insertion from its pad | at most 3.5 ns | 3.426 ns with sign-off's slow SPEF of the final database | `make check-layout` |
-| Decap | at least half of free row space | 61.9% (final database) | `make check-layout` |
-| Spare cells | about 2% of instances, each cell within 250 um of a group | 1.93%, worst 211.5 um (final database) | `make check-layout` |
-| Fill, DRC and LVS | density windows, clean, no waiver | density passed on every layer of the final GDS; drc and lvs not run on this build (earlier build: drc and lvs without fault) | `make flow-gds`, `signoff run` |
+| Die area | at most 11.45 mm2 | 10.81 mm2 (3,374 by 3,204 um) | `signoff run`, goals |
+| Static IR drop at 1.25x full-band power | 2% per rail | 1.21% on VDD and 1.14% on VSS at the workload's 152.2 mW, against 1.6%, so 1.52% and 1.42% at 1.25 times; fed at the pads | `signoff run`, ir |
+| Idle standard-cell power | at most 15% of the full-band load | 8.11% at the slow corner (11.174 of 137.793 mW) | `make idle-power` |
+| core_clk insertion from its pad | at most 3.5 ns | 3.497 ns with sign-off's slow SPEF (3.3 ns aimed at, not reached) | `make check-layout` |
+| Decap | at least half of free row space | 61.9% | `make check-layout` |
+| Spare cells | about 2% of instances, each cell within 250 um of a group | 1.93%, worst 211.5 um | `make check-layout` |
+| Fill, DRC and LVS | density windows, clean, no waiver | density passed on every layer of the filled GDS; drc 0 markers (591 rules and density, extra rules left out), lvs clean | `make flow-gds`, `signoff run` |
 
 ## Layout of the repository
 
@@ -97,7 +97,7 @@ packages that it uses.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI (23 min 19 s on 15 cores in the last check, on commit 6636cfe from a clean clone with an empty HOME, beside a detailed route at 8 threads; 15 min 2 s on c8ccb9e beside a clock-tree run): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
+| `make test` | The test command, run by CI (15 min 2 s on commit 8ad892b from a clean clone with an empty HOME, 23 December, beside the full sign-off run at -j 13): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make function` | `signoff run signoff/mdet_chip.toml --only lock,design,bench,mutants,coverage` |
 | `make signoff` | Every result from a clean checkout: the flow to GDS, the hand-off views, `signoff run` and our own checks; hours, outside CI |
 | `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlists with and without supply pins, SDC per mode (`doc/integration.rst`) |
@@ -106,9 +106,9 @@ packages that it uses.
 | `make flow-cts` / `flow-grt` / `flow-route` | Clock trees with setup and hold repair, test-mode hold in one-mode sessions and the output link in one-corner sessions; global route with slew, capacitance, hold and antenna repair and decap; detailed route |
 | `make flow-route-timing` | Slack of the detailed route on the flow's extraction, one corner and mode a session |
 | `make flow-eco` / `flow-final` / `flow-gds` | One ECO on the route's extracted parasitics (sizing, the odd buffer and diode, a route of the changed nets only), filler, GDS with the notch fill, seal ring and fill |
-| `make flow-eco-fix` / `flow-eco-third` | Second ECO step on the ECO route's extraction (chains, buffers at drivers over a limit, sizing, diodes, route of what changed) and third step (far twins, diodes, sizing, nets with router markers); `flow-final` reads the third step's database |
+| `make flow-eco-fix` / `flow-eco-third` / `flow-eco-last` | Second ECO step on the ECO route's extraction (chains, buffers at drivers over a limit, sizing, diodes, route of what changed), third step (far twins, diodes, sizing, nets with router markers) and fourth step (buffers at weak drivers of near-critical paths, sizing, the latest clock branch on the double-width rule), each route followed by the join of lone points (`flow/wire_dots.py`); `flow-final` reads the fourth step's database |
 | `make flow-route-final` | The detailed route with its fillers (`build/flow/5_3_final.odb`), for the decks without the ECO; `make flow-gds GDS_DATABASE=build/flow/5_3_final.odb` streams it |
 | `make flow-unit-image` / `flow-image` | Placement picture with cells coloured by unit / plain layout picture |
-| `make check-layout` / `scan-sim` / `bist-sim` / `reset-check` / `idle-power` | Our own checks; each has a `-case` target that must fail on its bad input (`bist-sim` and `scan-sim` passed on the final database of 22 December) |
+| `make check-layout` / `scan-sim` / `bist-sim` / `reset-check` / `idle-power` | Our own checks; each has a `-case` target that must fail on its bad input (all passed on the final database of 23 December); `make wire-dots-case` shows the trunk-wire join failing on the third step's route |
 | `make cases` / `make model-check` | Regenerate the bench vectors; the model's own checks (R2 fails at K = 2, see Open) |
 | `make unit` | Unit benches of the RTL blocks |
