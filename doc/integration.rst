@@ -677,12 +677,12 @@ database ``build/flow/6_final.odb`` holds.
 Open items
 ----------
 
-The design is not signed off. ``README.md`` lists every open item with its
-figure under "Open, and why", and ``signoff/pending`` holds a row for each
-failing check. These items bear on this page:
+The design is not signed off: its full sign-off run ended in SIGNOFF OPEN,
+with routing's ``top_layer`` item (the bond-pad ports on TopMetal2) left as
+a tool item in ``signoff/pending``. ``README.md`` lists every open item with
+its figure under "Open, and why". These items bear on this page:
 
-* The power and IR figures are those of the earlier K = 4 build.
-* Scan shift and BIST were simulated on the current build's final database
-  of 22 December, which is not signed off (``README.md``).
-* The hand-off views lack the items listed under Hand-off views.
+* The timing views are of the func mode only.
 * The I/O rails have no power or drop figure.
+* core_clk reaches its latest register 3.497 ns after its pad at the slow
+  corner, 3 ps inside the 3.5 ns limit.
