@@ -1062,6 +1062,41 @@ took 1.47 ns, and the longest branches pass a second gate below the root
 gates (the slot gates of the noise tracker and the detector, and the tx FIFO
 rows), which this estimate does not have.
 
+.. list-table:: Insertion measured on the final database (commit 8ad892b, sign-off's slow SPEF, latest register ``u_noise_track/line_b[1]``)
+   :header-rows: 1
+
+   * - Stage
+     - ns
+     - Arrival
+   * - Port and input pad
+     - 0.29
+     - 0.29
+   * - Trunk of four ``sg13g2_buf_16`` to the core's centre
+     - 0.55
+     - 0.84
+   * - Root mux
+     - 0.24
+     - 1.08
+   * - Root buffer and two tree levels
+     - 0.36
+     - 1.45
+   * - Noise tracker's gate and its buffer
+     - 0.39
+     - 1.83
+   * - Wire to the noise tracker's subtree, two buffers
+     - 0.51
+     - 2.35
+   * - Slot gate and its buffer
+     - 0.36
+     - 2.70
+   * - Five tree levels to the leaf
+     - 0.79
+     - 3.50
+
+The latest registers lie behind two gates, and the wire from the noise
+tracker's gate at the core's centre to its subtree costs half a nanosecond.
+The measured 3.497 ns stays within the 3.5 ns limit by 3 ps.
+
 Spare cells and decap
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1103,15 +1138,15 @@ Status
      - 101,088 cells without buffers and ties at K = 2, 12,262 registers,
        against 200,000 planned (``runs/closure_k2.rst``)
    * - Setup slack, slow corner
-     - Not yet read on the K = 2 route at sign-off; the README gives the
-       latest figure and its run
+     - +0.061 ns at sign-off on the final database of commit 8ad892b (func
+       and bist); hold +0.026 ns (scan, fast corner)
    * - Output link
      - Falling-edge launch with the forwarded clock held back by five delay
        cells, +1.49 ns setup at the slow corner and +2.19 ns hold at the
        fast corner on the repaired clock tree (``runs/output_link.rst``)
    * - core_clk insertion
-     - 3.65 ns to the noise tracker at the slow corner on placement
-       estimates of the K = 2 tree (``runs/closure_k2.rst``), against 3.5 ns
+     - 3.497 ns to the noise tracker at the slow corner with sign-off's SPEF
+       of the final database (commit 8ad892b), against 3.5 ns
    * - K
      - 2 (see Detection)
    * - RTL freeze
