@@ -477,8 +477,15 @@ buffer's net on the trunk's double-width rule instead, which roughly halves
 its wire resistance, and was run again at 12 threads (route of 20 nets,
 268 ... 0 markers, 1,041 s; three lone points on trunk nets 2 and 3
 joined). The flow's extraction of that route read setup +0.061 ns and
-insertion 3.497 ns; the two leaves nearest the branch buffer gained
-nothing (3.498 to 3.497 ns), so what is left lies above the branch.
+insertion 3.497 ns. The branch's own leaves gained 14 to 16 ps (3.488 ns
+at most), but two leaves that read 3.498 ns before sit under a neighbouring
+branch buffer (``clkbuf_5_23__f_...``), so the latest register is now
+``u_noise_track/line_b[1]`` at 3.497 ns. Its path (``doc/plan.rst``, Clock
+insertion) spends 0.51 ns on the wire from the noise tracker's gate at the
+core's centre to its subtree; a wider wire there would move the whole noise
+tracker's clock earlier by tens of picoseconds and eat into the scan hold
+margins of the paths that it launches (0.076 ns on the flow's extraction),
+so it was not tried.
 
 ======================================  ==========  ==========  ==========
 Flow's figure, slow corner, func        Setup (ns)  TNS (ns)    Hold (ns)
