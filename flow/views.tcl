@@ -18,7 +18,16 @@ if {[info exists ::env(VIEW_MODE)]} {
   write_sdc -no_timestamp $views/mdet_chip_$::env(VIEW_MODE).sdc
   exit
 }
-read_sdc flow/constraints/func.sdc
+# Timing model without the board's drivers and loads
+# write_timing_model folds a port's driving cell into every arc from that
+# port, which a top would count twice. Its tables are indexed by input slew
+# and output load, so the board's figures are left to the user of the view.
+set model_sdc [file join $::env(RESULTS_DIR) views_model_$corner.sdc]
+exec grep -v {^source flow/constraints/board.sdc$} flow/constraints/func.sdc > $model_sdc
+if {[catch {exec grep -c board.sdc $model_sdc}] == 0} {
+  error "board constraints left in $model_sdc"
+}
+read_sdc $model_sdc
 
 # Parasitics and timing model
 # The kit's extraction rules are nominal. As in sign-off, the slow and fast
