@@ -631,8 +631,11 @@ written from a session of its own with the typical corner.
      - none
    * - Liberty timing model
      - ``mdet_chip_slow.lib``, ``mdet_chip_typ.lib``, ``mdet_chip_fast.lib``
-     - final database with that corner's cell, pad and SRAM Liberty and the
-       SPEF of the same session
+     - final database with that corner's cell, pad and SRAM Liberty, the
+       SPEF of the same session and the func constraints without the board's
+       driving cells and loads, which ``write_timing_model`` would otherwise
+       fold into every arc from an input (up to 0.09 ns at the fast corner and
+       0.18 ns at the slow one)
      - slow, typical, fast
      - func
    * - Netlist without supply pins
