@@ -286,9 +286,10 @@ DROP_COUNT shows dropped words on both links.
 Power and IR drop
 -----------------
 
-The figures below come from the full sign-off run on the final database of
-commit 8ad892b (``build/signoff/mdet_chip``, 23 December) and from
-``make idle-power`` on the same database. The workload is the bench's
+The figures below come from the release run, ``make signoff`` on a clean
+checkout of commit f3ba312 (``build/signoff/mdet_chip`` and ``make
+idle-power`` on its final database, 23 December). The full run on the same
+stages' earlier build (commit 8ad892b) gave the same figures. The workload is the bench's
 full-band 256-QAM MIMO frame, and idle means ``rx_clk`` running and no
 frames.
 
@@ -333,8 +334,11 @@ within 1.6%.
      - 2%
      - sign-off's ir check
 
-The run gives no power or drop for IOVDD and IOVSS, which feed no logic cell
-or macro.
+Sign-off's 152.2 mW holds 45.3 mW in the pad cells (``pad_power_mw``,
+typical corner, at the SDC's board loads). The pads' Liberty puts the pad
+pin's internal power on iovdd and the rest of it on vdd, and the run does
+not split it by rail. It gives no drop for IOVDD and IOVSS, which feed no
+logic cell or macro.
 
 
 Resets
@@ -580,8 +584,8 @@ BIST leaves zeros in all macros.
 ``make bist-sim`` runs these steps on a netlist of the final database with the
 kit's functional SRAM models, and passes only with done set and no fail bit.
 From cycle 860 of the wait it makes one-bit status reads until done is set,
-which time done to within 0.3 us. On the final database of 23 December
-(``build/flow/6_final.odb``, commit 8ad892b) done was first read 5,175 core
+which time done to within 0.3 us. On the release run's final database
+(``build/flow/6_final.odb``, ``runs/release_run.rst``) done was first read 5,175 core
 cycles (45.0 us) after Update-IR, and the status read after the full wait of
 1,000 cycles captured it. ``make bist-sim-case`` repeats the run with one
 data bit of bank 0A's model stuck, and reads back the fail of that macro
@@ -672,9 +676,10 @@ A complete hand-off still lacks the following:
   cells and density). They are in ``README.md`` and ``doc/release.rst``, not
   in ``build/views/``.
 
-The views of the hand-off were written from the final database of commit
-8ad892b on 23 December. ``make views`` writes them again from whatever
-database ``build/flow/6_final.odb`` holds.
+The views of release 1.0 were written by the release run, ``make signoff``
+on a clean checkout of commit f3ba312 (``runs/release_run.rst``). ``make
+views`` writes them again from whatever database ``build/flow/6_final.odb``
+holds.
 
 
 Open items
@@ -686,6 +691,7 @@ a tool item in ``signoff/pending``. ``README.md`` lists every open item with
 its figure under "Open, and why". These items bear on this page:
 
 * The timing views are of the func mode only.
-* The I/O rails have no power or drop figure.
+* The I/O rails have no drop figure, and the pads' power is not split by
+  rail.
 * core_clk reaches its latest register 3.497 ns after its pad at the slow
   corner, 3 ps inside the 3.5 ns limit.

@@ -6,24 +6,28 @@ the IHP SG13G2 kit with its netlist, constraints and timing views. The die
 runs the list detector at K = 2 with a 115 MHz core clock, twelve
 single-port SRAMs and a ring of 92 pads on a 3,374 by 3,204 um die.
 
-These notes describe the hand-off candidate at commit 8ad892b, whose final
-database and GDS gave every figure below. Release 1.0 is tagged ``v1.0``
-only on a run that ends in SIGNOFF PASS. The full sign-off run on this
-database ended in SIGNOFF OPEN, with one item left, routing's
-``top_layer``, which stands in ``signoff/pending`` as a tool item (below), so
-the tag has not been set.
+Release 1.0 is tagged ``v1.0``. Its figures come from one ``make signoff``
+on a clean checkout of commit f3ba312 with an empty build folder
+(``runs/release_run.rst``), and the commits after it up to the tag change
+only documents and run records. The die is not signed off. Sign-off ended in
+SIGNOFF OPEN, with one item left, routing's ``top_layer``, which stands in
+``signoff/pending`` as a tool item (below). The release is the hand-off of
+the design in that state.
 
-What is signed off
-------------------
+What passed
+-----------
 
-One full run of ``signoff run signoff/mdet_chip.toml -j 13 --record -D
-gds_file=build/gds/6_final/filled.gds`` on the final database
-(``build/signoff/mdet_chip``, 23 December, 49 minutes) passed 28 checks:
-lock, design, size, bench, structure, antenna, coverage, equiv, crossings,
+The sign-off run of ``make signoff`` (``signoff run signoff/mdet_chip.toml
+-j 13``, ``build/signoff/mdet_chip``, 23 December, 48 minutes) passed 28
+checks: design, size, bench, structure, antenna, coverage, equiv, crossings,
 mutants, gatesim, placement, parasitics, electrical, slack, corners, grid,
-macros, power, clocks, constrained, exceptions, sdc, rtl, ir, drc, lvs and
-goals. Frozen, rebuilt, levels and faults had nothing to judge, and record
-wrote ``runs/signoff.csv``.
+macros, power, clocks, constrained, exceptions, sdc, rtl, ir, drc, lvs, goals
+and record. Record found the main figures within 2% of ``runs/signoff.csv``,
+which the full run on the same stages' earlier build (commit 8ad892b) had
+written, and every figure of the run is equal to that run's, bar one
+simulation's run time. Frozen, rebuilt, levels and faults had nothing to judge. The lock
+check had no locked copy to compare with in the clean folder, and passed on
+the same commit in the working checkout.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +61,8 @@ wrote ``runs/signoff.csv``.
      - 10.81 mm2
      - 11.45 mm2
 
-Our own checks ran on the same final database and its netlist:
+Our own checks ran in the same ``make signoff`` on the final database and its
+netlist:
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +109,11 @@ What is open
 * The detailed router drops segment ends of double-width nets in an
   incremental route; ``flow/wire_dots.py`` restores them after each ECO
   route, and the router reads those wires back at the default width.
-* The timing views cover the func mode only, and the I/O rails have no
-  power or drop figure.
+* The timing views cover the func mode only. The I/O rails have no drop
+  figure, and the pads' 45.3 mW within sign-off's power is not split by
+  rail.
+* The release run's folder had no locked copy beside it, so its lock check
+  read N/A. It passed on the same commit in the working checkout.
 
 Files of the hand-off
 ---------------------
@@ -139,22 +147,23 @@ From a clean checkout, with ``build/`` empty or a link to an empty folder,
 ``make signoff`` runs the flow from synthesis to the filled GDS, writes the
 hand-off views, runs ``signoff run signoff/mdet_chip.toml`` and then our own
 checks, and fails at the end if any of them failed. The stage times of the
-last rebuild on 15 cores:
+release run on 15 cores:
 
 =============================================  ==========
 Stage                                          Time
 =============================================  ==========
-Synthesis                                      119 s
-Floorplan, power grid, global placement        264 s
-Scan stitching and placement                   295 s
-Clock trees and test-mode hold                 1,219 s
-Global route                                   612 s
-Detailed route (14 threads)                    1,428 s
-ECO steps one to three (12 and 10 threads)     4,680 s
-Fourth ECO step and joins (12 threads)         1,053 s
-Fillers, GDS, fill and density                 about 900 s
-Hand-off views                                 about 600 s
-Sign-off (``-j 13``)                           2,917 s
+Synthesis                                      144 s
+Floorplan, power grid, global placement        291 s
+Scan stitching and placement                   378 s
+Clock trees and test-mode hold                 1,524 s
+Global route                                   565 s
+Detailed route (14 threads)                    1,529 s
+ECO steps one to three (12 and 10 threads)     5,034 s
+Fourth ECO step and joins (12 threads)         1,124 s
+Fillers, GDS, fill and density                 1,035 s
+Hand-off views                                 402 s
+Sign-off (``-j 13``)                           2,852 s
+Our own checks                                 978 s
 =============================================  ==========
 
 The detailed route and the ECO routes repeat exactly only at the thread

@@ -325,6 +325,15 @@ standard-cell area in mm2 at the stage reached.
      - 0
      - 2.10
      - closure_k2.rst
+   * - Release run, ``make signoff`` from a clean checkout of f3ba312, the same stages and thread counts
+     - final
+     - 0.061 [#k2so]_
+     - 0
+     - 0.026
+     - 0
+     - 0
+     - 2.10
+     - release_run.rst
 
 .. [#eco] The flow's figures after its repair, with OpenRCX parasitics and
    placement estimates on the changed nets, before the route that stopped.
@@ -350,7 +359,7 @@ standard-cell area in mm2 at the stage reached.
    supply stripes on two new buffer nets.
 
 .. [#k2so] Sign-off's slack check on the database (``build/signoff/eco_k2b``,
-   ``eco_k2c``, ``fix_k2c``, ``final_k2``, and ``mdet_chip`` for the full run
+   ``eco_k2c``, ``fix_k2c``, ``final_k2``, and ``mdet_chip`` for the full runs
    on the fourth step's database); TNS is the sum of the missed
    endpoints that it prints, hold is its worst hold slack. DRC is the
    router's own count. Area is sign-off's cell area.

@@ -24,7 +24,7 @@ database, `runs/final.png` that of the earlier K = 4 build.
 
 ## Status
 
-The design is not signed off: its full sign-off run ended in SIGNOFF OPEN, with every check passed but one item, which stands as a tool item. The K = 2 build's stages up to the detailed route were rebuilt from an empty build folder on 22 December (commit 9765958) and taken through four ECO steps to the final database `build/flow/6_final.odb` of commit 8ad892b. The full sign-off run on it (`signoff run signoff/mdet_chip.toml -j 13 --record -D gds_file=build/gds/6_final/filled.gds`, `build/signoff/mdet_chip`, 23 December) ended in SIGNOFF OPEN: 28 checks passed, drc (0 markers, 591 rules and density) and lvs (511,705 instances, 143,354 nets, 78 ports) among them, and the only item left is routing's `top_layer`, whose row in `signoff/pending` starts with 'tool:' (below). Every own check passed on the same database. This is not SIGNOFF PASS, so release 1.0 is not tagged (`doc/release.rst`).
+The design is not signed off. `make signoff` from a clean checkout of commit f3ba312, with an empty build folder, ran the flow from synthesis through four ECO steps to the filled GDS, the hand-off views, `signoff run signoff/mdet_chip.toml -j 13` and our own checks in 4 h 25 min on 15 cores (23 December, `runs/release_run.rst`). Sign-off ended in SIGNOFF OPEN: 28 checks passed, drc (0 markers, 591 rules and density) and lvs (511,705 instances, 143,354 nets, 78 ports) among them, and the only item left is routing's `top_layer`, whose row in `signoff/pending` starts with 'tool:' (below). The lock check had nothing to compare in that folder, and passed on the same commit in the working checkout. Every own check passed in the same run. The rebuild repeated the earlier build of commit 8ad892b exactly (equal netlist, placement and clock-tree databases, route and ECO logs, GDS layout and views), and every sign-off figure equalled that of the full run on that build (bar one simulation's run time), which had written `runs/signoff.csv`. Release 1.0 is tagged `v1.0` on the commit that carries these figures, as a hand-off that is not signed off (`doc/release.rst`).
 
 Closed in this state of the repository:
 
@@ -33,9 +33,9 @@ Closed in this state of the repository:
 - The whole RTL at full size, K = 2: 101,088 cells without buffers and ties, 12,262 registers, against 200,000 planned.
 - Timing on the final database at sign-off: setup +0.061 ns (func and bist, slow corner), hold +0.026 ns (scan shift and capture, fast corner), every mode and corner, on sign-off's own extraction with 5% derates and uncertainty. The last miss (-0.031 ns) went with a buffer at its `sg13g2_o21ai_1` driver in a fourth ECO step.
 - The two core_clk trunk nets that read open are whole: the router's writer drops the end point of a segment whose end style is "variable" and whose begin is not, which hits only non-default-rule nets that an incremental route touches. `flow/wire_dots.py` restores each missing segment after every incremental route and fails on a net left open (`runs/closure_k2.rst`, "Lone points in the trunk wires").
-- Our own checks on the final database and its netlist: `make scan-sim` (48,556 shifts through the chain of 12,123 flops, one capture per load), `make bist-sim` (all twelve macros, done 45.0 us after Update-IR) and its stuck-bit case (fails on bank 0A as it must), `make reset-check` on the RTL and the final netlist, `make idle-power` (8.11%), `make check-floorplan`, `make check-layout` with sign-off's slow SPEF (decap 61.9%, spares 1.93% with the worst cell 211.5 um from a group, utilization 58.1%, core_clk insertion 3.497 ns), and the density check of `make flow-gds` on every layer of the filled GDS.
-- The hand-off views (`make views`) from the final database.
-- CI (`make test`) passes: 9 min 39 s on commit 870cf3d from a clean clone with an empty HOME (23 December); 15 min 2 s on 8ad892b beside the full sign-off run.
+- Our own checks in the release run, on its final database and netlist: `make scan-sim` (48,556 shifts through the chain of 12,123 flops, one capture per load), `make bist-sim` (all twelve macros, done 45.0 us after Update-IR) and its stuck-bit case (fails on bank 0A as it must), `make reset-check` on the RTL and the final netlist, `make idle-power` (8.11%), `make check-floorplan`, `make check-layout` with sign-off's slow SPEF (decap 61.9%, spares 1.93% with the worst cell 211.5 um from a group, utilization 58.1%, core_clk insertion 3.497 ns), and the density check of `make flow-gds` on every layer of the filled GDS.
+- The hand-off views (`make views`) from the final database, with timing models written without the board's driving cells and loads (`doc/integration.rst`).
+- CI (`make test`) passes: 11 min 45 s on commit 249c98f from a clean clone with an empty HOME (23 December), beside the release run's placement stages.
 
 Open, and why:
 
@@ -43,7 +43,7 @@ Open, and why:
 - The model's R2 check (`make model-check`) fails at K = 2: 48 of 4,200 clipped bits are wrong against 21 allowed, and 48 full-scale LLRs have the wrong sign against 9.6. The review's R2 fix held at K = 4; K = 2 is the plan's size rule. At K = 2, 86.7% of the workload's first-stream bits are clipped, against 65.7% at K = 4 (`doc/plan.rst`).
 - core_clk insertion is 3.497 ns from the pad, 3 ps inside the 3.5 ns limit and not the 3.3 ns aimed at. The 3.426 ns read on the third ECO step's database came with two trunk nets open. Three attempts are recorded: buffering the root gates' long wires (`repair_clock_nets`, 1 ns worse), a twin of the latest branch buffer (7 ps worse) and the double-width rule on that branch's net (its leaves 15 ps better; the latest register is now on a neighbouring branch). Half a nanosecond goes on the wire from the noise tracker's gate to its subtree, and widening it would cost scan hold margin (`runs/closure_k2.rst`, `doc/plan.rst`).
 - Timing was not closed before the detailed route as the closure plan asked: four ECO steps after it were needed, the last two of them small. The router's writer bug (lone points on non-default-rule nets) is worked round by `flow/wire_dots.py`, not fixed; the router also reads those nets back at the default width, so its own spacing view of the trunk wires is narrower than drawn (sign-off's routing and drc checks passed on the result).
-- The two surviving control mutants are covered by equivalence proofs, not by bench tests; the timing views are of the func mode only; the I/O rails have no power or drop figure; the ECO stage scripts repeat their preamble (the `duplicates` tool lists it).
+- The two surviving control mutants are covered by equivalence proofs, not by bench tests; the timing views are of the func mode only; the I/O rails have no drop figure and the pads' power (45.3 mW) is not split by rail; the ECO stage scripts repeat their preamble (the `duplicates` tool lists it).
 
 ## RTL freeze
 
@@ -51,7 +51,7 @@ The RTL was frozen at commit 5c23968 (the RTL of f73cc9d). Three changes came af
 
 ## Targets against results
 
-Every layout figure comes from the final database of commit 8ad892b (`build/flow/6_final.odb`, fourth ECO step) and the full sign-off run on it (`signoff run signoff/mdet_chip.toml -j 13 --record -D gds_file=build/gds/6_final/filled.gds`, started 02:23 on 23 December, `build/signoff/mdet_chip`), with sign-off's own extraction, each corner alone, 5% derates, uncertainty and propagated clocks; our own checks ran on the same database. Bench figures are sign-off's bench check in the same run.
+Every layout figure comes from the release run, `make signoff` on a clean checkout of commit f3ba312 (23 December, `runs/release_run.rst`): its final database `build/flow/6_final.odb` and the sign-off run on it (`signoff run signoff/mdet_chip.toml -j 13`, `build/signoff/mdet_chip`), with sign-off's own extraction, each corner alone, 5% derates, uncertainty and propagated clocks. Our own checks ran in the same `make signoff` on the same database. Bench figures are sign-off's bench check in the same run. The final database of commit 8ad892b, which the same stages had built before, gave the same figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -97,9 +97,9 @@ packages that it uses.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI (9 min 39 s on commit 870cf3d from a clean clone with an empty HOME, 23 December; 15 min 2 s on 8ad892b beside the full sign-off run at -j 13): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
+| `make test` | The test command, run by CI (11 min 45 s on commit 249c98f from a clean clone with an empty HOME, 23 December, beside the release run): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make function` | `signoff run signoff/mdet_chip.toml --only lock,design,bench,mutants,coverage` |
-| `make signoff` | Every result from a clean checkout: the flow to GDS, the hand-off views, `signoff run` and our own checks; hours, outside CI |
+| `make signoff` | Every result from a clean checkout: the flow to GDS, the hand-off views, `signoff run` and our own checks; 4 h 25 min at `JOBS=13` on 15 cores, outside CI |
 | `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlists with and without supply pins, SDC per mode (`doc/integration.rst`) |
 | `make ci-flow` | Synthesis to global placement, constraint checks, floorplan check and `signoff run --early` |
 | `make flow-place` / `make flow-timing` | Full placement and slack in every mode |
