@@ -94,7 +94,8 @@ netlist, all passed::
 
 ``make signoff`` ended with status 0 after 264 min 34 s.
 
-Not run in the release run: the bad-input cases of our own checks (``make
-bist-sim-case`` and the other ``-case`` targets), which ``make signoff`` does
-not include, and the kit's extra DRC rules, which the configuration leaves
-out.
+After it, ``make bist-sim-case`` in the same folder read back the fail of
+the macro with the stuck bit (``BIST FAIL macros 0 (channel bank 0A),
+fail_any 1``), as it must. The other bad-input cases of our own checks were
+not run on this build, and the kit's extra DRC rules are left out by the
+configuration.
