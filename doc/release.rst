@@ -25,9 +25,9 @@ macros, power, clocks, constrained, exceptions, sdc, rtl, ir, drc, lvs, goals
 and record. Record found the main figures within 2% of ``runs/signoff.csv``,
 which the full run on the same stages' earlier build (commit 8ad892b) had
 written, and every figure of the run is equal to that run's, bar one
-simulation's run time. Frozen, rebuilt, levels and faults had nothing to judge. The lock
-check had no locked copy to compare with in the clean folder, and passed on
-the same commit in the working checkout.
+simulation's run time. Frozen, rebuilt, levels and faults had nothing to
+judge. The lock check had no locked copy to compare with in the clean
+folder, and passed on the same commit in the working checkout.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +106,8 @@ What is open
   wrong, 21 allowed); the plan's size rule set K = 2 (``doc/plan.rst``).
 * core_clk insertion is 3.497 ns against the 3.5 ns limit, not the 3.3 ns
   aimed at (``runs/closure_k2.rst``).
+* Timing was closed by four ECO steps after the detailed route, not at
+  global route.
 * The detailed router drops segment ends of double-width nets in an
   incremental route; ``flow/wire_dots.py`` restores them after each ECO
   route, and the router reads those wires back at the default width.
