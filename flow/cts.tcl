@@ -175,14 +175,16 @@ estimate_parasitics -placement
 #
 # Data slew is held to 0.6 ns here, in the flow only. The kit's own limit let
 # single-strength gates drive long wires (an sg13g2_o21ai_1 into 77 fF with a
-# 1.16 ns slew on the worst path), which timing repair left alone. The chains
-# of rebuffer cells that the setup repair strings go, and their paths are
-# sized again, as in the ECO steps. On the K = 2 build the two changes took
-# this stage from -0.37 to -0.02 ns (runs/closure_before_route.rst).
+# 1.16 ns slew on the worst path), which timing repair left alone. Runs of
+# four or more rebuffer cells that the setup repair strings go, and their
+# paths are sized again. On the release netlist the slew limit with every
+# chain removed took this stage from -0.37 to -0.02 ns; on the current RTL
+# removing every chain cost more than it won (-0.53 ns), and removing only
+# the runs of four or more ended at -0.25 ns (runs/closure_before_route.rst).
 set_max_transition 0.6 [current_design]
 repair_electrical
 repair_timing -setup -skip_pin_swap -setup_margin 0.25
-remove_chains CTS
+remove_chains CTS 4
 repair_electrical
 repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.25
 repair_timing -hold -hold_margin 0.12 -max_buffer_percent 10

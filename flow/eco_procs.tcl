@@ -131,9 +131,59 @@ proc rebuffer_chains {} {
   }
   return $names
 }
-proc remove_chains {title} {
-  set names [rebuffer_chains]
-  puts "$title: [llength $names] chained rebuffer cells"
+# The clock-tree stage removes only runs of min_length or more rebuffer
+# cells, each driving the next alone. On the current RTL's tree, removing
+# every chained cell ended the stage at -0.53 ns, keeping them all at
+# -0.33 ns and removing the runs of four or more at -0.25 ns
+# (runs/closure_before_route.rst). The ECO stages keep the rule above.
+proc rebuffer_chain_buffer {inst} {
+  return [expr {[is_rebuffer $inst] && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+proc rebuffer_runs {min_length} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![rebuffer_chain_buffer $inst]} {
+      continue
+    }
+    # Start only at a chain's head: a cell not fed alone by another
+    set input_net [[$inst findITerm A] getNet]
+    set driver [$input_net getFirstOutput]
+    if {$driver ne "NULL" && [rebuffer_chain_buffer [$driver getInst]]
+        && [llength [$input_net getITerms]] == 2} {
+      continue
+    }
+    set chain [list [$inst getName]]
+    set current $inst
+    while 1 {
+      set net [[$current findITerm X] getNet]
+      if {[llength [$net getITerms]] != 2} {
+        break
+      }
+      set next NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq "NULL" || ![rebuffer_chain_buffer $next]} {
+        break
+      }
+      lappend chain [$next getName]
+      set current $next
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+    }
+  }
+  return $names
+}
+proc remove_chains {title {min_length 0}} {
+  if {$min_length > 0} {
+    set names [rebuffer_runs $min_length]
+  } else {
+    set names [rebuffer_chains]
+  }
+  puts "$title: [llength $names] chained rebuffer cells (runs of $min_length or more, 0 for any)"
   if {[llength $names] == 0} {
     return
   }

@@ -93,10 +93,13 @@ Only chains of 4 or more removed (290 cells), sized    -0.25       -5.26
 
 Figures are after hold repair, which costs each variant about 0.1 ns. The
 global route of the first row read -1.51 ns (TNS -299.9) on its estimate, and
-its detailed route was stopped unfinished at the session's end. So the
-stage's rule for chains is not settled: removing only the long chains did
-best on this RTL but was not run on the release netlist or through a route,
-and ``flow/cts.tcl`` still removes every chain.
+its detailed route was stopped unfinished at the session's end.
+
+The stage now removes only the runs of four or more rebuffer cells, each
+driving the next alone (``remove_chains CTS 4`` in ``flow/cts.tcl``; the ECO
+steps still remove every chained cell). The rule is the best of the three on
+this RTL; it was not run on the release netlist, and the next full run is its
+first route.
 
 The ECO steps were not run on these routes, nor was sign-off. The change is in
 ``flow/cts.tcl`` for the next full run, which will also carry the RTL's
