@@ -10,7 +10,7 @@ include flow/test.mk
 include flow/checks.mk
 include flow/gds.mk
 
-.PHONY: test function cases model-check unit signoff views
+.PHONY: test function cases model-check unit mutant-equiv signoff views
 
 # CI: the function checks and the flow through global placement run side by side
 test:
@@ -32,6 +32,10 @@ unit:
 	bash tests/unit/run_control.sh
 	bash tests/unit/run_core.sh
 	bash tests/unit/detector.sh
+
+# Equivalence of the surviving mutants against the design
+mutant-equiv:
+	bash tests/formal/mutant_equiv.sh build/formal
 
 # Hand-off views of the final database (build/views)
 views: flow-views

@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Equivalence of two control mutants against the design, from the project root:
+# Equivalence of surviving mutants against the design, from the project root:
 # tests/formal/mutant_equiv.sh [OUT_DIR [MODULE ...]]
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$(realpath -m "${1:-$root/build/formal}")
 shift $(($# > 0 ? 1 : 0))
-modules=${*:-"noise_track copy_comb"}
+modules=${*:-"noise_track copy_comb cand_select"}
 formal=$root/tests/formal
 rtl=$root/rtl
 mkdir -p "$out"
@@ -55,7 +55,8 @@ depth 1"
     fi
 
     # Cells and registers of the two copies with the same inputs are merged before the clocks
-    # are expanded
+    # are expanded. Register arrays are mapped to flops first, because SymbiYosys would
+    # otherwise give each copy's array its own arbitrary start.
     cat > "$job.sby" <<EOF
 [options]
 $mode
@@ -68,6 +69,7 @@ $engine
 read_verilog -formal -sv kit_cells.sv
 read_slang --top $env -G SPECIFIED=$specified sram_512x64.sv clock_gate.sv $module.sv ${module}_mutant.sv $env.sv
 prep -top $env
+memory_map
 flatten$ties
 opt_clean
 setundef -undriven -anyseq
@@ -133,6 +135,16 @@ if [[ " $modules " == *" copy_comb "* ]]; then
     make_mutant copy_comb 292 "if (host_busy && host_wait == 2'd1) begin" \
         "if (host_busy && !(host_wait == 2'd1)) begin"
     check copy_comb copy_comb_env off 12 pdr u_store
+fi
+
+# cand_select: bit 13 held at 1 in the no-point compare of the substitute picks (line 615). A
+# pick is a window D1 (at most 32,768) or NO_POINT, so the mutant differs only at 16'hDFFF.
+# No input reaches that even with free ports, so a bounded search there could only fail on
+# the unit's own one-carrier-per-slot assertion. It is skipped (depth 0).
+if [[ " $modules " == *" cand_select "* ]]; then
+    make_mutant cand_select 615 "counter_valid[c] <= counter_pick[c] != NO_POINT;" \
+        "counter_valid[c] <= (counter_pick[c] | 16'h2000) != NO_POINT;"
+    check cand_select cand_select_env off 0 pdr
 fi
 
 exit $status

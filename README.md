@@ -32,7 +32,7 @@ The design is not signed off. `make signoff` from a clean checkout of commit f3b
 Closed in this state of the repository:
 
 - The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`) and the review table (`doc/design_review.rst`, R1 to R22 and S1 to S6), at K = 2, with integration notes for chip integration (pad table, link timing, resets per domain, test access and run times, power and IR, hand-off views) and the release notes (`doc/release.rst`).
-- The bit-accurate model, the twelve bench cases it writes (regenerated at K = 2) and the self-checking chip testbench, which samples output words on tx_clk's rising edge and checks that they change 1.0 to 5.5 ns after it. Sign-off's bench, coverage and mutants pass on the current RTL (29 of 30 over all modules, 18 of 20 in control logic). The data-path survivor is a compare with the no-point code that no input can reach, with no proof written (`tb/README.rst`); the two control survivors are shown equivalent to the design under their units' specified surroundings by proof (`tests/formal/mutant_equiv.sh`).
+- The bit-accurate model, the twelve bench cases it writes (regenerated at K = 2) and the self-checking chip testbench, which samples output words on tx_clk's rising edge and checks that they change 1.0 to 5.5 ns after it. Sign-off's bench, coverage and mutants pass on the current RTL (29 of 30 over all modules, 18 of 20 in control logic). All three survivors are shown equivalent to the design by proof without a bound (`make mutant-equiv`, `tests/formal/mutant_equiv.sh`, 2 min 16 s on 23 December): the data-path one, a compare with the no-point code that only a pick of 16'hDFFF could change, with every output of `cand_select` compared and no input rule needed; the two control ones under their units' specified surroundings (`tb/README.rst`).
 - The whole RTL at full size, K = 2: 105,406 cells without buffers and ties and 12,838 registers in the current RTL's synthesis (101,088 and 12,262 in the release), against 200,000 planned.
 - The model's R2 check (`make model-check`) passes at K = 2: 0 of 2,672 clipped first-stream bits wrong against 13.4 allowed, and no full-scale LLR with the wrong sign. Half of the workload's first-stream bits are still clipped, since three neighbouring Gray levels of a 256-QAM axis differ in only two bits.
 - Timing on the final database at sign-off: setup +0.061 ns (func and bist, slow corner), hold +0.026 ns (scan shift and capture, fast corner), every mode and corner, on sign-off's own extraction with 5% derates and uncertainty. The last miss (-0.031 ns) went with a buffer at its `sg13g2_o21ai_1` driver in a fourth ECO step.
@@ -47,7 +47,7 @@ Open, and why:
 - The current RTL and clock-tree stage have not been placed, routed or signed off: the figures of the targets table are those of release 1.0, whose RTL failed the model's R2 check at K = 2 (48 of 4,200 clipped bits wrong against 21). The first-stream substitute has not had an independent review beyond a reading of its pipeline, widths and loadings against the plan.
 - core_clk insertion is 3.497 ns from the pad, 3 ps inside the 3.5 ns limit and not the 3.3 ns aimed at. The 3.426 ns read on the third ECO step's database came with two trunk nets open. Three attempts are recorded: buffering the root gates' long wires (`repair_clock_nets`, 1 ns worse), a twin of the latest branch buffer (7 ps worse) and the double-width rule on that branch's net (its leaves 15 ps better; the latest register is now on a neighbouring branch). Half a nanosecond goes on the wire from the noise tracker's gate to its subtree, and widening it would cost scan hold margin (`runs/closure_k2.rst`, `doc/plan.rst`).
 - Timing was not closed before the detailed route as the closure plan asked: four ECO steps after it were needed, the last two of them small. The cause is found and the clock-tree stage changed (`runs/closure_before_route.rst`), but that run still missed by 0.03 ns at the route, and on the current RTL the changed stage ends at -0.53 ns (removing only chains of four or more cells gave -0.25 ns, not yet run further), and the global-route estimate still reads about 1.1 ns too pessimistic (about 0.8 fF a pin), so setup is not judged there. The router's writer bug (lone points on non-default-rule nets) is worked round by `flow/wire_dots.py`, not fixed; the router also reads those nets back at the default width, so its own spacing view of the trunk wires is narrower than drawn (sign-off's routing and drc checks passed on the result).
-- The two surviving control mutants are covered by equivalence proofs, not by bench tests; the timing views are of the func mode only; the I/O rails have no drop figure and the pads' power (45.3 mW) is not split by rail; the ECO stage scripts repeat their preamble (the `duplicates` tool lists it).
+- The three surviving mutants are covered by equivalence proofs, not by bench tests; the timing views are of the func mode only; the I/O rails have no drop figure and the pads' power (45.3 mW) is not split by rail; the ECO stage scripts repeat their preamble (the `duplicates` tool lists it).
 
 ## RTL freeze
 
