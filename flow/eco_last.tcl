@@ -52,8 +52,13 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_
       continue
     }
     set name [get_full_name $pin]
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
+    if {[llength [get_ports -quiet $name]]} {
+      continue
+    }
+    # STA's names hold register arrays' brackets unescaped, which findITerm
+    # does not match
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
       error "path pin $name is not in the database"
     }
     set net [$iterm getNet]
