@@ -99,7 +99,9 @@ dict for {name output} $drivers {
 # driver's pin, so the driver would see its old load. Those nets leave the
 # SPEF copies that are read again, and take the placement estimate, as the
 # new nets do.
-set edited [lsort -unique [lmap {name output} $drivers {[$output getNet] getName}]]
+# Names are compared without their escapes, which the SPEF and the
+# database write differently for register arrays
+set edited [lsort -unique [lmap {name output} $drivers {string map {\\ {}} [[$output getNet] getName]}]]
 foreach corner {slow fast} {
   exec awk -v "nets=[join $edited { }]" {
     BEGIN { count = split(nets, list, " "); for (i = 1; i <= count; i++) wanted[list[i]] = 1 }
