@@ -352,7 +352,51 @@ standard-cell area in mm2 at the stage reached.
      - 0
      -
      - closure_before_route.rst
-
+   * - Current RTL, clock-tree repair removing only runs of four or more rebuffer cells (clean clone of 6ca6957)
+     - clock tree
+     - -0.25 [#k2]_
+     - -5.26
+     - 0.05
+     -
+     -
+     -
+     - current_rtl_run.rst
+   * - Same run, global route
+     - global route
+     - -1.37
+     - -303.9
+     - 0.08
+     - 0
+     -
+     -
+     - current_rtl_run.rst
+   * - Same run, detailed route, extracted
+     - detailed route
+     - -0.14 [#eco2]_
+     - -0.99
+     - 0.06
+     - 0
+     - 0
+     -
+     - current_rtl_run.rst
+   * - Same run, four ECO steps (resumed at ffcc27d), flow's figure before the fourth step's route
+     - ECO
+     - -0.33 [#eco2]_
+     - -1.50
+     - 0.06
+     - 0
+     - 0
+     -
+     - current_rtl_run.rst
+   * - Same run, final database at sign-off (SIGNOFF FAIL)
+     - final
+     - -0.329 [#k2so]_
+     - -1.516
+     - -0.020
+     - 0
+     - 2
+     - 2.25
+     - current_rtl_run.rst
 .. [#eco] The flow's figures after its repair, with OpenRCX parasitics and
    placement estimates on the changed nets, before the route that stopped.
 .. [#eco2] The flow's figures after the route, with OpenRCX parasitics of

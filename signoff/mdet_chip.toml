@@ -226,6 +226,14 @@ reason = "lockup latch where the scan chain crosses between clock trees"
 # Clock-domain crossings
 # Synthesis merges a Gray count's top bit with the binary count's, so the
 # binary register names stand for that bit.
+# The scan chain's last flop follows the placement: the flow stitches by
+# location and ends the chain at the link_root flop nearest TDO.
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_rx_link.drop_binary[2]"]
+to = ["u_core.u_test.u_tap.tdo"]
+reason = "last flop of the scan chain into TDO; it shifts only under the SCAN instruction, when tck clocks every flop. Listed first, since the drop count's synchroniser entry would take it"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_rx_fifo.u_fifo.read_gray", "u_core.u_rx_fifo.u_fifo.write_gray", "u_core.u_rx_fifo.u_fifo.write_binary[4]",
@@ -248,12 +256,6 @@ from = ["rst_n", "u_core.u_regs.datapath_reset", "u_core.u_regs.link_reset",
         "u_core.u_rx_fifo.u_fifo.read_alive", "u_core.u_rx_fifo.u_fifo.write_alive",
         "u_core.u_tx_link.u_fifo.read_alive", "u_core.u_tx_link.u_fifo.write_alive"]
 reason = "asynchronous reset requests and the FIFOs' reset handshake, each released through a reset synchronizer of the receiving clock"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_rx_fifo.u_fifo.rows[5].row_data[8]"]
-to = ["u_core.u_test.u_tap.tdo"]
-reason = "last flop of the scan chain into TDO; it shifts only under the SCAN instruction, when tck clocks every flop. Listed ahead of the rx FIFO storage, whose entry would take it first"
 
 [[crossing]]
 scheme = "qualified"
