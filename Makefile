@@ -42,14 +42,22 @@ views: flow-views
 
 # Every result from a clean checkout: layout to GDS, hand-off views, sign-off
 # and our own checks. It takes hours and runs outside CI. Sign-off and each
-# check run even where an earlier one fails, and make fails at the end.
+# check run even where an earlier one fails, and make fails at the end. The
+# checks that need no sign-off result run beside it, one after the other, with
+# their output in build/own_checks.log. check-layout reads sign-off's SPEF.
+OWN_CHECKS_LOG = build/own_checks.log
 signoff: flow-final flow-gds flow-views
 	status=0; \
+	( checks=0; \
+	  $(MAKE) scan-sim SCAN_DATABASE=build/flow/6_final.odb || checks=1; \
+	  $(MAKE) bist-sim BIST_DATABASE=build/flow/6_final.odb || checks=1; \
+	  $(MAKE) reset-check RESET_NETLIST=build/scan/netlists/6_final.v || checks=1; \
+	  $(MAKE) idle-power || checks=1; \
+	  $(MAKE) check-floorplan CHECK_DATABASE=$(FLOW_BUILD)/6_final.odb FLOW_THREADS=2 || checks=1; \
+	  exit $$checks ) > $(OWN_CHECKS_LOG) 2>&1 & \
+	own_checks=$$!; \
 	signoff run $(CONFIG) --out build/signoff/mdet_chip -j $(JOBS) || status=1; \
-	$(MAKE) scan-sim SCAN_DATABASE=build/flow/6_final.odb || status=1; \
-	$(MAKE) bist-sim BIST_DATABASE=build/flow/6_final.odb || status=1; \
-	$(MAKE) reset-check RESET_NETLIST=build/scan/netlists/6_final.v || status=1; \
-	$(MAKE) idle-power || status=1; \
 	$(MAKE) check-layout CHECK_LAYOUT_SPEF=build/signoff/mdet_chip/parasitics/slow_1p08V_125C.spef || status=1; \
-	$(MAKE) check-floorplan CHECK_DATABASE=$(FLOW_BUILD)/6_final.odb || status=1; \
+	wait $$own_checks || status=1; \
+	cat $(OWN_CHECKS_LOG); \
 	exit $$status

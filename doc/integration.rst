@@ -211,8 +211,8 @@ Input link
 
 ``rx_clk`` must run whenever a reset is
 released and whenever a symbol or its output is in flight, because the link
-side of each FIFO and the reset handshakes run on it. Stopping it at other
-times has not been tested.
+side of each FIFO and the reset handshakes run on it. At other times rx_clk
+may stop, and the chip resumes when it restarts.
 
 The baseband has these obligations:
 
@@ -369,8 +369,9 @@ interface's Resets section lists what each reset clears and what it keeps.
    * - ``CONTROL.datapath_reset``
      - writing 1 to CONTROL[1]
      - The core_clk pipeline (``frame_ctrl``, detector, noise tracker, copy
-       combiner, tone map estimator, tx packer) and both sides of both
-       FIFOs, but not the registers or the link domain
+       combiner, tone map estimator, tx packer), both sides of both FIFOs
+       and the output registers, but not the registers or the input capture
+       and framing
      - the last sclk rising edge of the SPI write that clears it
    * - TAP reset
      - TMS high on five rising edges of ``jtag_tck``
@@ -395,7 +396,7 @@ interface's Resets section lists what each reset clears and what it keeps.
    * - ``tx_data``, ``tx_frame``, ``tx_valid``
      - 0
      - 0
-     - 0 from the next falling edge of link_clk
+     - 0
      - normal
    * - ``spi_miso``
      - 0
@@ -413,10 +414,11 @@ interface's Resets section lists what each reset clears and what it keeps.
      - normal
      - 0
 
-Normal means that the output works as it does outside the reset. rst_n and
-link_reset clear the output registers asynchronously. datapath_reset empties
-the tx FIFO, so the registers load zeros at the next falling edge of
-link_clk. While rst_n is low the chip ignores the input link
+Normal means that the output works as it does outside the reset. rst_n,
+link_reset and datapath_reset clear the output registers asynchronously,
+together with the tx FIFO's read side, so the outputs go to 0 within a few
+nanoseconds of the core_clk edge that sets the CONTROL bit, and a word read
+from the FIFO as it enters reset never reaches the pins. While rst_n is low the chip ignores the input link
 and SPI. While link_reset or datapath_reset is held, the input link drops
 every valid word and counts it in DROP_COUNT, and the SPI slave keeps working
 so that the host can clear the bit. datapath_reset also refuses store
@@ -424,13 +426,16 @@ commands, which sets STATUS.refused and can raise ``irq`` if it is enabled.
 
 After rst_n, link_reset or datapath_reset ends, the input link drops words
 until the first valid word with ``rx_frame`` set, so that no carrier is split
-across the reset. A port accepts a transfer that starts 320 ns (32 link
-cycles) or more after the reset ends, and an rx word that arrives earlier may
-be dropped. The SPI slave is ready sooner and accepts a transaction whose
-``spi_cs_n`` falls two core cycles or more after rst_n rises. Each domain leaves reset through its own synchronizer, so
+across the reset. The input link accepts a transfer that starts 320 ns (32
+link cycles) or more after the reset ends, and an rx word that arrives
+earlier may be dropped. The SPI slave is ready sooner and accepts a
+transaction whose ``spi_cs_n`` falls two core cycles or more after rst_n
+rises. Each domain leaves reset through its own synchronizer, so
 ``core_clk`` and ``rx_clk`` must run across every release. The TAP's
-synchronizer runs on ``jtag_tck``, so a board that ties ``jtag_tck`` low
-keeps the TAP in Test-Logic-Reset.
+synchronizer runs on ``jtag_tck``, so the TAP stays in Test-Logic-Reset
+through the first two rising edges of ``jtag_tck`` after rst_n rises, and a
+TAP access starts after them. A board that ties ``jtag_tck`` low keeps the
+TAP in Test-Logic-Reset.
 
 
 Test access

@@ -193,8 +193,8 @@ reset and writing 0 releases it.
      - rx words dropped and counted, ``tx_valid`` 0
    * - ``CONTROL.datapath_reset``
      - ``frame_ctrl``, detector, ``noise_track``, ``copy_comb``,
-       ``tonemap_est``, ``tx_link`` packer, both sides of both FIFOs, the
-       history of issued carriers
+       ``tonemap_est``, ``tx_link`` packer, both sides of both FIFOs, tx
+       output registers, the history of issued carriers
      - Registers, store contents, link domain
      - rx words dropped and counted, ``tx_valid`` 0, store commands refused
    * - TAP reset (TMS high on five tck edges)
@@ -210,10 +210,11 @@ clock stops and the core is frozen until rst_n.
 After any of rst_n, link_reset and datapath_reset ends, the input link drops
 every word until the first valid word with ``rx_frame`` set, which starts a
 new symbol. A reset ends when rst_n rises at the pin, or for a register bit
-at the last sclk rising edge of the SPI write that clears it. Each port
+at the last sclk rising edge of the SPI write that clears it. The input link
 accepts a transfer that starts 320 ns (32 link cycles) or more after the
-reset ends. An rx word that arrives earlier may be dropped, and a TAP access
-may find the TAP still in Test-Logic-Reset.
+reset ends, and an rx word that arrives earlier may be dropped. The TAP stays
+in Test-Logic-Reset through the first two rising edges of ``jtag_tck`` after
+rst_n rises, and a TAP access starts after them.
 
 The SPI slave is ready much sooner. Its pin synchronizers have no reset and
 sample the pins during rst_n as well. A transaction whose ``spi_cs_n`` is
@@ -295,9 +296,12 @@ abandoned preamble has written the records of its complete carriers. An
 abandoned data symbol is not counted as completed.
 
 The rx FIFO fills only when ``frame_ctrl`` holds a symbol back, which it does
-during a host store access (at most 8 core cycles) and during a noise fill
-(512 core cycles). A fill therefore overflows the FIFO if the baseband sends
-during it.
+during a channel or noise store access (at most 8 core cycles) and during a
+noise fill (512 core cycles). A fill therefore overflows the FIFO if the
+baseband sends during it. Otherwise the chip takes words at the full link
+rate with any mix of symbol lengths, because ``frame_ctrl`` reads up to one
+word per core cycle and only a carrier's last word waits, for at most one
+cycle, while the carrier before it waits for its slot.
 
 
 Output link
@@ -327,7 +331,9 @@ The output cannot be stalled. The tx FIFO holds 32 words, and a word that
 finds it full is dropped and sets ``overflow``. At the input link's rate this
 does not happen. Output words dropped at a full tx FIFO or while the tx FIFO
 is in reset also count in ``DROP_COUNT``, and when the first word of a carrier
-is dropped its second word is dropped and counted too.
+is dropped its second word is dropped and counted too. Words that a reset
+flushes from the tx FIFO, and carriers that datapath_reset abandons, are not
+counted.
 
 
 SPI
@@ -491,7 +497,8 @@ ignore writes, and writes to read-only registers are ignored.
      - STORE_CMD
      - WO
      -
-     - Write 1 to [0] for a read, [1] for a write, [2] for a noise fill
+     - Write 1 to [0] for a read, [1] for a write, [2] for a noise fill.
+       Bits [31:3] are ignored. Reads 0
    * - 0x15 to 0x17
      - STORE_RDATA0 to 2
      - RO
@@ -573,7 +580,8 @@ Store access
 The host reaches the stores through STORE_ADDR, STORE_WDATA, STORE_CMD and
 STORE_RDATA. STORE_ADDR and STORE_WDATA are sampled when STORE_CMD is
 written, and host writes to them are ignored while an access is pending, as
-are writes to NOISE_FILL while a fill is pending. Writing 0 to STORE_CMD does
+are writes to NOISE_FILL while a fill is pending. A pending fill does not
+block writes to STORE_ADDR and STORE_WDATA. Writing 0 to STORE_CMD does
 nothing.
 
 An accepted read or write completes within 8 core cycles and sets
@@ -609,8 +617,9 @@ The tone map accepts a read or write at any time, on slot phase 0. The other
 stores accept an access only while the datapath is idle, which means no
 symbol in progress and an empty pipeline (``busy`` at 0 when the command
 arrives). Otherwise the command is refused, which sets ``refused`` and not
-``access_done``. While an accepted access is pending, ``frame_ctrl`` holds
-the next symbol back, and its words wait in the rx FIFO.
+``access_done``. While an accepted channel or noise store access is pending,
+``frame_ctrl`` holds the next symbol back, and its words wait in the rx FIFO.
+Tone map accesses hold nothing back.
 
 A noise fill (STORE_CMD[2]) writes NOISE_FILL into both rows of all 2,048
 carriers in 512 core cycles and sets ``fill_done``. It is accepted only while
@@ -641,12 +650,14 @@ Where requests meet
    * - Noise store
      - Update of carrier c against a read of c by one of the next 12 data
        carriers
-     - The later carrier uses the estimates that the newest earlier carrier
-       with index c used, not its own store read, and its own update is
-       skipped. N ends as the earlier update left it, and the later
-       carrier's LLRs and tone map entry do not depend on link timing. A
-       noise fill or a host write to the noise store clears the history, so
-       the next carrier with index c reads the store
+     - The later carrier detects with the estimates that the newest earlier
+       carrier with index c detected with, not its own store read. Its
+       update starts from the estimates that this earlier carrier left
+       (the updated value of a row it updated, its starting value of a row
+       it did not), so every update counts. N, the later carrier's LLRs and
+       its tone map entry do not depend on link timing. A noise fill or a
+       host write to the noise store clears the history, so the next
+       carrier with index c reads the store
    * - Noise store
      - New record for carrier c
      - The estimates of c are kept
@@ -690,8 +701,12 @@ Where requests meet
 TAP
 ---
 
-The TAP follows IEEE 1149.1 without TRST, and rst_n resets it. TDI and TMS
-are sampled on the rising edge of tck, and TDO changes on the falling edge.
+The TAP's state machine, the capture of its instruction register and BYPASS
+follow IEEE 1149.1. There is no TRST, and rst_n resets the TAP. The chip has
+no boundary-scan register, so EXTEST, SAMPLE and PRELOAD are absent and every
+code not listed below selects BYPASS. TDO is driven 0 outside Shift-IR and
+Shift-DR, since the chip has no tri-state pads. TDI and TMS are sampled on
+the rising edge of tck, and TDO changes on the falling edge.
 The instruction register is 4 bits and captures 0001. The instruction,
 ``test_mode`` and ``bist_mode`` change on the falling edge of tck in
 Update-IR.

@@ -35,14 +35,20 @@ output.
 A data carrier goes through the chip as follows. ``rx_link`` captures the
 words at the west pads on link_clk and writes them into the rx FIFO.
 ``frame_ctrl`` reads the FIFO on core_clk, follows symbols and carriers, and
-issues one carrier per slot on slot phase 0. The issue reads the carrier's
+issues one carrier per slot on slot phase 0. It reads up to one word per core
+cycle (115 M words/s against the link's 100 M) and assembles the next carrier
+while the one before waits for its slot, so the FIFO does not fill with any
+mix of symbol lengths. A data symbol is reported done 45 core cycles after
+its last carrier's issue, once that carrier's noise and tone map writes have
+landed. The issue reads the carrier's
 record from the channel store and its two noise estimates from the noise
 store. ``rotate``, ``cand_select``, the K copies of ``cand_lane`` and
 ``llr_maxlog`` turn the two received samples into LLRs. ``copy_comb`` adds
 copies in the robust modes and passes the other carriers through with the
 same latency. ``tx_link`` packs the LLRs into words and hands them through the
 tx FIFO to the east pads. Meanwhile ``noise_track`` updates the estimates with
-the best list entry's residuals, and ``tonemap_est`` writes the carrier's
+the residuals of the list entry nearest on unscaled energies, and
+``tonemap_est`` writes the carrier's
 loading estimate.
 
 .. list-table:: Units
@@ -86,9 +92,9 @@ loading estimate.
      - 5
    * - ``llr_maxlog``
      - core_clk
-     - Per-bit minima, substitutes and clipping, 4-bit LLRs, the best lane's
-       residual energies (it recomputes the row-2 residual from ``z2`` and
-       ``r22``)
+     - Per-bit minima, substitutes and clipping, 4-bit LLRs, the tracker
+       lane's residual energies (it recomputes every lane's row-2 residual
+       from ``z2`` and ``r22``)
      - 3
    * - ``copy_comb``
      - core_clk
@@ -96,8 +102,8 @@ loading estimate.
      - 2, also with copies off
    * - ``noise_track``
      - core_clk
-     - Two macros, scale per row, history of the last 12 data carriers,
-       update with the best residual
+     - Two macros, scale per row, history of the last 12 data carriers and
+       the estimates they left, update with the tracker lane's residual
      - scales 9 and 10 after issue
    * - ``tonemap_est``
      - core_clk
@@ -474,11 +480,18 @@ gives ``C = 2,025``. Both lanes see the same q, so the best lane is the first,
 The LLRs of a carrier are stream 0's bits (``load0`` of them) followed by
 stream 1's. Stream 0 is p when ``order`` is 0.
 
-The best lane has the smallest d (a tie goes to the lowest lane). Its
-unscaled residuals give the tracker
+The best lane has the smallest d (a tie goes to the lowest lane). The noise
+tracker takes its residuals from the tracker lane instead, which is chosen
+on unscaled energies. For every valid lane ``llr_maxlog`` rebuilds
+``e1 = z2 - r22 p`` from the lane's labels and forms
 ``E_row2 = min(65535, (e1_re^2 + e1_im^2) >> 2)`` and
-``E_row1 = min(65535, (e2_re^2 + e2_im^2) >> 2)``, from the sat10
-components.
+``E_row1 = min(65535, (e2_re^2 + e2_im^2) >> 2)`` from the sat10
+components. The tracker lane has the smallest ``E_row2 + E_row1`` (a 17-bit
+sum, the lowest lane on a tie), and its two energies go to the tracker. A
+choice by d would not do, because d is scaled by the same two estimates. The
+row with the larger estimate counts for less in d, so the chosen lane tends
+to carry a larger residual on that row, and the two estimates of a carrier
+drift apart.
 
 
 Noise tracker
@@ -520,8 +533,8 @@ The result is close to ``2^14 / sqrt(N_eff)``. For ``N_eff = 256``, x becomes
 against an ideal 1,024. The tracker computes both scales while rotation and
 selection run.
 
-After detection each row is updated with the best lane's residual and written
-back on slot phase 1 with a masked write:
+After detection each row is updated with the tracker lane's residual and
+written back on slot phase 1 with a masked write:
 
 ::
 
@@ -530,41 +543,53 @@ back on slot phase 1 with a masked write:
 With ``NOISE_SHIFT = 3`` and N = 1,000, a residual of 1,400 gives 1,050 and a
 residual of 600 gives 950.
 
-A row keeps its N (the mask leaves it) when the carrier is impulse-flagged,
-when the row's stream is unloaded, or when the same carrier index is among the
-previous 12 data carriers issued to the detector. That history is kept in
-``noise_track`` and counts every data carrier, flagged, unloaded and skipped
-ones included. datapath_reset and rst_n clear it, and so do a noise fill and a
-host write to the noise store, which only run with the pipeline empty.
-link_reset does not. The rule exists because a carrier's estimates are read in
-its issue cycle and its update is written in cycle 25. Carriers are issued at
-most one per slot, so the 13th later data carrier reads in cycle 26 at the
-earliest and always sees the update. A carrier seen again sooner may have read
-the old estimate, and its write-back would drop the earlier update (R10).
-Counting carriers rather than symbols covers short symbols and overlapping
-carrier ranges alike. As an example, 8-carrier symbols sent back to back on
-carriers 0 to 7 update only in the first symbol, while a full-band symbol does
-not meet the rule.
+A row keeps its N (the mask leaves it) when the carrier is impulse-flagged
+or when the row's stream is unloaded. Every other row of every data carrier
+is updated.
 
-Such a repeat does not use its store read, because that read may come before
-or after the earlier update lands, depending on gaps on the link or a held
-symbol. Each history entry also keeps the two estimates its carrier used, and
-a repeat takes those of the newest entry with its index (its namesake) in
-place of the store read. The correction, the saturation check, the scales and
-the tone map input all use that value. Because a namesake that is itself a
-repeat passed on what it used, the 8-carrier symbols of the example all use
-the estimates that the first symbol read. The history costs 12 x 32 flops
-beside the indices. A stall until the namesake's write has landed would also
-fix the read, but it was rejected because it breaks the 40-cycle latency for
-repeated short symbols (R22).
+A carrier's estimates are read in its issue cycle and its update is written
+in cycle 25. Carriers are issued at most one per slot, so the 13th later data
+carrier reads in cycle 26 at the earliest and always sees the update. A
+carrier seen again sooner may read the store before or after the earlier
+update lands, depending on gaps on the link or a held symbol, so it does not
+use its store read (R10). ``noise_track`` keeps a history of the previous 12
+data carriers issued to the detector for this. It counts every data carrier,
+flagged and unloaded ones included. datapath_reset and rst_n clear it, and
+so do a noise fill and a host write to the noise store, which only run with
+the pipeline empty. link_reset does not. Counting carriers rather than
+symbols covers short symbols and overlapping carrier ranges alike.
+
+A carrier whose index is in the history takes its estimates from the newest
+entry with that index (its namesake), in two ways:
+
+- It detects with the estimates that the namesake detected with, which each
+  history entry keeps. The correction, the saturation check and the scales
+  use them.
+- Its update starts from the estimates that the namesake left, which are the
+  namesake's ``N_new`` for a row it updated and its own starting value for a
+  row it did not. The update stage keeps these for the last 12 carriers in
+  issue order, and the namesake's distance (1 to 12) travels with the
+  carrier from the history to pick one in cycle 22. A namesake one slot back
+  takes its own step in that cycle, and its values are taken in cycle 23,
+  just before the repeat's step.
+
+Each update thus starts from the one before, and the store and the tone map
+follow every residual. For example, 8-carrier symbols sent back to back on
+carriers 0 to 7 update each estimate once per symbol. They all detect with
+the estimates that the first symbol read, though, until a carrier comes back
+more than 12 data carriers after its namesake. The history costs 12 x 32
+flops beside the indices and the estimates left 11 x 32 more, with the
+update output as the newest entry. A stall until the namesake's write has
+landed would also fix the read, but it was rejected because it breaks the
+40-cycle latency for repeated short symbols (R22).
 
 Bias and saturation
 ~~~~~~~~~~~~~~~~~~~
 
-The best residual is a slicer error, so it underestimates the noise as the SNR
-falls, and a point pushed across a decision threshold is counted with the
-wrong, smaller error. ``CORR[b]`` corrects this bias by a factor per loading
-in sixteenths (R12).
+The tracker's residual is a slicer error, so it underestimates the noise as
+the SNR falls, and a point pushed across a decision threshold is counted with
+the wrong, smaller error. ``CORR[b]`` corrects this bias by a factor per
+loading in sixteenths (R12).
 
 A factor cannot help once the error fills a whole level step. The error of an
 inner point then stays within half a step, and for a uniform error N reaches
@@ -616,6 +641,7 @@ The baseband loads at most 4 bits per carrier in copy mode, so a group needs
 four 8-bit sums and a 64-bit word holds two groups (S6). For copy index k the
 base is 0 when k = 0 and the stored sums otherwise. The combiner forms
 ``sum_j = sat8(base_j + LLR_j)`` and writes it back into its half of the word.
+An LLR position beyond the copy's own n adds 0.
 A sum of at most 15 LLRs of -7 to 7 stays within -105 to 105, so the
 saturation never acts. Only the last copy (k = C - 1) produces output, with
 ``clamp(rnd_COPY_SHIFT(sum_j), -7, 7)`` as its LLRs 0 to 3 and no rounding when
@@ -692,7 +718,9 @@ Host access
 The datapath answers every request with exactly one pulse, done or refused.
 ``frame_ctrl`` decides one cycle after the request. It accepts a tone map
 access at any time and the others only while the datapath is idle, and it
-holds the next symbol's header back while an accepted access or fill runs.
+holds the next symbol's header back while an accepted channel or noise store
+access or a fill runs. A tone map access holds nothing back, because the
+host port uses slot phase 0 and the estimator writes on phase 1.
 An accepted read or write answers within 6 core cycles of its request, and
 a fill after 512 cycles of writes.
 

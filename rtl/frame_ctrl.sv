@@ -1,8 +1,10 @@
 // Frame control: parses the rx FIFO's words into symbols and carriers, and issues one carrier
 // per slot of two core cycles on slot phase 0 (two words per data carrier, four per record).
-// It also keeps the activity windows behind the datapath clock gates, and accepts or refuses
-// host store accesses, holding off the next symbol while an accepted one runs. The parse state
-// has its own reset, which link_reset also asserts.
+// A completed carrier waits in the issue register while the next one is assembled, so the parse
+// never stops for slot phase. It also keeps the activity windows behind the datapath clock gates,
+// and accepts or refuses host store accesses, holding off the next symbol while an accepted
+// channel store, noise store or fill access runs. The parse state has its own reset, which
+// link_reset also asserts.
 module frame_ctrl #(
   // Clock edges after an issue that each gated branch needs
   parameter int CHAN_WINDOW = 3,
@@ -91,17 +93,18 @@ module frame_ctrl #(
 
   assign issue_valid = assembled && !slot_phase;
 
-  // Header pops wait for an assembled carrier to leave, and for an accepted host access
+  // A carrier's last word waits for the assembled one to leave, and a header for an accepted
+  // channel store, noise store or fill access
   logic access_busy;
-  logic accept_now;
-  logic pop_allowed;
-  logic header_allowed;
+  logic accept_hold;
   logic last_word;
+  logic word_allowed;
+  logic header_allowed;
 
-  assign pop_allowed = !assembled || issue_valid;
-  assign header_allowed = pop_allowed && !access_busy && !accept_now;
-  assign fifo_read = fifo_valid && (word_frame ? header_allowed : pop_allowed);
   assign last_word = word_count == (preamble ? 2'd3 : 2'd1);
+  assign word_allowed = state != SYMBOL || !last_word || !assembled || issue_valid;
+  assign header_allowed = !access_busy && !accept_hold;
+  assign fifo_read = fifo_valid && (word_frame ? header_allowed : word_allowed);
 
   // Header fields
   logic [1:0]  header_kind;
@@ -165,26 +168,50 @@ module frame_ctrl #(
     end
   end
 
-  // Words of the carrier being assembled; the issue reads them in the slot after completion
+  // Words of the carrier being assembled, then the whole carrier for its issue
+  logic [71:0] assembly;
+
   always_ff @(posedge clk) begin
     if (fifo_read && !word_frame && state == SYMBOL) begin
-      case (word_count)
-        2'd0: issue_record[23:0] <= word_data;
-        2'd1: issue_record[47:24] <= word_data;
-        2'd2: issue_record[71:48] <= word_data;
-        default: issue_record[95:72] <= word_data;
-      endcase
+      if (!last_word) begin
+        case (word_count)
+          2'd0: assembly[23:0] <= word_data;
+          2'd1: assembly[47:24] <= word_data;
+          default: assembly[71:48] <= word_data;
+        endcase
+      end else if (preamble) begin
+        issue_record <= {word_data, assembly};
+      end else begin
+        issue_record[47:0] <= {word_data, assembly[23:0]};
+      end
     end
   end
 
   // Frame errors, dropped words and completed data symbols
   logic symbol_last;
+  logic symbol_issued;
 
   always_ff @(posedge clk or negedge parse_rst_n) begin
     if (!parse_rst_n) begin
       symbol_last <= 1'b0;
     end else if (fifo_read && !word_frame && state == SYMBOL && last_word) begin
       symbol_last <= remaining == 11'd0;
+    end
+  end
+
+  // A data symbol is done once its last carrier's tone map write has landed, TONEMAP_WINDOW
+  // edges after the issue. The delay line moves once per slot and holds one bit per slot.
+  localparam int DONE_SLOTS = (TONEMAP_WINDOW + 1) / 2;
+
+  logic [DONE_SLOTS-1:0] done_delay;
+
+  assign symbol_issued = issue_valid && !issue_preamble && symbol_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_delay <= '0;
+    end else if (!slot_phase) begin
+      done_delay <= {done_delay[DONE_SLOTS-2:0], symbol_issued};
     end
   end
 
@@ -196,7 +223,7 @@ module frame_ctrl #(
     end else begin
       frame_error <= 1'b0;
       drop_count <= 3'd0;
-      symbol_done <= issue_valid && !issue_preamble && symbol_last;
+      symbol_done <= done_delay[DONE_SLOTS-1] && !slot_phase;
       if (fifo_read && word_frame) begin
         frame_error <= state == SYMBOL || header_kind[1];
         drop_count <= (state == SYMBOL ? {1'b0, word_count} : 3'd0) + {2'd0, header_kind[1]};
@@ -263,16 +290,19 @@ module frame_ctrl #(
   logic idle;
 
   assign pipeline_active = chan_active || noise_active || detector_active || copy_active
-                        || tonemap_active || packer_busy;
+                        || tonemap_active || packer_busy || done_delay != '0;
   assign idle = state != SYMBOL && !assembled && !pipeline_active;
   assign busy = !idle;
 
-  // Host access decision, one cycle after the request
+  // Host access decision, one cycle after the request. The tone map takes host accesses on
+  // slot phase 0 and estimator writes on phase 1, so its accesses hold no symbol back.
   logic store_requested;
   logic fill_requested;
+  logic accept_now;
 
-  assign accept_now = (store_requested && (store_select == STORE_TONEMAP || idle))
-                   || (fill_requested && idle);
+  assign accept_hold = (store_requested && store_select != STORE_TONEMAP && idle)
+                    || (fill_requested && idle);
+  assign accept_now = accept_hold || (store_requested && store_select == STORE_TONEMAP);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -290,7 +320,7 @@ module frame_ctrl #(
       fill_start <= fill_requested && accept_now;
       store_refused <= store_requested && !accept_now;
       fill_refused <= fill_requested && !accept_now;
-      if (accept_now) begin
+      if (accept_hold) begin
         access_busy <= 1'b1;
       end else if (store_done || fill_done) begin
         access_busy <= 1'b0;

@@ -1,4 +1,4 @@
-// IEEE 1149.1 TAP controller with IDCODE, BYPASS, SCAN, MBIST and STATUS.
+// TAP controller with the IEEE 1149.1 state machine, IDCODE, BYPASS, SCAN, MBIST and STATUS
 // The state machine, IR and DR shift registers run on the rising edge of tck. The
 // instruction, the test-mode flops, tdo and the scan controls change on the falling edge,
 // so the scan clock gate and the chain flops see settled enables half a period early.

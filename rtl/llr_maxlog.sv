@@ -7,7 +7,10 @@
 // (the other lanes), so every q bit has a counter-hypothesis.
 // The lanes hand over their I-axis bits in the first cycle of a slot and their Q-axis bits in the
 // second, and both halves share one datapath; the LLRs are then rounded, clamped to 4 bits and
-// placed in output order, and the best lane's unscaled residual energies go to the noise tracker.
+// placed in output order.
+// The noise tracker gets the residual energies of the lane with the smallest unscaled energy sum
+// rather than of the best lane, because d is scaled by the same noise estimates that the tracker
+// updates. Every lane rebuilds its p residual from z2, r22 and its labels for this.
 module llr_maxlog #(
   parameter int K = 4,
   parameter int TAG_WIDTH = 1
@@ -64,15 +67,22 @@ module llr_maxlog #(
     return (loading == 4'd1) ? 3'd0 : 3'(loading >> 1);
   endfunction
 
-  function automatic logic [18:0] square(input logic signed [9:0] value);
-    logic [9:0] magnitude;
-    logic [18:0] sum;
-    magnitude = value[9] ? 10'(-value) : 10'(value);
-    sum = '0;
-    for (int i = 0; i < 10; i++) begin
-      sum = sum + (19'(magnitude[i]) << (2 * i));
-      for (int j = i + 1; j < 10; j++) begin
-        sum = sum + (19'(magnitude[i] & magnitude[j]) << (i + j + 1));
+  // Energies take a residual as its sign and the one's complement f of its magnitude, which is
+  // the magnitude less the sign. The square (f + s)^2 = f^2 + s (2f + 1) then needs no negation
+  // ahead of the partial products.
+  function automatic logic [9:0] fold(input logic signed [9:0] value);
+    return {value[9], value[8:0] ^ {9{value[9]}}};
+  endfunction
+
+  function automatic logic [19:0] square(input logic [9:0] folded);
+    logic [8:0] flipped;
+    logic [19:0] sum;
+    flipped = folded[8:0];
+    sum = 20'(folded[9]) + (20'(folded[9] ? flipped : 9'd0) << 1);
+    for (int i = 0; i < 9; i++) begin
+      sum = sum + (20'(flipped[i]) << (2 * i));
+      for (int j = i + 1; j < 9; j++) begin
+        sum = sum + (20'(flipped[i] & flipped[j]) << (i + j + 1));
       end
     end
     return sum;
@@ -88,22 +98,35 @@ module llr_maxlog #(
     return value[9:0];
   endfunction
 
-  function automatic logic [15:0] energy(input logic signed [9:0] re, input logic signed [9:0] im);
+  function automatic logic [15:0] energy(input logic [9:0] re, input logic [9:0] im);
     logic [19:0] sum;
-    sum = (20'(square(re)) + 20'(square(im))) >> 2;
+    sum = (square(re) + square(im)) >> 2;
     return (sum > 20'd65535) ? 16'hFFFF : sum[15:0];
   endfunction
 
-  // Level of a Gray label on an axis of m bits
-  function automatic logic signed [4:0] gray_level(input logic [3:0] label, input logic [2:0] m);
+  // A level plus 16, from a Gray label on an axis of m bits. Complementing the index negates the
+  // level, and 16 marks an unused axis.
+  function automatic logic [4:0] level_code(input logic [3:0] label, input logic [2:0] m,
+                                            input logic negate);
     logic [3:0] k;
-    logic signed [5:0] odd;
     k[3] = label[3];
     k[2] = k[3] ^ label[2];
     k[1] = k[2] ^ label[1];
     k[0] = k[1] ^ label[0];
-    odd = 6'(signed'({1'b0, k, 1'b1})) - 6'(signed'(7'd1 << m));
-    return (m == 3'd0) ? 5'sd0 : 5'(odd <<< (3'd4 - m));
+    k = k ^ (negate ? 4'((5'd1 << m) - 5'd1) : 4'd0);
+    return 5'({k, 1'b1} << (3'd4 - m));
+  endfunction
+
+  // base + factor (code - 16) as a single sum of shifted copies of factor
+  function automatic logic signed [16:0] add_product(input logic signed [14:0] base,
+                                                     input logic signed [9:0] factor,
+                                                     input logic [4:0] code);
+    logic [16:0] sum;
+    sum = 17'(base) - (17'(factor) << 4);
+    for (int i = 0; i < 5; i++) begin
+      sum = sum + ((17'(factor) << i) & {17{code[i]}});
+    end
+    return sum;
   endfunction
 
   function automatic logic [16:0] minimum(input logic [16:0] a, input logic [16:0] b);
@@ -136,8 +159,6 @@ module llr_maxlog #(
   logic [3:0] load1_held;
   logic order_held;
   logic [4:0] shift_held;
-  logic signed [12:0] z2_re_held;
-  logic signed [12:0] z2_im_held;
   logic signed [9:0] r22_re_held;
   logic signed [9:0] r22_im_held;
 
@@ -147,8 +168,6 @@ module llr_maxlog #(
       load1_held <= effective(load1);
       order_held <= order;
       shift_held <= 5'(llr_shift) + (impulse ? 5'(impulse_shift) : 5'd0);
-      z2_re_held <= z2_re;
-      z2_im_held <= z2_im;
       r22_re_held <= r22_re;
       r22_im_held <= r22_im;
     end
@@ -169,7 +188,6 @@ module llr_maxlog #(
   logic [K-1:0] best;
   logic [15:0] best_d;
   logic [3:0] best_p_bit;
-  logic [19:0] best_e2;
 
   always_comb begin
     // A lane precedes another when its d is smaller, or equal with a lower index
@@ -193,12 +211,10 @@ module llr_maxlog #(
 
     best_d = '0;
     best_p_bit = '0;
-    best_e2 = '0;
     for (int l = 0; l < K; l++) begin
       if (best[l]) begin
         best_d = best_d | lane_d[l];
         best_p_bit = best_p_bit | p_label[l];
-        best_e2 = best_e2 | {lane_e2_im[l], lane_e2_re[l]};
       end
     end
   end
@@ -292,29 +308,6 @@ module llr_maxlog #(
     end
   end
 
-  // Best lane's labels and e2 for the energies; the lane is chosen in the first cycle
-  logic [K-1:0] best_held;
-  logic [3:0] best_p_label_i;
-  logic [3:0] best_p_label_q;
-  logic [19:0] best_e2_s2;
-
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      best_held <= best;
-      best_p_label_i <= best_p_bit;
-      best_e2_s2 <= best_e2;
-    end
-  end
-
-  always_comb begin
-    best_p_label_q = '0;
-    for (int l = 0; l < K; l++) begin
-      if (best_held[l]) begin
-        best_p_label_q = best_p_label_q | p_label[l];
-      end
-    end
-  end
-
   // Stage 2: D0 - D1, rounding and clamping of the eight bits of one axis
   logic signed [16:0] raw [8];
   logic signed [17:0] shifted [8];
@@ -392,35 +385,109 @@ module llr_maxlog #(
     end
   end
 
-  // e1 of the best lane, once both of its labels are known
-  // The products are registered and summed in the output cycle, so that the label mux, the
-  // level decode and the multiplies do not share one cycle with the add and the saturation.
-  logic signed [4:0] level_i;
-  logic signed [4:0] level_q;
-  logic [3:0] loading_p;
-  logic signed [16:0] part_re_s3;
-  logic signed [16:0] part_im_s3;
-  logic signed [16:0] cross_re_s3;
-  logic signed [16:0] cross_im_s3;
+  // Tracker lane. Every lane rebuilds its p residual z2 - r22 p on one pair of multipliers, with
+  // the I-axis level in the first cycle and the Q-axis level in the second. One energy unit per
+  // lane takes the q residual in the second cycle and the p residual in the third, where the
+  // energy sums are compared.
+  logic [2:0] axis_m;
+  logic [2:0] axis_q_held;
+  logic signed [9:0] factor_re;
+  logic signed [9:0] factor_im;
+  logic [K-1:0] tracker_valid;
+  logic [K-1:0][15:0] tracker_row2;
+  logic [K-1:0][15:0] tracker_row1;
 
-  always_comb begin
-    loading_p = order_held ? load1_held : load0_held;
-    level_i = gray_level(best_p_label_i, axis_bits_i(loading_p));
-    level_q = gray_level(best_p_label_q, axis_bits_q(loading_p));
-  end
+  assign axis_m = in_valid ? axis_bits_i(effective(order ? load1 : load0)) : axis_q_held;
+  assign factor_re = in_valid ? r22_re : r22_im_held;
+  assign factor_im = in_valid ? r22_im : r22_re_held;
 
   always_ff @(posedge clk) begin
-    part_re_s3 <= 17'(17'(z2_re_held) - r22_re_held * level_i);
-    part_im_s3 <= 17'(17'(z2_im_held) - r22_im_held * level_i);
-    cross_re_s3 <= 17'(r22_im_held * level_q);
-    cross_im_s3 <= 17'(r22_re_held * level_q);
+    tracker_valid <= lane_valid;
+    if (in_valid) begin
+      axis_q_held <= axis_bits_q(effective(order ? load1 : load0));
+    end
   end
 
-  logic signed [16:0] e1_re;
-  logic signed [16:0] e1_im;
+  for (genvar l = 0; l < K; l++) begin : g_tracker
+    logic [4:0] code_re;
+    logic [4:0] code_im;
+    logic signed [14:0] part_re;
+    logic signed [14:0] part_im;
+    logic signed [16:0] sum_re;
+    logic signed [16:0] sum_im;
+    logic [9:0] residual_re;
+    logic [9:0] residual_im;
+    logic [9:0] row1_re;
+    logic [9:0] row1_im;
+    logic [15:0] lane_energy;
+    logic [15:0] energy_row1;
 
-  assign e1_re = part_re_s3 + cross_re_s3;
-  assign e1_im = part_im_s3 - cross_im_s3;
+    // re takes -r22_re L_i and then +r22_im L_q, im takes -r22_im L_i and then -r22_re L_q
+    assign code_re = level_code(lane_p_gray[l], axis_m, in_valid);
+    assign code_im = level_code(lane_p_gray[l], axis_m, 1'b1);
+    assign sum_re = add_product(in_valid ? 15'(z2_re) : part_re, factor_re, code_re);
+    assign sum_im = add_product(in_valid ? 15'(z2_im) : part_im, factor_im, code_im);
+
+    always_ff @(posedge clk) begin
+      part_re <= 15'(sum_re);
+      part_im <= 15'(sum_im);
+      residual_re <= fold(sat10(sum_re));
+      residual_im <= fold(sat10(sum_im));
+      row1_re <= fold(lane_e2_re[l]);
+      row1_im <= fold(lane_e2_im[l]);
+      energy_row1 <= lane_energy;
+    end
+
+    assign lane_energy = energy(stage_valid[0] ? row1_re : residual_re,
+                                stage_valid[0] ? row1_im : residual_im);
+    assign tracker_row2[l] = lane_energy;
+    assign tracker_row1[l] = energy_row1;
+  end
+
+  // Lane a outranks lane b > a when row2[a] + row1[a] <= row2[b] + row1[b], which is the sign of
+  // row2[a] + row1[a] + ~row2[b] + ~row1[b] + 1, a single sum
+  function automatic logic at_most(input logic [15:0] row2_a, input logic [15:0] row1_a,
+                                   input logic [15:0] row2_b, input logic [15:0] row1_b);
+    logic [18:0] margin;
+    margin = {3'd0, row2_a} + {3'd0, row1_a} + ~{3'd0, row2_b} + ~{3'd0, row1_b} + 19'd1;
+    return 1'(margin >> 18);
+  endfunction
+
+  logic [K-1:0] outranks [K];
+  logic [K-1:0] tracker;
+  logic [15:0] tracker_e_row2;
+  logic [15:0] tracker_e_row1;
+
+  always_comb begin
+    for (int a = 0; a < K; a++) begin
+      for (int b = 0; b < K; b++) begin
+        outranks[a][b] = 1'b0;
+      end
+    end
+    for (int a = 0; a < K; a++) begin
+      for (int b = a + 1; b < K; b++) begin
+        outranks[a][b] = at_most(tracker_row2[a], tracker_row1[a], tracker_row2[b],
+                                 tracker_row1[b]);
+        outranks[b][a] = !outranks[a][b];
+      end
+    end
+    for (int l = 0; l < K; l++) begin
+      tracker[l] = tracker_valid[l];
+      for (int a = 0; a < K; a++) begin
+        if (a != l) begin
+          tracker[l] = tracker[l] && !(tracker_valid[a] && outranks[a][l]);
+        end
+      end
+    end
+    tracker_e_row2 = '0;
+    tracker_e_row1 = '0;
+    for (int l = 0; l < K; l++) begin
+      if (tracker[l]) begin
+        tracker_e_row2 = tracker_e_row2 | tracker_row2[l];
+        tracker_e_row1 = tracker_e_row1 | tracker_row1[l];
+      end
+    end
+  end
 
   // Stage 3: both halves meet and take their output places
   logic [3:0] canonical [16];
@@ -439,8 +506,8 @@ module llr_maxlog #(
   always_ff @(posedge clk) begin
     llr <= packed_llr;
     llr_count <= 5'(load0_held) + 5'(load1_held);
-    e_row2 <= energy(sat10(e1_re), sat10(e1_im));
-    e_row1 <= energy(best_e2_s2[9:0], best_e2_s2[19:10]);
+    e_row2 <= tracker_e_row2;
+    e_row1 <= tracker_e_row1;
   end
 
   // One carrier per slot

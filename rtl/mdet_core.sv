@@ -975,7 +975,6 @@ module mdet_core #(
     .dropped(tx_dropped),
     .busy(packer_busy),
     .link_clk(link_root),
-    .link_rst_n(link_rst_n),
     .fifo_link_rst_n(fifo_link_rst_n),
     .test_mode(test_mode),
     .tx_clk(tx_clk),

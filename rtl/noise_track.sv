@@ -1,15 +1,19 @@
 // Per-carrier noise tracker with its two store macros.
 // A data carrier's two estimates are read on its issue slot and turned into the row scales
 // (correction, saturation check, then a seed table and one Newton step of 1/sqrt) while rotation
-// runs. Both rows share one pipeline on alternate cycles, row 2 first. When the best residual
-// comes back from the detector, the estimates move toward it and are written on slot phase 1,
-// except for impulse-flagged carriers, unloaded rows, and carriers whose index was among the
-// previous 12 data carriers. Such a repeat takes the estimates that the newest of those read
-// from the history instead of the store, whose update may still be in flight. What the update
-// needs is carried there at slot rate, on a clock that ticks once per slot.
+// runs. Both rows share one pipeline on alternate cycles, row 2 first. When the residual comes
+// back from the detector, the loaded rows of every carrier that is not impulse-flagged move
+// toward it and are written on slot phase 1.
+// A carrier whose index was among the previous 12 data carriers may still have an update of its
+// namesake in flight. It detects with the estimates that the newest namesake detected with, from
+// the read history, and updates from the estimates that namesake left, which the update stage
+// keeps for the last 12 carriers. What the update needs is carried there at slot rate, on a
+// clock that ticks once per slot.
 module noise_track #(
   // Cycles from issue to residual_valid. The write lands RESIDUAL_LATENCY + 2 edges after the
   // issue, and must come before the read of the 13th later carrier at edge 27, so at most 24.
+  // A namesake one slot back leaves its estimates in cycle RESIDUAL_LATENCY - 1 of the next
+  // carrier, in time for that carrier's step at any latency.
   parameter int RESIDUAL_LATENCY = 24
 ) (
   input  logic        clk,
@@ -230,22 +234,27 @@ module noise_track #(
   assign read_word = carrier_c2[10] ? store_read_data_1 : store_read_data_0;
   assign read_half = carrier_c2[0] ? read_word[63:32] : read_word[31:0];
 
-  // History of the last 12 data carriers and the estimates they used, newest in entry 0
+  // History of the last 12 data carriers and the estimates they detected with, newest in entry 0.
+  // The distance of the newest namesake (1 to 12, or 0 for none) goes with the carrier to the
+  // update.
   logic [11:0]       history_valid;
   logic [11:0][10:0] history_carrier;
   logic [11:0][31:0] history_estimate;
   logic              recent_c2;
   logic [31:0]       recent_estimate_c2;
-  logic              recent_c3;
+  logic [3:0]        distance_c2;
+  logic [3:0]        distance_c3;
   logic              history_clear;
 
   always_comb begin
     recent_c2 = 1'b0;
     recent_estimate_c2 = '0;
+    distance_c2 = 4'd0;
     for (int entry = 11; entry >= 0; entry--) begin
       if (history_valid[entry] && history_carrier[entry] == carrier_c2) begin
         recent_c2 = 1'b1;
         recent_estimate_c2 = history_estimate[entry];
+        distance_c2 = 4'(entry + 1);
       end
     end
   end
@@ -276,7 +285,7 @@ module noise_track #(
       history_carrier <= {history_carrier[10:0], carrier_c2};
       history_estimate <= {history_estimate[10:0], estimate_c2};
     end
-    recent_c3 <= recent_c2;
+    distance_c3 <= distance_c2;
   end
 
   // Rows of the carrier: row 2 carries stream p (the order field), row 1 stream q
@@ -285,6 +294,7 @@ module noise_track #(
   logic        update_row2_c4;
   logic        update_row1_c4;
   logic        order_c4;
+  logic [3:0]  distance_c4;
   logic [3:0]  load_row2_c4;
   logic [3:0]  load_row1_c4;
   logic [15:0] noise_row2_c4;
@@ -295,9 +305,10 @@ module noise_track #(
   assign load_row1_c3 = record_order ? record_load0 : record_load1;
 
   always_ff @(posedge clk) begin
-    update_row2_c4 <= !impulse_c3 && !recent_c3 && load_row2_c3 != 4'd0;
-    update_row1_c4 <= !impulse_c3 && !recent_c3 && load_row1_c3 != 4'd0;
+    update_row2_c4 <= !impulse_c3 && load_row2_c3 != 4'd0;
+    update_row1_c4 <= !impulse_c3 && load_row1_c3 != 4'd0;
     order_c4 <= record_order;
+    distance_c4 <= distance_c3;
     load_row2_c4 <= load_row2_c3;
     load_row1_c4 <= load_row1_c3;
     noise_row2_c4 <= noise_row2_c3;
@@ -601,14 +612,17 @@ module noise_track #(
     .gated_clock(slot_clk)
   );
 
-  // Line A from cycle 4 and line B from cycle 8; both end in cycles 23 and 24
-  localparam int A_WIDTH = 11 + 1 + 1 + 1 + 4 + 4 + 16 + 16;
+  // Line A from cycle 4 and line B from cycle 8 both end in cycles 23 and 24. Line N, with the
+  // estimates read and the namesake's distance, ends a slot earlier for the base choice.
+  localparam int A_WIDTH = 11 + 1 + 1 + 1 + 4 + 4;
   localparam int A_DEPTH = (RESIDUAL_LATENCY - 4) / 2;
+  localparam int N_WIDTH = 4 + 16 + 16;
   localparam int B_WIDTH = 20 + 20 + 17 + 17;
   localparam int B_DEPTH = (RESIDUAL_LATENCY - 8) / 2;
 
   logic [A_DEPTH-1:0]              line_a_valid;
   logic [A_DEPTH-1:0][A_WIDTH-1:0] line_a;
+  logic [A_DEPTH-2:0][N_WIDTH-1:0] line_n;
   logic [B_DEPTH-1:0][B_WIDTH-1:0] line_b;
 
   always_ff @(posedge slot_clk or negedge rst_n) begin
@@ -621,7 +635,8 @@ module noise_track #(
 
   always_ff @(posedge slot_clk) begin
     line_a <= {line_a[A_DEPTH-2:0], carrier_c4, update_row2_c4, update_row1_c4, order_c4,
-               load_row2_c4, load_row1_c4, noise_row2_c4, noise_row1_c4};
+               load_row2_c4, load_row1_c4};
+    line_n <= {line_n[A_DEPTH-3:0], distance_c4, noise_row1_c4, noise_row2_c4};
     line_b <= {line_b[B_DEPTH-2:0], gain_row2_held, gain_row1_held, threshold_row2_held,
                threshold_row1_held};
   end
@@ -638,7 +653,7 @@ module noise_track #(
   logic [15:0] noise_row1_ahead;
 
   assign {carrier_ahead, update_row2_ahead, update_row1_ahead, order_ahead, load_row2_ahead,
-          load_row1_ahead, noise_row2_ahead, noise_row1_ahead} = line_a[A_DEPTH-1];
+          load_row1_ahead} = line_a[A_DEPTH-1];
 
   logic        step_valid;
   logic [10:0] step_carrier;
@@ -652,6 +667,32 @@ module noise_track #(
   logic [15:0] step_noise_row1;
   logic [22:0] step_product_row2;
   logic [22:0] step_product_row1;
+
+  // Base of the update: the estimates that the newest namesake left, else those read. The update
+  // stage keeps the estimates left by the last 12 carriers, {update_noise, left_estimate}, newest
+  // first. The base is picked in cycle 22, when the carrier one place back may still be in its
+  // step and the entries then sit one place nearer. A namesake in that step is taken from
+  // update_noise in cycle 23 instead.
+  logic [10:0][31:0] left_estimate;
+  logic [15:0][31:0] base_choice;
+  logic [3:0]        distance_early;
+  logic [3:0]        choice_early;
+  logic [31:0]       base_held;
+  logic              base_pending;
+
+  assign distance_early = line_n[A_DEPTH-2][35:32];
+  assign choice_early = (step_valid && distance_early != 4'd0) ? distance_early - 4'd1
+                                                                : distance_early;
+  assign base_choice = {96'd0, left_estimate, update_noise_row1, update_noise_row2,
+                        line_n[A_DEPTH-2][31:0]};
+
+  always_ff @(posedge clk) begin
+    base_held <= base_choice[choice_early];
+    base_pending <= step_valid && distance_early == 4'd1;
+  end
+
+  assign {noise_row1_ahead, noise_row2_ahead} =
+      base_pending ? {update_noise_row1, update_noise_row2} : base_held;
 
   // The line ends hold for two cycles; the step takes them once, in the phase 1 cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -732,6 +773,20 @@ module noise_track #(
       update_row2 <= step_row2;
       update_row1 <= step_row1;
     end
+  end
+
+  // Estimates left by the carriers before, shifted once per step on a clock of their own
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clock(clk),
+    .enable(step_valid),
+    .test_enable(test_mode),
+    .gated_clock(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    left_estimate <= {left_estimate[9:0], update_noise_row1, update_noise_row2};
   end
 
   // Host access and fill sequencing

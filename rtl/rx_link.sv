@@ -2,7 +2,9 @@
 // We capture the pads in flops and write a word to the rx FIFO only while the link is in frame.
 // After any reset, and after an rx FIFO overflow, words are dropped until the next rx_frame, so a
 // carrier is never split. Dropped words are counted in a Gray counter that core_clk samples
-// through a synchronizer and turns into a per-cycle increment.
+// through a synchronizer and turns into a per-cycle increment. The drop and overflow events
+// are registered once before the counters use them, because the FIFO's write side and in_frame
+// clear on resets that assert at any time against link_clk.
 module rx_link (
   input  logic        link_clk,
   input  logic        link_rst_n,
@@ -65,6 +67,10 @@ module rx_link (
   end
 
   // Drop and overflow counts, link side
+  // An overflow seen in the cycle that the write side enters reset may be a glitch of its
+  // clearing pointers, so it counts only if the write side is still active one cycle later.
+  logic       drop_event;
+  logic       overflow_event;
   logic [2:0] drop_binary;
   logic [2:0] drop_binary_next;
   logic [2:0] drop_gray;
@@ -74,15 +80,19 @@ module rx_link (
 
   always_ff @(posedge link_clk or negedge link_count_rst_n) begin
     if (!link_count_rst_n) begin
+      drop_event <= 1'b0;
+      overflow_event <= 1'b0;
       drop_binary <= '0;
       drop_gray <= '0;
       overflow_toggle <= 1'b0;
     end else begin
-      if (word_dropped) begin
+      drop_event <= word_dropped;
+      overflow_event <= word_overflow;
+      if (drop_event) begin
         drop_binary <= drop_binary_next;
         drop_gray <= drop_binary_next ^ (drop_binary_next >> 1);
       end
-      if (word_overflow) begin
+      if (overflow_event && fifo_write_active) begin
         overflow_toggle <= ~overflow_toggle;
       end
     end

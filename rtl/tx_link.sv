@@ -14,7 +14,6 @@ module tx_link (
   output logic        dropped,
   output logic        busy,
   input  logic        link_clk,
-  input  logic        link_rst_n,
   input  logic        fifo_link_rst_n,
   input  logic        test_mode,
   output logic        tx_clk,
@@ -129,8 +128,10 @@ module tx_link (
   // so that the words lag the forwarded tx_clk at the pins by about half a cycle: the forwarded
   // clock's own path is longer than the data's, and a rising-edge launch left the data ahead
   // of the clock. They stay off the scan chain, which shifts on rising edges only.
-  always_ff @(negedge link_clk or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  // They share the FIFO read side's reset, so that a reset which clears the read pointers
+  // clears them in the same instant, and no half-changed read word is captured.
+  always_ff @(negedge link_clk or negedge fifo_link_rst_n) begin
+    if (!fifo_link_rst_n) begin
       tx_valid <= 1'b0;
       tx_frame <= 1'b0;
       tx_data <= '0;

@@ -159,7 +159,7 @@ load_ff = 5000
 # Output pads
 # The 16 mA pads' Liberty caps their pad pins at about 2 pF and 1.2 ns, under
 # every board load of the specification (5 and 8 pF), though their tables
-# reach 30 pF. The pad pins are held to the tables' range instead.
+# reach 15 pF. The pad pins are held to the tables' range instead.
 [[timing.macro_pin]]
 name = [
   "u_pad_tx_clk/drive.u_cell/pad",

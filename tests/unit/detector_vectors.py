@@ -218,11 +218,13 @@ def synthetic_llr_vector(lanes, rng):
                           load0=4, load1=2, reserved=0)
     z2 = (300, -200)
 
-    # The RTL rebuilds the best lane's p residual from z2, r22 and its labels (I 10, Q 01)
-    product = model.cmul(record.r22, (model.level(2, 3), model.level(2, 1)))
-    residual = (model.sat(z2[0] - product[0], 10), model.sat(z2[1] - product[1], 10))
-    results = [model.Lane(9000, [1, 1, 0, 1], [0, 1], [12000, 15000], (10, -3), (40, -9), 4000),
-               model.Lane(7000, [1, 0, 0, 1], [1, 1], [9500, 8000], residual, (5, 7), 500)]
+    # The RTL rebuilds every lane's p residual from z2, r22 and its labels (I 11 and 10, Q 01)
+    def residual(k_i, k_q):
+        product = model.cmul(record.r22, (model.level(2, k_i), model.level(2, k_q)))
+        return (model.sat(z2[0] - product[0], 10), model.sat(z2[1] - product[1], 10))
+
+    results = [model.Lane(9000, [1, 1, 0, 1], [0, 1], [12000, 15000], residual(2, 1), (40, -9), 4000),
+               model.Lane(7000, [1, 0, 0, 1], [1, 1], [9500, 8000], residual(3, 1), (5, 7), 500)]
     counters = [(0, 4000), (0, 100), (1, 7600), None]
     llrs, energy_row2, energy_row1, _, _ = model.llr_maxlog(results, 4, 2, 0, 9, counters)
     assert llrs[:4] == [-5, -4, -2, 7], llrs

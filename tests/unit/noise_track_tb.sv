@@ -281,7 +281,8 @@ module noise_track_tb;
         end
       end
 
-      // update, with the skip rules
+      // update from the newest estimates of the carrier, which the updates checked in order
+      // leave in stored_row2 and stored_row1
       if (in_flight.exists(cycle - LATENCY - 1)) begin
         int load_row2;
         int load_row1;
@@ -292,18 +293,18 @@ module noise_track_tb;
         repeated = current.repeated;
         load_row2 = current.order ? current.load1 : current.load0;
         load_row1 = current.order ? current.load0 : current.load1;
-        expected_row2 = current.noise_row2;
-        expected_row1 = current.noise_row1;
+        expected_row2 = stored_row2[current.carrier];
+        expected_row1 = stored_row1[current.carrier];
         // a carrier outside the history must have read every earlier update
-        if (!repeated && (expected_row2 != stored_row2[current.carrier] || expected_row1 != stored_row1[current.carrier])) begin
+        if (!repeated && (current.noise_row2 != stored_row2[current.carrier] || current.noise_row1 != stored_row1[current.carrier])) begin
           errors++;
           $display("stale read of carrier %0d outside the history", current.carrier);
         end
-        if (!current.impulse && !repeated && load_row2 != 0) begin
+        if (!current.impulse && load_row2 != 0) begin
           expected_row2 = expected_row2 + ((current.residual_row2 - expected_row2) >>> noise_shift);
           expected_row2 = expected_row2 < 1 ? 1 : expected_row2;
         end
-        if (!current.impulse && !repeated && load_row1 != 0) begin
+        if (!current.impulse && load_row1 != 0) begin
           expected_row1 = expected_row1 + ((current.residual_row1 - expected_row1) >>> noise_shift);
           expected_row1 = expected_row1 < 1 ? 1 : expected_row1;
         end
@@ -345,8 +346,8 @@ module noise_track_tb;
                      expected_row2, expected_row1);
         end
         // skipped rows are masked out of the write
-        if (!current.impulse && !repeated && load_row2 != 0) stored_row2[current.carrier] = expected_row2;
-        if (!current.impulse && !repeated && load_row1 != 0) stored_row1[current.carrier] = expected_row1;
+        if (!current.impulse && load_row2 != 0) stored_row2[current.carrier] = expected_row2;
+        if (!current.impulse && load_row1 != 0) stored_row1[current.carrier] = expected_row1;
         in_flight.delete(cycle - LATENCY - 1);
       end
     end
@@ -449,8 +450,9 @@ module noise_track_tb;
 
     run_carriers(400, 64, 1'b0);
     run_carriers(200, 13, 1'b0);
+    run_carriers(200, 3, 1'b0);
 
-    // a host write and a fill drop the history, so carrier 0 reads the store and updates
+    // a host write and a fill drop the history, so carrier 0 detects with the store's estimates
     host_access(1'b1, 0, 32'h0123_4567, read);
     stored_row2[0] = 32'h4567;
     stored_row1[0] = 32'h0123;

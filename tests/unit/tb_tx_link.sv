@@ -70,7 +70,6 @@ module tb_tx_link;
     .dropped(dropped),
     .busy(busy),
     .link_clk(link_clk),
-    .link_rst_n(link_rst_n),
     .fifo_link_rst_n(fifo_link_rst_n),
     .test_mode(forward_stop),
     .tx_clk(tx_clk),
