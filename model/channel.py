@@ -45,6 +45,20 @@ def sorted_qr(channel):
     return {"order": order, "a": a, "b": b, "r11": r11, "r12": r12, "r22": r22}
 
 
+def given_r(rng, r11, r12, r22, gain=GAIN):
+    """A channel with a random Q whose R, in input units, is the one given (stream 0 first).
+
+    The record's rotation (a, b) takes the input to z = R x, so z1 = r11 x1 + r12 x0 and
+    z2 = r22 x0.
+    """
+    qr = sorted_qr(rayleigh(rng, 1)[0])
+    a, b = qr["a"], qr["b"]
+    rotation = np.array([[np.conj(a), np.conj(b)], [-b, a]])
+    upper = np.array([[r12, r11], [r22, 0.0]]) / gain
+    matrix = rotation.conj().T @ upper
+    return matrix, {"order": 0, "a": a, "b": b, "r11": r11 / gain, "r12": r12 / gain, "r22": r22 / gain}
+
+
 def quantize(value, scale, bits, signed=True):
     code = int(np.floor(value * scale + 0.5))
     if signed:
@@ -97,6 +111,11 @@ def noise_power(snr_db, gain=GAIN):
     unit-power channel, whatever the loading, so one SNR means one noise level.
     """
     return gain ** 2 * 2 * REFERENCE_ENERGY / 10 ** (snr_db / 10)
+
+
+def stream_noise_power(snr_db, gain=GAIN):
+    """Complex noise power for an SNR per stream, one 256-QAM stream over a unit gain."""
+    return gain ** 2 * REFERENCE_ENERGY / 10 ** (snr_db / 10)
 
 
 def noise_estimate(snr_db, gain=GAIN):

@@ -2,6 +2,7 @@
 """Writes the bench cases under tests/cases/ from the reference model."""
 
 import argparse
+import copy
 import os
 import sys
 
@@ -19,12 +20,16 @@ FRAME = 1 << 24
 IMPULSE = 1 << 25
 OUTPUT_FOLLOWS = 1 << 26
 MARKER = 1 << 27
+LINE_RATE = 1 << 28
 TX_TERMINATOR = 0x3FFFFFFFF
 
 # deep fades below this |r| (unit-power channel) are redrawn where a case needs noise-free decisions
 FADE_FLOOR = 0.5
 
-OPERATIONS = {"read": 1, "write": 2, "fill": 3}
+OPERATIONS = {"read": 1, "write": 2, "fill": 3, "header_reads": 4, "read_after_symbol": 5}
+
+# residual energy that the noise bounds of update_carriers allow
+RESIDUAL_BOUND = 200
 
 
 def llr_ctrl(llr_shift=9, impulse_shift=2, noise_shift=3):
@@ -55,6 +60,9 @@ class Case:
         self.mark_next = False
         self.noise_carriers = None
         self.tonemap_carriers = None
+        self.update_carriers = None
+        self.capped_carriers = None
+        self.line_rate = False
         self.checks = []
 
     # scenario
@@ -77,6 +85,8 @@ class Case:
     # link words
 
     def send(self, word):
+        if self.line_rate:
+            word |= LINE_RATE
         if self.mark_next:
             word |= MARKER
             self.markers += 1
@@ -93,6 +103,10 @@ class Case:
                 self.tx.append(tx_word.data | tx_word.frame << 32 | tx_word.first << 33)
         self.rx.append(word)
 
+    def send_words(self, words):
+        for word in words:
+            self.send(word)
+
     def mark(self):
         self.mark_next = True
 
@@ -107,9 +121,11 @@ class Case:
         return words
 
     def data_symbol(self, first, count, snr_db=None, impulses=(), impulse_boost_db=15.0,
-                    bits_for=None, noiseless_check=False):
-        """Words of one data symbol, with the sent bits of every carrier."""
-        power = 0.0 if snr_db is None else channel.noise_power(snr_db)
+                    bits_for=None, noiseless_check=False, power=None):
+        """Words of one data symbol, with the sent bits of every carrier. power, the complex
+        noise power per port, replaces snr_db where given."""
+        if power is None:
+            power = 0.0 if snr_db is None else channel.noise_power(snr_db)
         words = [self.header(0, first, count)]
         sent = []
         for position in range(count):
@@ -169,8 +185,9 @@ class Case:
     def access(self, operation, store=model.STORE_NOISE, index=0, data=0, idle=True):
         if idle:
             assert not self.die.busy()
-        accepted, value = self.die.host_access(operation, store, index, data)
-        if operation == "read":
+        plain = "read" if operation in ("header_reads", "read_after_symbol") else operation
+        accepted, value = self.die.host_access(plain, store, index, data)
+        if plain == "read":
             data = value if accepted else 0
         flags = (0 if accepted else 1) | (2 if idle else 0)
         marker = self.markers + (1 if self.mark_next else 0)
@@ -200,14 +217,14 @@ class Case:
             values = []
             for carrier in range(model.CARRIERS):
                 value = self.die.noise_word(carrier)
-                assert value is not None or carrier not in self.noise_carriers
+                assert value is not None or carrier not in self.noise_carriers + (self.update_carriers or [])
                 values.append("%08X" % (value or 0))
             write_hex(folder, "noise.hex", values)
         if self.tonemap_carriers is not None:
             values = []
             for carrier in range(model.CARRIERS):
                 value = self.die.tonemap_entry(carrier)
-                assert value is not None or carrier not in self.tonemap_carriers
+                assert value is not None or carrier not in self.tonemap_carriers + (self.capped_carriers or [])
                 values.append("%02X" % (value or 0))
             write_hex(folder, "tonemap.hex", values)
 
@@ -218,6 +235,12 @@ class Case:
         if self.tonemap_carriers is not None:
             text.append(wrap("Tone map entries to read back (tonemap.hex line = carrier): "
                              + carrier_list(self.tonemap_carriers) + "."))
+        if self.update_carriers is not None:
+            text.append(wrap("Noise entries that must show every update since their last host "
+                             "write (noise.hex line = carrier): " + carrier_list(self.update_carriers) + "."))
+        if self.capped_carriers is not None:
+            text.append(wrap("Tone map entries of at most 4 bits per stream (tonemap.hex line = carrier): "
+                             + carrier_list(self.capped_carriers) + "."))
         with open(os.path.join(folder, "readme.txt"), "w") as handle:
             handle.write("\n\n".join(text) + "\n")
 
@@ -628,6 +651,7 @@ def host_access():
     case.checks.append("saturation limit: carrier 301 cut on loading %s, carrier %d cut to 4, "
                        "carrier %d cut to 2" % (limit_cuts(case, 301), limited[4], limited[2]))
     case.send_data(200, 56, snr_db=snr)
+    first = read_after_symbol(case, snr)
     case.write([
         "Store accesses over SPI, with the expected results in host.hex. Before any traffic the "
         "testbench writes and reads back every store, including a record and a noise entry for "
@@ -649,12 +673,113 @@ def host_access():
         "corrected noise saturates in the tracker and in the tone map estimator. At the third "
         "marker its tone map and noise entries are read, and so are the tone map entries of carriers "
         "%d and %d, whose estimates the limit cut to 4 and to 2 bits." % (limited[4], limited[2]),
+        "The fourth marker sits on the header of a data symbol of carriers %d to %d. Before it, "
+        "a host write gives carrier %d a low noise entry, so that the symbol changes its tone "
+        "map byte. With IRQ_ENABLE = 0x40 the testbench then sends the symbol and a tone map "
+        "read of carrier %d whose last sclk edge comes 20 ns after irq rises. The read must "
+        "return the symbol's new byte, which a read made after the datapath has gone idle "
+        "returns as well." % (first, first + 3, first + 3, first + 3),
         "host.hex holds one access per line in the order made, as 32 hex digits: [127:120] the "
         "phase marker number (0 before the first rx word, n before the n-th marked word is "
-        "sent), [119:116] the operation (1 read, 2 write, 3 fill), [113] idle (the testbench "
+        "sent), [119:116] the operation (1 read, 2 write, 3 fill, 5 tone map read timed to "
+        "symbol_done), [113] idle (the testbench "
         "waits until STATUS.busy is 0 first), [112] refused expected, [109:108] the store as in "
         "STORE_ADDR, [106:96] the index, [95:0] the write data, or the expected read data of the "
         "store's width. tests/cases/README.rst gives the details."])
+
+
+def read_after_symbol(case, snr):
+    """A four-carrier symbol that changes its last carrier's tone map byte, and a tone map read
+    of that carrier timed to symbol_done."""
+    low_noise = 16 << 16 | 16
+    for first in range(0, 252):
+        trial = copy.deepcopy(case.die)
+        carrier = first + 3
+        record = model.unpack_record(case.record_value(carrier))
+        if (record.load0, record.load1) != (8, 8) or trial.tonemap[carrier] is None:
+            continue
+        before = trial.tonemap[carrier]
+        trial.host_access("write", model.STORE_NOISE, carrier, low_noise)
+        words, _ = case.data_symbol(first, 4, snr_db=snr)
+        for word in words:
+            trial.receive(word)
+        if trial.tonemap[carrier] != before:
+            break
+    else:
+        raise AssertionError("no symbol changes its last carrier's tone map byte")
+    case.mark()
+    case.access("write", model.STORE_NOISE, carrier, low_noise)
+    case.send_words(words)
+    case.access("read_after_symbol", model.STORE_TONEMAP, carrier)
+    case.checks.append("tone map of carrier %d goes from 0x%02X to 0x%02X with the timed read"
+                       % (carrier, before, case.die.tonemap[carrier]))
+    return first
+
+
+def line_rate_symbols(case, first=100, snr=24):
+    """One- and two-carrier data symbols and one-record preambles at line rate."""
+    case.line_rate = True
+    carriers = range(first, first + 4)
+    case.draw_channels(carriers, [(8, 8)] * 4)
+    case.send_preamble(first, 4)
+    for index in range(200):
+        case.send_data(first + index % 4, 1, snr_db=snr)
+    for index in range(200):
+        case.send_data(first + 2 * (index % 2), 2, snr_db=snr)
+    for index in range(200):
+        carrier = first + index % 4
+        case.draw_channels([carrier], [(8, 8)])
+        case.send_preamble(carrier, 1)
+    case.send_data(first, 4, snr_db=snr)
+    case.line_rate = False
+
+
+def header_reads(case, first=200, symbols=2400, read_carrier=100, snr=24):
+    """Symbols of 4 or 5 carriers at line rate while the host reads the tone map near headers."""
+    pool = [(8, 8), (6, 6), (4, 4), (8, 4)]
+    loads = [pool[case.rng.integers(0, len(pool))] for _ in range(16)]
+    case.draw_channels(range(first, first + 16), loads)
+    case.send_preamble(first, 16)
+    case.mark()
+    case.access("header_reads", model.STORE_TONEMAP, read_carrier)
+    case.line_rate = True
+    position = 0
+    for _ in range(symbols):
+        count = int(case.rng.integers(4, 6))
+        if position + count > 16:
+            position = 0
+        case.send_data(first + position, count, snr_db=snr)
+        position += count
+    case.line_rate = False
+
+
+def repeats_from_high_noise(case, first=300, rounds=40, start=20000):
+    """Eight QPSK carriers with r12 = 0 sent back to back from a noise entry of 20,000, with a
+    residual energy near 10."""
+    for position in range(8):
+        phase = np.exp(2j * np.pi * case.rng.random())
+        matrix, qr = channel.given_r(case.rng, 40, 0j, 40 * phase)
+        case.channels[first + position] = (matrix, model.pack_record(channel.make_record(qr, 2, 2)))
+    case.send_preamble(first, 8)
+    case.mark()
+    for position in range(8):
+        case.access("write", model.STORE_NOISE, first + position, start << 16 | start)
+    case.line_rate = True
+    largest = 0
+    for _ in range(rounds):
+        words, _ = case.data_symbol(first, 8, power=40.0)
+        case.send(words[0])
+        for position in range(8):
+            case.send(words[1 + 2 * position])
+            case.send(words[2 + 2 * position])
+            largest = max(largest, case.die.last.energy_row2, case.die.last.energy_row1)
+    case.line_rate = False
+    assert largest <= RESIDUAL_BOUND, "residual energy %d above %d" % (largest, RESIDUAL_BOUND)
+    case.update_carriers = list(range(first, first + 8))
+    case.checks.append("carriers %d to %d: largest residual energy %d, noise at the end %s"
+                       % (first, first + 7, largest,
+                          sorted(set(value for carrier in case.update_carriers
+                                     for value in case.die.noise[carrier]))))
 
 
 def short_symbols():
@@ -666,7 +791,7 @@ def short_symbols():
     case.draw_channels(carriers, loads)
     case.send_preamble(2040, 72)
 
-    # ranges 16 carriers apart always update
+    # ranges 16 carriers apart
     for snr in [27] * 4 + [20] * 4:
         for first in (0, 16, 32):
             case.send_data(first, 8, snr_db=snr)
@@ -678,15 +803,65 @@ def short_symbols():
         case.send_data(first, count, snr_db=20)
     case.noise_carriers = [0, 1, 3, 4, 6, 7, 8, 10, 11, 13, 14, 16, 19, 20, 23, 24, 27, 32,
                            35, 40, 47, 48, 55, 56, 59, 60, 61, 62, 2044, 2046, 2047, 63]
+    line_rate_symbols(case)
+    header_reads(case)
+    repeats_from_high_noise(case)
     case.write([
         "Symbols of 8 carriers (and a few of 1) after a preamble for carriers 2040 to 2047 and "
-        "0 to 63. First, symbols on 0, 16 and 32 take turns, so repeats are 16 carriers apart "
-        "and every carrier updates its noise, with a step from 27 dB to 20 dB after four rounds. "
-        "Then symbols repeat the same range back to back, overlap by a few carriers, wrap at "
-        "2047, and a single carrier is sent several times in a row. A carrier seen among the "
-        "previous 12 data carriers takes the estimates that the newest of them used and skips "
-        "its own update, so every word is compared whatever the link timing. After the traffic "
-        "the noise entries below are read back and compared with noise.hex."])
+        "0 to 63. First, symbols on 0, 16 and 32 take turns, so repeats are 16 carriers apart, "
+        "with a step from 27 dB to 20 dB after four rounds. Then symbols repeat the same range "
+        "back to back, overlap by a few carriers, wrap at 2047, and a single carrier is sent "
+        "several times in a row. A carrier seen among the previous 12 data carriers detects with "
+        "the estimates that the newest of them detected with, so every word is compared whatever "
+        "the link timing, and it updates its noise from the estimates that this namesake left.",
+        "The rest is sent at line rate (bit 28 on every word). A preamble for carriers 100 to "
+        "103 is followed by 200 data symbols of one carrier, 200 of two carriers and 200 "
+        "one-record preambles with new records, and a data symbol of 100 to 103 uses the last "
+        "records. The rx FIFO must never fill (DROP_COUNT 0, no overflow, no frame_error), and "
+        "every carrier must leave within 40 core cycles.",
+        "Then comes a preamble for carriers 200 to 215, and from the first phase marker on, "
+        "2,400 data symbols of 4 or 5 of those carriers back to back, so that a header comes "
+        "every 90 or 110 ns. Meanwhile the testbench reads tone map entry 100 over and over, "
+        "each read's last sclk edge a stepped delay of 0 to 110 ns after the capture of a "
+        "header (host.hex operation 4). The latency limit holds for these carriers too.",
+        "Last, a preamble for carriers 300 to 307 (QPSK on both streams, r12 = 0). At the second "
+        "marker the host writes 20,000 into both rows of their noise entries, and 40 symbols of "
+        "the eight carriers follow back to back, with a residual energy near 10 (at most %d on "
+        "every carrier). Every symbol updates both rows, so each row ends within the range that "
+        "40 updates from 20,000 toward energies of 0 to %d give, and equal to noise.hex."
+        % (RESIDUAL_BOUND, RESIDUAL_BOUND),
+        "After the traffic the noise entries below are read back and compared with noise.hex."])
+
+
+# channels for which the tracker drifts when it follows the best lane by d
+SNR_DROP_CHANNELS = 2
+
+
+def snr_drop(case, first=1280, count=13):
+    """An SNR drop from 35 to 20 dB per stream on channels with a strong r12."""
+    rng = np.random.default_rng(SNR_DROP_CHANNELS)
+    for position in range(count):
+        r12 = complex(*(int(value) for value in rng.integers(-30, 31, 2)))
+        matrix, qr = channel.given_r(rng, 40, r12, 40 * np.exp(2j * np.pi * rng.random()))
+        case.channels[first + position] = (matrix, model.pack_record(channel.make_record(qr, 8, 8)))
+    case.send_preamble(first, count)
+    for snr_db, symbols in ((35, 20), (20, 40)):
+        for _ in range(symbols):
+            case.send_data(first, count, power=channel.stream_noise_power(snr_db))
+
+    config = case.die.config
+    case.capped_carriers = list(range(first, first + count))
+    for carrier in case.capped_carriers:
+        record = model.unpack_record(case.die.channel[carrier])
+        gains = (record.r22[0] ** 2 + record.r22[1] ** 2, record.r11 ** 2)
+        rows = case.die.noise[carrier]
+        assert all(model.noise_effective(rows[row], gains[row], 8, config)[1] for row in (0, 1)), \
+            "carrier %d: a row below the saturation test after the SNR drop" % carrier
+    case.checks.append("SNR drop on %d to %d: rows %s, tone bytes %s"
+                       % (first, first + count - 1,
+                          " ".join("%d/%d" % tuple(case.die.noise[carrier]) for carrier in case.capped_carriers),
+                          " ".join("%02X" % case.die.tonemap[carrier] for carrier in case.capped_carriers)))
+    return first
 
 
 def snr_step():
@@ -700,6 +875,7 @@ def snr_step():
         case.send_data(first, count, snr_db=snr)
     steps = sorted(set(schedule), reverse=True)
     chosen = pick_carriers(case, range(first, first + count), 32)
+    drop_first = snr_drop(case)
     case.noise_carriers = chosen
     case.tonemap_carriers = chosen
     config = case.die.config
@@ -722,6 +898,13 @@ def snr_step():
         "carriers reach the saturation test and the tone map drops its loadings. After the "
         "traffic the noise and tone map entries below are read back and compared with noise.hex "
         "and tonemap.hex." % (len(schedule), ", ".join(str(value) for value in steps)),
+        "A preamble for carriers %d to %d follows, 256-QAM on both streams with r11 = 40, r22 "
+        "of magnitude 40 at a random phase and r12 components between -30 and 30. 20 data "
+        "symbols of those 13 carriers at 35 dB per stream (noise of 6.6 per component in z "
+        "units) and 40 at 20 dB (36.9) follow. Both noise rows of every one of them must then "
+        "meet the saturation test, so each tone map estimate is at most 4 bits. The tone map "
+        "entries of these carriers are read back, checked against that limit and compared with "
+        "tonemap.hex." % (drop_first, drop_first + 12),
         "Before the traffic the testbench writes a record for carrier 37 and reads it back. From "
         "the first rx word to the last it then repeats channel store reads of carrier 37 over "
         "SPI. Reads during a symbol must be refused, and a read between symbols may be accepted, "

@@ -365,13 +365,21 @@ def llr_maxlog(lanes, loading_p, loading_q, order, shift, counters=None):
                     minimum[value] = distance
         q_llrs.append(clamp(rnd(minimum[0] - minimum[1], shift), -7, 7))
 
-    residual_p = lanes[best].p_residual
-    residual_q = lanes[best].q_residual
-    energy_row2 = min(65535, (residual_p[0] ** 2 + residual_p[1] ** 2) >> 2)
-    energy_row1 = min(65535, (residual_q[0] ** 2 + residual_q[1] ** 2) >> 2)
-
+    energy_row2, energy_row1 = tracker_energies(lanes)
     llrs = p_llrs + q_llrs if order == 0 else q_llrs + p_llrs
     return llrs, energy_row2, energy_row1, best, p_clipped
+
+
+def residual_energy(residual):
+    return min(65535, (residual[0] ** 2 + residual[1] ** 2) >> 2)
+
+
+def tracker_energies(lanes):
+    # Smallest unscaled energy sum, the lowest lane on a tie. The best lane by d would follow
+    # the tracker's own estimates, which scale d, and the two rows could drift apart.
+    energies = [(residual_energy(lane.p_residual), residual_energy(lane.q_residual)) for lane in lanes]
+    chosen = min(range(len(lanes)), key=lambda index: (sum(energies[index]), index))
+    return energies[chosen]
 
 
 # noise tracker
@@ -574,7 +582,7 @@ class Die:
         self.restart()
 
     def reset_link(self):
-        # issued carriers finish, so the skip history keeps an unknown part of them
+        # issued carriers finish, so the history keeps an unknown part of them
         for carrier in self.cut():
             self.ambiguous[carrier] = self.issued
 
@@ -692,8 +700,9 @@ class Die:
     def detect(self, carrier, position, y1, y2, impulse):
         # The history counts every data carrier issued, impulse-flagged and unloaded
         # ones included, and survives link_reset. A fill or a host noise write clears
-        # it. A carrier found there takes the estimates of its newest namesake and
-        # skips its own update.
+        # it. A carrier found there detects with the estimates that its newest namesake
+        # detected with, and updates from the estimates that the namesake left, which
+        # the store here always holds because updates are applied in order.
         # tx_frame goes on the first word that the symbol actually produces.
         config = self.config
         if self.channel[carrier] is None:
@@ -705,12 +714,11 @@ class Die:
         gain_row2 = record.r22[0] ** 2 + record.r22[1] ** 2
         gain_row1 = record.r11 ** 2
 
-        # skip rule and the namesake's estimates
+        # detection estimates, from the newest namesake where there is one
         if carrier in self.ambiguous and self.issued - self.ambiguous[carrier] < HISTORY_DEPTH:
             raise UnknownState("carrier %d follows a link reset too closely" % carrier)
         namesakes = [estimate for index, estimate in self.history if index == carrier]
-        repeated = len(namesakes) > 0
-        if repeated:
+        if namesakes:
             noise_row2, noise_row1 = namesakes[-1]
         else:
             noise_row2, noise_row1 = self.noise[carrier]
@@ -725,15 +733,13 @@ class Die:
 
         uncertain = carrier in self.noise_unknown
 
-        # noise update, masked per row
-        skip = impulse or repeated
-        new_row2 = noise_row2
-        new_row1 = noise_row1
-        if not skip and loading_p:
-            new_row2 = noise_update(noise_row2, energy_row2, config.noise_shift)
+        # noise update of each loaded row, skipped for impulse-flagged carriers
+        new_row2, new_row1 = self.noise[carrier]
+        if not impulse and loading_p:
+            new_row2 = noise_update(new_row2, energy_row2, config.noise_shift)
             self.noise[carrier][0] = new_row2
-        if not skip and loading_q:
-            new_row1 = noise_update(noise_row1, energy_row1, config.noise_shift)
+        if not impulse and loading_q:
+            new_row1 = noise_update(new_row1, energy_row1, config.noise_shift)
             self.noise[carrier][1] = new_row1
 
         # tone map

@@ -10,7 +10,7 @@ import numpy as np
 import channel
 import mdet_model as model
 
-FAULTS = ("seed", "det_phase", "no_flip")
+FAULTS = ("seed", "det_phase", "no_flip", "repeat_skip", "best_lane_tracker")
 
 
 # reciprocal square root
@@ -213,6 +213,232 @@ def check_zero_r12(fault, count=600, snr_db=24):
             and totals["clipped_wrong"] <= 0.005 * totals["clipped"])
 
 
+# link traffic for a die
+
+def header(kind, first, count):
+    return 1 << 24 | kind << 22 | first << 11 | (count - 1)
+
+
+def send_preamble(die, first, records):
+    die.receive(header(1, first, len(records)))
+    for record in records:
+        value = model.pack_record(record)
+        for index in range(4):
+            die.receive((value >> (24 * index)) & 0xFFFFFF)
+
+
+def send_carriers(die, first, inputs):
+    """One data symbol; inputs holds (y1, y2, impulse) per carrier."""
+    die.receive(header(0, first, len(inputs)))
+    for y1, y2, impulse in inputs:
+        flag = 1 << 25 if impulse else 0
+        die.receive(channel.input_word(y1) | flag)
+        die.receive(channel.input_word(y2))
+
+
+def noisy_inputs(rng, channels, loads, power):
+    inputs = []
+    for matrix, (load0, load1) in zip(channels, loads):
+        bits = [channel.random_bits(rng, load) for load in (load0, load1)]
+        points = [channel.modulate(bits[stream], (load0, load1)[stream]) for stream in (0, 1)]
+        inputs.append(channel.receive(rng, matrix, points, power))
+    return inputs
+
+
+class Faults:
+    """Two wrong noise-tracker rules for the checks below to fail on: a repeat within 12 data
+    carriers skips its update (repeat_skip), and the tracker takes the best lane's residuals
+    (best_lane_tracker)."""
+
+    def __init__(self, fault):
+        self.fault = fault
+        self.saved = []
+
+    def __enter__(self):
+        if self.fault == "repeat_skip":
+            detect = model.Die.detect
+            update = model.noise_update
+
+            # a carrier among the previous 12 data carriers keeps its estimates
+            def skipping(die, carrier, *arguments):
+                if any(index == carrier for index, _ in die.history):
+                    model.noise_update = lambda noise, energy, shift: noise
+                try:
+                    return detect(die, carrier, *arguments)
+                finally:
+                    model.noise_update = update
+            self.saved.append((model.Die, "detect", detect))
+            model.Die.detect = skipping
+        if self.fault == "best_lane_tracker":
+            choose = model.llr_maxlog
+
+            # the tracker takes the best lane's residuals
+            def best_lane(lanes, *arguments, **options):
+                llrs, _, _, best, clipped = choose(lanes, *arguments, **options)
+                return (llrs, model.residual_energy(lanes[best].p_residual),
+                        model.residual_energy(lanes[best].q_residual), best, clipped)
+            self.saved.append((model, "llr_maxlog", choose))
+            model.llr_maxlog = best_lane
+        return self
+
+    def __exit__(self, *exception):
+        for owner, name, value in self.saved:
+            setattr(owner, name, value)
+
+
+# noise tracker history
+
+def check_repeat_updates(fault, first=300, rounds=40):
+    """Eight QPSK carriers sent 40 times back to back from a store of 20,000; every symbol must
+    move both rows, so N ends near the residual level."""
+    rng = np.random.default_rng(404)
+    die = model.Die([(model.NOISE_FILL, 20000)])
+    count = 8
+    drawn = [channel.given_r(rng, 40, 0j, 40 * np.exp(2j * np.pi * rng.random())) for _ in range(count)]
+    send_preamble(die, first, [channel.make_record(qr, 2, 2) for _, qr in drawn])
+    energies = collections.defaultdict(list)
+    with Faults(fault):
+        for _ in range(rounds):
+            inputs = noisy_inputs(rng, [matrix for matrix, _ in drawn], [(2, 2)] * count, 40.0)
+            die.receive(header(0, first, count))
+            for position, (y1, y2) in enumerate(inputs):
+                die.receive(channel.input_word(y1))
+                die.receive(channel.input_word(y2))
+                energies[position].append((die.last.energy_row2, die.last.energy_row1))
+
+    # the same updates applied one after the other, and their bounds for energies up to 200
+    def steps(noise, targets):
+        for target in targets:
+            noise = model.noise_update(noise, target, 3)
+        return noise
+
+    low = steps(20000, [0] * rounds)
+    high = steps(20000, [200] * rounds)
+    wrong = 0
+    worst = 0
+    for position in range(count):
+        for row in (0, 1):
+            expected = steps(20000, [pair[row] for pair in energies[position]])
+            noise = die.noise[first + position][row]
+            worst = max(worst, noise)
+            wrong += noise != expected or not low <= noise <= high
+    largest = max(max(pair) for values in energies.values() for pair in values)
+    print("repeats: %d symbols of carriers %d to %d from N = 20000, largest residual energy %d, "
+          "largest N at the end %d (%d to %d for %d updates), %d rows wrong"
+          % (rounds, first, first + count - 1, largest, worst, low, high, rounds, wrong))
+    return wrong == 0 and largest <= 200
+
+
+def check_history_rule(fault, symbols=400):
+    """Short symbols with repeats, impulses and unloaded rows against the history rule written
+    out with its own record of what each carrier detected with and what it left."""
+    rng = np.random.default_rng(405)
+    setup = [(model.NOISE_FILL, channel.noise_estimate(20)), (model.LLR_CTRL, 9 | 2 << 4 | 2 << 8)]
+    die = model.Die(setup)
+    config = die.config
+    first = 700
+    span = 20
+    pool = [(8, 8), (4, 4), (2, 2), (8, 0), (0, 4), (0, 0), (6, 2)]
+    channels = []
+    records = []
+    for position in range(span):
+        matrix, qr = draw(rng, 0.3)
+        channels.append(matrix)
+        records.append(channel.make_record(qr, *pool[position % len(pool)]))
+    send_preamble(die, first, records)
+
+    store = {first + position: list(die.noise[first + position]) for position in range(span)}
+    history = collections.deque(maxlen=model.HISTORY_DEPTH)
+    mismatches = 0
+    repeats = 0
+    with Faults(fault):
+        for _ in range(symbols):
+            start = int(rng.integers(0, span))
+            count = int(rng.integers(1, 9))
+            positions = [(start + offset) % span for offset in range(count)]
+            if start + count > span:
+                positions = list(range(start, span))
+            loads = [(records[position].load0, records[position].load1) for position in positions]
+            inputs = noisy_inputs(rng, [channels[position] for position in positions], loads,
+                                  channel.noise_power(20))
+            impulses = [bool(rng.random() < 0.15) for _ in positions]
+            send_carriers(die, first + positions[0],
+                          [(y1, y2, impulse) for (y1, y2), impulse in zip(inputs, impulses)])
+
+            for position, (y1, y2), impulse in zip(positions, inputs, impulses):
+                carrier = first + position
+                record = records[position]
+                namesakes = [entry for entry in history if entry[0] == carrier]
+                repeats += bool(namesakes)
+                detected = namesakes[-1][1] if namesakes else tuple(store[carrier])
+                left = list(namesakes[-1][2]) if namesakes else list(store[carrier])
+                result = model.detect(record, y1, y2, detected[0], detected[1], impulse, config)
+                loads = (model.effective_loading(record.load0), model.effective_loading(record.load1))
+                for row, loading, energy in ((0, loads[record.order], result.energy_row2),
+                                             (1, loads[1 - record.order], result.energy_row1)):
+                    if loading and not impulse:
+                        left[row] = model.noise_update(left[row], energy, config.noise_shift)
+                        store[carrier][row] = left[row]
+                history.append((carrier, detected, tuple(left)))
+                gains = (record.r22[0] ** 2 + record.r22[1] ** 2, record.r11 ** 2)
+                estimate_p = model.tonemap_est(left[0], gains[0], loads[record.order], config)
+                estimate_q = model.tonemap_est(left[1], gains[1], loads[1 - record.order], config)
+                pair = (estimate_p, estimate_q) if record.order == 0 else (estimate_q, estimate_p)
+                mismatches += die.tonemap[carrier] != (pair[0] | pair[1] << 4)
+            mismatches += sum(die.noise[carrier] != store[carrier] for carrier in store)
+    print("history: %d short symbols on %d carriers, %d repeats within 12 carriers, %d mismatches "
+          "against the rule written out" % (symbols, span, repeats, mismatches))
+    return mismatches == 0 and repeats > 500
+
+
+# tracker lane after an SNR drop
+
+def snr_drop(lanes, seed, count=13, first=1200):
+    """256-QAM on both streams with r11 = 40, |r22| = 40 and r12 components within 30: 20 symbols
+    at 35 dB and 40 at 20 dB per stream. Returns the rows and tone map bytes at the end."""
+    rng = np.random.default_rng(seed)
+    die = model.Die([(model.NOISE_FILL, 64)], lanes=lanes)
+    drawn = []
+    for _ in range(count):
+        r12 = complex(*(int(value) for value in rng.integers(-30, 31, 2)))
+        drawn.append(channel.given_r(rng, 40, r12, 40 * np.exp(2j * np.pi * rng.random())))
+    records = [channel.make_record(qr, 8, 8) for _, qr in drawn]
+    send_preamble(die, first, records)
+    for snr_db, symbols in ((35, 20), (20, 40)):
+        for _ in range(symbols):
+            inputs = noisy_inputs(rng, [matrix for matrix, _ in drawn], [(8, 8)] * count,
+                                  channel.stream_noise_power(snr_db))
+            send_carriers(die, first, [(y1, y2, 0) for y1, y2 in inputs])
+    config = die.config
+    results = []
+    for position, record in enumerate(records):
+        carrier = first + position
+        gains = (record.r22[0] ** 2 + record.r22[1] ** 2, record.r11 ** 2)
+        rows = die.noise[carrier]
+        saturated = [model.noise_effective(rows[row], gains[row], 8, config)[1] for row in (0, 1)]
+        results.append((carrier, tuple(rows), all(saturated), die.tonemap[carrier]))
+    return results
+
+
+SNR_DROP_SEED = 1
+
+
+def check_snr_drop(fault):
+    passed = True
+    with Faults(fault):
+        for lanes in (2, 4, 8):
+            results = snr_drop(lanes, SNR_DROP_SEED)
+            wrong = [(carrier, rows, byte) for carrier, rows, saturated, byte in results
+                     if not saturated or byte & 0xF > 4 or byte >> 4 > 4]
+            spread = max(max(rows) / max(min(rows), 1) for _, rows, _, _ in results)
+            print("SNR drop at K = %d: %d of %d carriers with a row unsaturated or an estimate "
+                  "above 4, largest row ratio %.1f%s"
+                  % (lanes, len(wrong), len(results), spread,
+                     "" if not wrong else ", first carrier %d rows %s tone byte 0x%02X" % wrong[0]))
+            passed = passed and not wrong
+    return passed
+
+
 # error rates and LLR histograms
 
 def report_rates(count=400):
@@ -256,6 +482,9 @@ def main():
     results = [("rsqrt_scale within 0.1 %", check_rsqrt(arguments.fault)),
                ("noise-free decisions (R1)", check_noise_free(arguments.fault)),
                ("r12 = 0 against exhaustive max-log (R2)", check_zero_r12(arguments.fault)),
+               ("every repeat updates its noise", check_repeat_updates(arguments.fault)),
+               ("noise history as the rule gives it", check_history_rule(arguments.fault)),
+               ("both rows saturate after an SNR drop", check_snr_drop(arguments.fault)),
                ("error rate falls with SNR", report_rates())]
     failed = [name for name, passed in results if not passed]
     for name, passed in results:

@@ -45,6 +45,9 @@ module mdet_chip_tb;
   localparam int MAX_LATENCY_CYCLES = 40;
   localparam int MIN_CARRIERS_PER_MS = 48500;
 
+  // Residual energy up to which the noise bounds of a case's update list hold
+  localparam int RESIDUAL_BOUND = 200;
+
   // Vector memories
   localparam int RX_DEPTH    = 65536;
   localparam int TX_DEPTH    = 65536;
@@ -59,6 +62,7 @@ module mdet_chip_tb;
   localparam real TCK_HALF_NS   = 25.0;
   localparam real SPI_HALF_NS   = 50.0;
   localparam int  SPI_LEAD_WORDS = 400;
+  localparam real IRQ_READ_LAG_NS = 20.0;
 
   // Chip pins
   logic        core_clk = 1'b0;
@@ -148,6 +152,8 @@ module mdet_chip_tb;
   int  host_count = 0;
   int  noise_list [$];
   int  tonemap_list [$];
+  int  update_list [$];
+  int  capped_list [$];
   logic [31:0] last_read_data = 32'd0;
   bit  last_read_known = 1'b0;
 
@@ -157,6 +163,7 @@ module mdet_chip_tb;
   bit  source_waiting = 1'b0;
   int  marker_seen = 0;
   int  marker_go = 1 << 30;
+  int  headers_seen = 0;
   bit  frame_hold = 1'b0;
   int  frame_hold_after = 0;
   real first_data_in_ns = 0.0;
@@ -184,6 +191,14 @@ module mdet_chip_tb;
   real irq_quiet_from_ns = 0.0;
   bit  spi_busy = 1'b0;
   event spi_write_landed;
+
+  // Last sclk edge of a transfer held for a header (1) or for irq (2), then delayed
+  int  last_edge_wait = 0;
+  bit  last_edge_held = 1'b0;
+  real last_edge_delay_ns = 0.0;
+  int  last_edge_release = 0;
+  bit  header_reads_on = 1'b0;
+  int  header_reads_end = 0;
 
   // TAP state as the host sees it
   typedef enum logic [3:0] {
@@ -369,6 +384,9 @@ module mdet_chip_tb;
         cycles = int'($ceil((tx_launch_ns - carrier_in_ns[carrier]) / period_ns - 1.0e-9));
         if (cycles > latency_max) latency_max = cycles;
         latency_samples++;
+        if (!copies_on && cycles > MAX_LATENCY_CYCLES)
+          fail($sformatf("carrier %0d (last word at rx word %0d) leaves %0d core cycles after its last word, over %0d",
+                         carrier, carrier_rx_index[carrier], cycles, MAX_LATENCY_CYCLES));
       end
     end
     sink_ptr++;
@@ -416,6 +434,7 @@ module mdet_chip_tb;
   task automatic run_source();
     logic [31:0] word;
     @(posedge rx_clk);
+    while (marker_go < 0) idle_word();
     for (int index = 0; index < rx_count; index++) begin
       word = rx_words[index];
       if (word[27]) begin
@@ -427,9 +446,10 @@ module mdet_chip_tb;
         while (frame_hold) idle_word();
         source_waiting = 1'b0;
       end
-      if (gaps_on) random_gap();
+      if (gaps_on && !word[28]) random_gap();
       source_index = index;
       drive_rx(1'b1, word);
+      if (word[24]) headers_seen++;
       if (rx_carrier[index] >= 0) carrier_in_ns[rx_carrier[index]] = $realtime;
       if (index == first_data_word) first_data_in_ns = $realtime;
     end
@@ -459,6 +479,10 @@ module mdet_chip_tb;
     #(SPI_HALF_NS);
     for (int bit_index = 0; bit_index < total; bit_index++) begin
       logic sampled;
+      if (bit_index == total - 1 && last_edge_wait != 0) begin
+        last_edge_held = 1'b1;
+        wait (!last_edge_held);
+      end
       sampled = spi_miso;
       spi_sclk = 1'b1;
       if (read && bit_index >= 8 && bit_index < 16 && judge_on && sampled !== 1'b0)
@@ -483,6 +507,22 @@ module mdet_chip_tb;
     #(2.0 * SPI_HALF_NS);
     spi_busy = 1'b0;
   endtask
+
+  // The held edge is let go here rather than in spi_transfer, which is inlined at every call.
+  // A header wait gives up once the source reaches the end of the timed reads.
+  initial forever begin
+    int seen;
+    wait (last_edge_held);
+    if (last_edge_wait == 1) begin
+      seen = headers_seen;
+      while (headers_seen == seen && marker_seen < header_reads_end && !source_done) #(0.5);
+    end else begin
+      marker_go = last_edge_release;
+      while (irq !== 1'b1) #(0.5);
+    end
+    #(last_edge_delay_ns);
+    last_edge_held = 1'b0;
+  end
 
   task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
     logic [31:0] unused;
@@ -716,6 +756,8 @@ module mdet_chip_tb;
     read_readback_lists();
     if (noise_given && noise_list.size() == 0) fail("noise.hex is given but readme.txt lists no noise entries");
     if (tonemap_given && tonemap_list.size() == 0) fail("tonemap.hex is given but readme.txt lists no tone map entries");
+    if (update_list.size() > 0 && !noise_given) fail("readme.txt lists noise entries to check, but noise.hex is missing");
+    if (capped_list.size() > 0 && !tonemap_given) fail("readme.txt lists tone map entries to check, but tonemap.hex is missing");
 
     $display("case %s: %0d setup writes, %0d rx words, %0d tx words, %0d host accesses", test_name, setup_count,
              rx_count, tx_count, host_count);
@@ -766,6 +808,8 @@ module mdet_chip_tb;
     $fclose(file);
     parse_list(text, "Noise entries to read back", noise_list);
     parse_list(text, "Tone map entries to read back", tonemap_list);
+    parse_list(text, "Noise entries that must show every update", update_list);
+    parse_list(text, "Tone map entries of at most 4 bits", capped_list);
   endtask
 
   task automatic study_vectors();
@@ -785,8 +829,8 @@ module mdet_chip_tb;
     carriers_in = 0;
     for (int index = 0; index < rx_count; index++) begin
       rx_carrier[index] = -1;
-      if (rx_words[index][31:28] != 4'd0)
-        fail($sformatf("rx word %0d (0x%08h) uses bits 31:28", index, rx_words[index]));
+      if (rx_words[index][31:29] != 3'd0)
+        fail($sformatf("rx word %0d (0x%08h) uses bits 31:29", index, rx_words[index]));
       if (rx_words[index][26]) begin
         rx_carrier[index] = carriers_in;
         carriers_in++;
@@ -924,6 +968,122 @@ module mdet_chip_tb;
     #(200.0);
     if (irq !== 1'b0) fail("irq stays asserted after STATUS was cleared");
     spi_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // Store contents that follow from the traffic alone
+
+  function automatic int noise_shift_setting();
+    int shift;
+    shift = 3;
+    for (int index = 0; index < setup_count; index++)
+      if (setup_words[index][38:32] == REG_LLR_CTRL) shift = int'(setup_words[index][10:8]);
+    return shift;
+  endfunction
+
+  function automatic int noise_step(input int noise, input int energy, input int shift);
+    int moved;
+    moved = noise + ((energy - noise) >>> shift);
+    return (moved < 1) ? 1 : (moved > 65535) ? 65535 : moved;
+  endfunction
+
+  // Data carriers with this index and no impulse flag, from rx word `from` on
+  function automatic int updates_after(input int carrier, input int from);
+    int count;
+    int kind;
+    int first;
+    int carriers;
+    int position;
+    int words;
+    bit flagged;
+    count = 0;
+    kind = 3;
+    first = 0;
+    carriers = 0;
+    position = 0;
+    words = 0;
+    flagged = 1'b0;
+    for (int index = from; index < rx_count; index++) begin
+      if (rx_words[index][24]) begin
+        kind = header_kind(rx_words[index]);
+        first = header_first(rx_words[index]);
+        carriers = header_carriers(rx_words[index]);
+        position = 0;
+        words = 0;
+        flagged = 1'b0;
+      end else if (kind == 0 && position < carriers) begin
+        flagged = flagged | rx_words[index][25];
+        words++;
+        if (words == 2) begin
+          if ((first + position) % 2048 == carrier && !flagged) count++;
+          position++;
+          words = 0;
+          flagged = 1'b0;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Every data carrier after the host's noise write moves both loaded rows toward its residual,
+  // so each row ends between the values that as many updates toward energies of 0 and of
+  // RESIDUAL_BOUND give
+  task automatic check_noise_updates();
+    foreach (update_list[entry]) begin
+      int carrier;
+      int write_line;
+      int marker;
+      int updates;
+      int shift;
+      logic [31:0] value;
+      carrier = update_list[entry];
+      write_line = -1;
+      for (int number = 0; number < host_count; number++)
+        if (host_lines[number][119:116] == 4'd2 && host_lines[number][109:108] == 2'(STORE_NOISE)
+            && int'(host_lines[number][106:96]) == carrier) write_line = number;
+      if (write_line < 0) fail($sformatf("noise entry %0d has no host write in host.hex", carrier));
+      marker = int'(host_lines[write_line][127:120]);
+      updates = updates_after(carrier, (marker == 0) ? 0 : marker_index[marker - 1]);
+      shift = noise_shift_setting();
+      store_select(STORE_NOISE, carrier);
+      spi_write(REG_STORE_CMD, 32'h1);
+      spi_read(REG_STORE_RDATA0, value);
+      for (int row = 0; row < 2; row++) begin
+        int start;
+        int low;
+        int high;
+        int noise;
+        start = int'(row == 0 ? host_lines[write_line][15:0] : host_lines[write_line][31:16]);
+        noise = int'(row == 0 ? value[15:0] : value[31:16]);
+        low = start;
+        high = start;
+        repeat (updates) begin
+          low = noise_step(low, 0, shift);
+          high = noise_step(high, RESIDUAL_BOUND, shift);
+        end
+        if (noise < low || noise > high)
+          fail($sformatf("noise entry %0d reads %s %0d after %0d data carriers from %0d; every update toward a residual energy of 0 to %0d ends at %0d to %0d",
+                         carrier, row == 0 ? "N_row2" : "N_row1", noise, updates, start, RESIDUAL_BOUND, low, high));
+      end
+      if (value !== noise_expected[carrier])
+        fail($sformatf("noise entry %0d reads 0x%08h, expected 0x%08h", carrier, value, noise_expected[carrier]));
+    end
+    if (update_list.size() > 0) $display("%0d noise entries show every update", update_list.size());
+  endtask
+
+  // Both rows of these 256-QAM carriers meet the saturation test, which caps each estimate at 4
+  task automatic check_capped_tonemap();
+    foreach (capped_list[entry]) begin
+      logic [31:0] value;
+      read_tonemap(capped_list[entry], value);
+      if (value[3:0] > 4'd4 || value[7:4] > 4'd4)
+        fail($sformatf("tone map entry %0d reads 0x%02h; a saturated 256-QAM row allows at most 4 bits per stream",
+                       capped_list[entry], value));
+      if (value !== {24'd0, tonemap_expected[capped_list[entry]]})
+        fail($sformatf("tone map entry %0d reads 0x%08h, expected 0x%08h", capped_list[entry], value,
+                       tonemap_expected[capped_list[entry]]));
+    end
+    if (capped_list.size() > 0) $display("%0d tone map entries at most 4 bits per stream", capped_list.size());
   endtask
 
   task automatic check_stores();
@@ -1174,17 +1334,135 @@ module mdet_chip_tb;
     if (last_read_known) expect_register(REG_STORE_RDATA0, last_read_data, {what, ", STORE_RDATA0 held"});
   endtask
 
+  // Timed tone map reads (operations 4 and 5) come last at their marker and let the source go on
   task automatic host_accesses_at(input int marker);
+    int timed;
+    timed = -1;
     spi_write(REG_IRQ_ENABLE, (32'd1 << ST_REFUSED) | (32'd1 << ST_ACCESS_DONE) | (32'd1 << ST_FILL_DONE));
     for (int number = 0; number < host_count; number++)
-      if (int'(host_lines[number][127:120]) == marker) host_access_line(number);
+      if (int'(host_lines[number][127:120]) == marker) begin
+        if (timed >= 0) fail($sformatf("host.hex line %0d follows a timed read at marker %0d", number + 1, marker));
+        if (host_lines[number][119:116] >= 4'd4) timed = number;
+        else host_access_line(number);
+      end
+    spi_write(REG_IRQ_ENABLE, 32'h0);
+    if (timed >= 0) begin
+      if (host_lines[timed][109:108] != 2'(STORE_TONEMAP))
+        fail($sformatf("host.hex line %0d: timed reads are tone map reads", timed + 1));
+      if (host_lines[timed][119:116] == 4'd4) begin
+        header_reads_on = 1'b1;
+        header_reads_end = marker + 1;
+        fork
+          header_reads(int'(host_lines[timed][106:96]));
+        join_none
+      end else if (host_lines[timed][119:116] == 4'd5) read_after_symbol(timed, marker);
+      else fail($sformatf("host.hex line %0d: unknown operation", timed + 1));
+    end
+  endtask
+
+  // Operation 4: tone map reads until the next marker, each with its last sclk edge a stepped
+  // delay of 0 to 110 ns after the capture of a header, so that some reach frame_ctrl beside one
+  task automatic header_reads(input int index);
+    logic [31:0] unused;
+    logic [31:0] status;
+    int reads;
+    store_select(STORE_TONEMAP, index);
+    clear_status((32'd1 << ST_ACCESS_DONE) | (32'd1 << ST_REFUSED));
+    reads = 0;
+    while (marker_seen < header_reads_end && !source_done) begin
+      last_edge_delay_ns = real'((reads * 23) % 1100) / 10.0;
+      last_edge_wait = 1;
+      spi_transfer(1'b0, REG_STORE_CMD, 32'h1, unused);
+      last_edge_wait = 0;
+      reads++;
+    end
+    read_status(status);
+    if (!status[ST_ACCESS_DONE] || status[ST_REFUSED])
+      fail($sformatf("STATUS 0x%08h after %0d tone map reads during traffic, expected access_done without refused",
+                     status, reads));
+    clear_status((32'd1 << ST_ACCESS_DONE) | (32'd1 << ST_REFUSED));
+    $display("%0d tone map reads of entry %0d timed to headers", reads, index);
+    last_read_known = 1'b0;
+    header_reads_on = 1'b0;
+  endtask
+
+  task automatic read_tonemap(input int index, output logic [31:0] value);
+    store_select(STORE_TONEMAP, index);
+    spi_write(REG_STORE_CMD, 32'h1);
+    spi_read(REG_STORE_RDATA0, value);
+  endtask
+
+  // Operation 5: the marked word starts a data symbol, and a tone map read's last sclk edge comes
+  // IRQ_READ_LAG_NS after irq (symbol_done alone enabled) rises. The read must see what the entry
+  // holds once the datapath is idle, which the symbol must have changed.
+  task automatic read_after_symbol(input int number, input int marker);
+    logic [31:0] unused;
+    logic [31:0] status;
+    logic [31:0] previous;
+    logic [31:0] early;
+    logic [31:0] settled;
+    int index;
+    index = int'(host_lines[number][106:96]);
+    wait_until_idle($sformatf("host.hex line %0d", number + 1));
+    read_tonemap(index, previous);
+    clear_status(32'h7E);
+    spi_write(REG_IRQ_ENABLE, 32'd1 << ST_SYMBOL_DONE);
+    #(200.0);
+    if (irq !== 1'b0) fail("irq is asserted before the symbol with only symbol_done enabled");
+
+    last_edge_release = marker;
+    last_edge_delay_ns = IRQ_READ_LAG_NS;
+    last_edge_wait = 2;
+    spi_transfer(1'b0, REG_STORE_CMD, 32'h1, unused);
+    last_edge_wait = 0;
+    spi_read(REG_STORE_RDATA0, early);
+    read_status(status);
+    if (!status[ST_SYMBOL_DONE] || !status[ST_ACCESS_DONE] || status[ST_REFUSED])
+      fail($sformatf("STATUS 0x%08h after the tone map read timed to symbol_done", status));
+
+    wait_until_idle($sformatf("after host.hex line %0d", number + 1));
+    read_tonemap(index, settled);
+    if (settled === previous)
+      fail($sformatf("tone map entry %0d stays 0x%02h over the symbol, so the timed read shows nothing", index, previous));
+    if (early !== settled)
+      fail($sformatf("tone map read of entry %0d whose command ended %0.1f ns after irq (symbol_done) rose returns 0x%02h; the symbol changed it from 0x%02h to 0x%02h",
+                     index, IRQ_READ_LAG_NS, early, previous, settled));
+    if (early !== {24'd0, host_lines[number][7:0]})
+      fail($sformatf("host.hex line %0d reads 0x%02h, expected 0x%02h", number + 1, early, host_lines[number][7:0]));
+    $display("tone map entry %0d read %0.1f ns after irq rose: 0x%02h (0x%02h before the symbol)", index,
+             IRQ_READ_LAG_NS, early, previous);
+    last_read_data = settled;
+    last_read_known = 1'b1;
+    clear_status(32'd1 << ST_ACCESS_DONE);
     spi_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
-  task automatic run_host_access();
+  // Source held at each marker while its accesses run; marker 0 comes before the first word
+  task automatic serve_markers();
     logic [31:0] status;
     int last_marker;
+    last_marker = 0;
+    for (int number = 0; number < host_count; number++)
+      if (int'(host_lines[number][127:120]) > last_marker) last_marker = int'(host_lines[number][127:120]);
+    if (last_marker > marker_index.size())
+      fail($sformatf("host.hex uses phase marker %0d, rx_words.hex has %0d", last_marker, marker_index.size()));
 
+    for (int marker = 0; marker <= marker_index.size(); marker++) begin
+      if (marker > 0) begin
+        while (marker_seen < marker) @(posedge rx_clk);
+        wait (!header_reads_on);
+        if (!rx_words[marker_index[marker - 1]][24]) begin
+          read_status(status);
+          if (!status[ST_BUSY]) fail($sformatf("STATUS 0x%08h: busy is 0 at marker %0d, inside a symbol", status, marker));
+        end
+        expect_read_data_held($sformatf("at marker %0d", marker));
+      end
+      host_accesses_at(marker);
+      if (marker_go < marker) marker_go = marker;
+    end
+  endtask
+
+  task automatic host_access_prelude();
     // A transfer during rst_n is ignored
     #(3.1);
     rst_n = 1'b0;
@@ -1199,31 +1477,6 @@ module mdet_chip_tb;
     noise_fill();
 
     if (host_count == 0) fail("host_access needs host.hex");
-    last_marker = 0;
-    for (int number = 0; number < host_count; number++)
-      if (int'(host_lines[number][127:120]) > last_marker) last_marker = int'(host_lines[number][127:120]);
-    if (last_marker > marker_index.size())
-      fail($sformatf("host.hex uses phase marker %0d, rx_words.hex has %0d", last_marker, marker_index.size()));
-
-    host_accesses_at(0);
-    marker_go = 0;
-    fork
-      run_source();
-    join_none
-    for (int marker = 1; marker <= marker_index.size(); marker++) begin
-      while (marker_seen < marker) @(posedge rx_clk);
-      if (!rx_words[marker_index[marker - 1]][24]) begin
-        read_status(status);
-        if (!status[ST_BUSY]) fail($sformatf("STATUS 0x%08h: busy is 0 at marker %0d, inside a symbol", status, marker));
-      end
-      expect_read_data_held($sformatf("at marker %0d", marker));
-      host_accesses_at(marker);
-      marker_go = marker;
-    end
-
-    wait (source_done);
-    wait_for_output("host_access traffic");
-    check_final_status(1'b1);
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1615,11 +1868,14 @@ module mdet_chip_tb;
   // Runs
 
   task automatic run_plain_traffic();
+    if (host_count > 0) marker_go = -1;
     fork
       run_source();
     join_none
+    if (host_count > 0) serve_markers();
     if (busy_reads_on) busy_reads_during_traffic();
     wait (source_done);
+    wait (!header_reads_on);
     wait_for_output({test_name, " traffic"});
     if (busy_reads_on) check_busy_reads();
     check_final_status(1'b1);
@@ -1660,7 +1916,7 @@ module mdet_chip_tb;
     if (test_name == "mbist") run_mbist_prelude();
     if (test_name == "scan_exit") run_scan_prelude();
     if (test_name == "host_access") begin
-      run_host_access();
+      host_access_prelude();
     end else begin
       start_traffic_setup({test_name, " start"});
       if (busy_reads_on) prepare_busy_reads();
@@ -1669,10 +1925,12 @@ module mdet_chip_tb;
         #(50000.0);
         $display("FIGURE idle_end_ns %0d", int'($realtime));
       end
-      if (test_name == "resets") run_resets();
-      else run_plain_traffic();
     end
+    if (test_name == "resets") run_resets();
+    else run_plain_traffic();
 
+    check_noise_updates();
+    check_capped_tonemap();
     check_stores();
     if (test_name == "loadings") begin
       check_framing_faults();
