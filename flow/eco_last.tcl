@@ -125,20 +125,68 @@ repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.1
 report_eco "After the sizing"
 
 # Latest core_clk branch
-# With the trunk wires whole, sign-off's slow SPEF gave the insertion check
-# 3.503 ns from the pad against its limit of 3.5 ns, at the 35 noise-tracker
-# registers of five leaf nets under one branch buffer, 45 ps later than any
-# other leaf. The buffer drives 0.21 pF to its five leaves, so its net takes
-# the trunk's double-width rule, which halves the wire's resistance, and is
-# routed again. A twin of the buffer at its far leaves was tried first and
-# made them 7 ps later, from the long wire that it put on the net above.
-set branch [$block findInst clkbuf_5_29__f_u_core_u_noise_track_u_slot_gate_u_cell_buffer_net]
-if {$branch eq "NULL"} {
-  error "no branch buffer clkbuf_5_29__f of the noise tracker's slot gate"
+# The core_clk register with the latest slow arrival sits under a leaf
+# buffer, and the branch net that feeds that leaf takes the trunk's
+# double-width rule, which halves its resistance, and is routed again. On the
+# release's tree this was the noise tracker's branch buffer, whose net drove
+# 0.21 pF to five leaves and made insertion 3.503 ns against 3.5 ns. A twin of
+# the buffer at its far leaves was tried first and made them 7 ps later,
+# from the long wire that it put on the net above.
+proc latest_arrival {pin} {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set iterator [$vertex path_iterator $transition max]
+      while {[$iterator has_next]} {
+        set path [$iterator next]
+        if {![regexp {^\d+ \S+ \S+ core_clk \^ } [$path tag]]} {
+          continue
+        }
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {$latest eq "" || $arrival > $latest} {
+          set latest $arrival
+        }
+      }
+      $iterator finish
+    }
+  }
+  return $latest
 }
-set branch_net [[$branch findITerm X] getNet]
-$branch_net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
-puts "ECO last: [$branch_net getName] takes the clock_trunk rule"
+
+sta::find_timing
+set latest_pin ""
+set latest -inf
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[string match sg13g2_*lgcp_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set arrival [latest_arrival $pin]
+  if {$arrival ne "" && $arrival > $latest} {
+    set latest $arrival
+    set latest_pin $pin
+  }
+}
+if {$latest_pin eq ""} {
+  error "no core_clk arrival at any register"
+}
+set widened {}
+set leaf [[[sta::sta_to_db_pin $latest_pin] getNet] getFirstOutput]
+set leaf_input [[$leaf getInst] findITerm A]
+if {$leaf_input ne "NULL" && [$leaf_input getNet] ne "NULL"} {
+  set branch_net [$leaf_input getNet]
+  set branch [$branch_net getFirstOutput]
+  if {$branch ne "NULL" && [string match clkbuf_* [[$branch getInst] getName]]} {
+    $branch_net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+    lappend widened [$branch_net getName]
+  }
+}
+if {[llength $widened]} {
+  puts [format "ECO last: latest core_clk register %s at %.3f ns, %s takes the clock_trunk rule" \
+    [get_full_name $latest_pin] $latest [lindex $widened 0]]
+} else {
+  puts [format "ECO last: latest core_clk register %s at %.3f ns has no clock buffer two levels up, no net widened" \
+    [get_full_name $latest_pin] $latest]
+}
 
 set moved [moved_cells]
 legalize_new
@@ -146,7 +194,7 @@ restore_decap $moved
 check_placement -verbose
 source flow/supplies.tcl
 
-set changed [changed_nets $before [list [$branch_net getName]]]
+set changed [changed_nets $before $widened]
 puts "ECO last: [llength $changed] nets to route"
 route_changed $changed
 check_antennas -report_file build/flow/reports/5_7_last_antennas.log

@@ -230,9 +230,9 @@ reason = "lockup latch where the scan chain crosses between clock trees"
 # location and ends the chain at the link_root flop nearest TDO.
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_rx_link.drop_binary[2]"]
+from = ["u_core.u_rx_link.overflow_event"]
 to = ["u_core.u_test.u_tap.tdo"]
-reason = "last flop of the scan chain into TDO; it shifts only under the SCAN instruction, when tck clocks every flop. Listed first, since the drop count's synchroniser entry would take it"
+reason = "last flop of the scan chain into TDO; it shifts only under the SCAN instruction, when tck clocks every flop. Listed first, ahead of the link side's synchroniser entries"
 
 [[crossing]]
 scheme = "synchroniser"
