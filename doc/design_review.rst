@@ -119,8 +119,10 @@ top-level testbench, and runs marked "not yet run" are future work.
      - The tracker reads a carrier about 20 cycles before it writes it. With
        8-carrier symbols the next symbol read carrier 3 before the write,
        and its write-back dropped one update in two.
-     - A row's update is skipped when the same carrier is among the previous
-       12 issued data carriers. This also covers overlapping carrier ranges.
+     - A carrier that is among the previous 12 issued data carriers updates
+       from the estimates that its newest namesake left, which the update
+       stage keeps for the last 12 carriers, so every update is kept. This
+       also covers overlapping carrier ranges.
      - bench run short_symbols
    * - R11
      - medium
@@ -132,7 +134,7 @@ top-level testbench, and runs marked "not yet run" are future work.
      - bench run resets
    * - R12
      - medium
-     - The best residual is a slicer error. A carrier at a true 18 dB read
+     - The tracker's residual is a slicer error. A carrier at a true 18 dB read
        25.3 dB, the tone map kept a loading for 25 dB, and the LLRs were
        overconfident by 5.4 times.
      - The tone map and the LLR scale correct the estimate by a factor per
@@ -273,8 +275,9 @@ top-level testbench, and runs marked "not yet run" are future work.
        not fixed by the specification.
      - Fixed. The repeat uses its namesake's estimate, which is the value
        that the newest earlier carrier with its index used, kept in the
-       12-entry history of ``noise_track``. Its own update is still skipped
-       (R10). A stall until the earlier write has landed was rejected,
+       12-entry history of ``noise_track``. Its own update starts from the
+       estimates that the namesake left (R10). A stall until the earlier
+       write has landed was rejected,
        because it breaks the 40-cycle latency target for repeated short
        symbols.
      - bench run short_symbols, every word compared; ``noise_track_tb``
