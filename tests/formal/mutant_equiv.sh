@@ -120,12 +120,12 @@ check() {
     case $verdict in *PASS*) ;; *) status=1 ;; esac
 }
 
-# noise_track: stage3_row_valid held at 1 in the load of the row 2 values (line 583). With free
+# noise_track: stage3_row_valid held at 1 in the load of the row 2 values (line 594). With free
 # inputs the difference takes a reset and a carrier through both slot lines, some 40 steps once
 # the gated clock is expanded. The bounded search had reached step 17 after three minutes, so
 # only the specified surroundings are run.
 if [[ " $modules " == *" noise_track "* ]]; then
-    make_mutant noise_track 583 "if (stage3_row_valid && stage3_row_is_2) begin" \
+    make_mutant noise_track 594 "if (stage3_row_valid && stage3_row_is_2) begin" \
         "if (1'b1 && stage3_row_is_2) begin"
     check noise_track noise_track_env on 0 dprove u_store0 u_store1
 fi
