@@ -121,7 +121,11 @@ foreach corner {slow fast} {
 read_corners 5_7_edit
 report_eco "After the buffers"
 
-repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.1
+# Sizing only: buffer removal is left out, since its move crashed OpenROAD
+# (a segmentation fault in makeBufferedNetGroute from UnbufferMove) on the
+# mended RTL's second-step database, and a removed buffer's net would need
+# a route of its own
+repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal -setup_margin 0.1
 report_eco "After the sizing"
 
 # Latest core_clk branch

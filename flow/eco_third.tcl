@@ -93,7 +93,11 @@ foreach twin [$block getInsts] {
 # Setup by sizing on the second step's extraction, with the ECO's margin
 read_corners 5_5_fix
 report_eco "Second step's route, extracted"
-repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin 0.05
+# Sizing only: buffer removal is left out, since its move crashed OpenROAD
+# (a segmentation fault in makeBufferedNetGroute from UnbufferMove) on the
+# mended RTL's second-step database, and a removed buffer's net would need
+# a route of its own
+repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal -setup_margin 0.05
 report_eco "After the sizing"
 
 set moved [moved_cells]
