@@ -166,7 +166,17 @@ $(FLOW_BUILD)/5_7_last.odb: $(FLOW_BUILD)/5_7_routed.odb flow/wire_dots.py
 	$(STAGE_TIMER) $(WIRE_DOTS) repair $< $@ > $(FLOW_BUILD)/reports/5_7_joined.log 2>&1 || { cat $(FLOW_BUILD)/reports/5_7_joined.log; exit 1; }
 	grep -v '^lone point' $(FLOW_BUILD)/reports/5_7_joined.log
 
-FINAL_SOURCE ?= $(FLOW_BUILD)/5_7_last.odb
+# The final database comes from the second step, with its trunk wires joined.
+# On the current RTL the third step's sizing crashed OpenROAD twice
+# (runs/rtl_faults_run.rst), and the misses left are the RTL's, which sizing
+# cannot mend. make flow-eco-third and flow-eco-last still build the last two
+# steps, and FINAL_SOURCE=build/flow/5_7_last.odb takes them to the final
+# database.
+$(FLOW_BUILD)/5_5_joined.odb: $(FLOW_BUILD)/5_5_fix.odb flow/wire_dots.py
+	$(STAGE_TIMER) $(WIRE_DOTS) repair $< $@ > $(FLOW_BUILD)/reports/5_5_joined.log 2>&1 || { cat $(FLOW_BUILD)/reports/5_5_joined.log; exit 1; }
+	grep -v '^lone point' $(FLOW_BUILD)/reports/5_5_joined.log
+
+FINAL_SOURCE ?= $(FLOW_BUILD)/5_5_joined.odb
 $(FLOW_BUILD)/6_final.odb: $(FINAL_SOURCE) flow/final.tcl
 	$(STAGE_TIMER) $(FLOW_STAGE)=flow/final.tcl RUN_LOG_NAME_STEM=6_final FINAL_INPUT=$<
 

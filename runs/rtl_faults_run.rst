@@ -7,7 +7,7 @@ the cases and a bench test for each port-visible fault in 4b5e80b. We laid
 the RTL out once: commit 1b3e41f was cloned into a new folder on 24 December,
 so that ``build/`` started empty, and ``make signoff JOBS=13`` ran there.
 While the run was in placement the clone was moved on to 89a3abd, which
-changes no flow input up to the fourth ECO step. It brings the model, cases
+changes no flow input up to the third ECO step. It brings the model, cases
 and bench for the sign-off run, the crossing entry of the chain's new last
 flop, and the fourth step's choice of the latest clock branch from the
 timing. The buffer name that the step used before belonged to the release's
@@ -61,3 +61,43 @@ cannot shorten 8.7 ns of logic. The fix is in the RTL: a separate energy
 unit for each row, so that no select precedes the squares, and the lane
 compare on the two sums without the final saturation, or a compare started
 in the second cycle on the q energies. It needs a new run.
+
+Crash in the third ECO step
+---------------------------
+
+The third step stopped after 107 s with a segmentation fault inside
+``repair_timing``::
+
+   5# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+   7# rsz::UnbufferMove::doMove(sta::Path const*, float)
+   3# rsz::Resizer::makeBufferedNetGroute(sta::Pin const*, sta::Scene const*)
+
+The step's sizing call skipped buffering but not buffer removal. The same
+frames appear in OpenROAD's issue #8188 (sg13g2, ``makeBufferedNetGroute``
+on a global-routed net) and in pull request #10904, which guards
+``estimateSlewsAfterBufferRemoval`` when a net tree cannot be built.
+Whether the installed build holds that guard was not checked. After the route a removed buffer's
+net would need a route of its own anyway, so the third and fourth steps now
+call ``repair_timing`` with ``-skip_buffer_removal`` as well (commit
+3808de1). The first two steps had run with it and were kept. ``make signoff
+JOBS=13`` resumed in the same folder at 07:57 and rebuilt from the third
+step.
+
+The resumed third step crashed again after 111 s, in its first pass of
+sizing (``SizeUpMove``), this time from the global router's callback on a
+cell swap::
+
+   2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+   3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+   4# odb::dbInst::swapMaster(odb::dbMaster*)
+   6# rsz::SizeUpMove::doMove(sta::Path const*, float)
+
+It read -1.06 ns (TNS -33.80, 49 endpoints) on the second step's route
+before it stopped, with the same ``llr_maxlog`` endpoints first. Sizing
+cannot mend 8.7 ns of logic, and there was no time for a third attempt, so
+the flow now ends at the second step: ``build/flow/5_5_joined.odb`` is its
+database with the trunk wires joined (0 lone points), and ``flow/final.tcl``
+reads it (``FINAL_SOURCE`` in ``flow/flow.mk``). The third and fourth steps
+stay in the tree outside the default build (``make flow-eco-third``,
+``make flow-eco-last``), as they ran for the release at commit f3ba312.
+``make signoff JOBS=13`` resumed at 08:28 from the join.
