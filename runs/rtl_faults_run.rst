@@ -101,3 +101,47 @@ reads it (``FINAL_SOURCE`` in ``flow/flow.mk``). The third and fourth steps
 stay in the tree outside the default build (``make flow-eco-third``,
 ``make flow-eco-last``), as they ran for the release at commit f3ba312.
 ``make signoff JOBS=13`` resumed at 08:28 from the join.
+
+Sign-off
+--------
+
+``signoff run signoff/mdet_chip.toml -j 13`` on the final database (the
+second step's route with fillers) ended in SIGNOFF FAIL, 26 groups passed::
+
+   FAIL  slack        82 of 84 items passed
+         fail setup/func/slow_1p08V_125C: -1.0632 ns, u_core/u_llr_maxlog/stage_valid[0]$_DFF_PN0_/Q
+         to u_core/u_llr_maxlog/e_row2[12]$_DFF_P_/D; 37 of 15288 endpoints miss, by 33.8 ns in all
+   OPEN  routing      5 of 6 items passed (top_layer, the pending 'tool:' row)
+   FAIL  record       10 of 19 items passed
+         fail cell_area_um2: 2.3331e+06, recorded as 2.0967e+06
+
+Setup is the flow's own figure for the second step to the picosecond. Hold
+passed everywhere (+0.025 ns in scan shift and capture at the fast corner,
++0.054 ns in func), so the scan hop of the previous run is gone. Antennas,
+DRC (0 markers), LVS, electrical, crossings with the new last flop, IR and
+the function groups passed, and the previous run's two Metal2 shorts at the
+core_clk pad did not come back. The record fails because ``runs/signoff.csv``
+holds the release's figures and was not written again.
+
+==========================================  ==============  ==============
+Figure                                      Previous run    This run
+==========================================  ==============  ==============
+Setup, func and bist, slow corner           -0.329 ns       -1.063 ns
+Hold, every mode and corner                 -0.020 ns       +0.025 ns
+Logic cells, registers                      105,406 12,838  108,438 13,393
+Cell area                                   2.250 mm2       2.333 mm2
+Die area                                    11.00 mm2       11.15 mm2
+Power at the workload, typical corner       159.9 mW        163.0 mW
+Static IR drop at the workload              1.27%           1.29%
+DRC                                         2 shorts        0 markers
+core_clk insertion (check-layout)           not read        3.633 ns
+==========================================  ==============  ==============
+
+Our own checks ran in the same ``make signoff``: scan-sim passed (53,080
+shifts through 13,254 flops), bist-sim passed (45.0 us), reset-check passed
+on the RTL and the final netlist, idle-power passed (7.93%, 12.0 of
+151.6 mW), check-floorplan passed, and check-layout passed decap (61.7%),
+spares (2.00%, worst 172.8 um) and utilization (59.2%) but missed core_clk
+insertion at 3.633 ns against 3.5 ns, at a noise-tracker register under the
+slot gate. The fourth ECO step, which widens the latest branch, is out of the
+build. The layout picture is ``runs/mended_rtl.png``.

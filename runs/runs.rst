@@ -397,6 +397,51 @@ standard-cell area in mm2 at the stage reached.
      - 2
      - 2.25
      - current_rtl_run.rst
+   * - Mended RTL, seven faults (clean clone of 1b3e41f), clock tree
+     - clock tree
+     - -0.50 [#k2]_
+     - -19.07
+     - 0.05
+     -
+     -
+     -
+     - rtl_faults_run.rst
+   * - Same run, global route
+     - global route
+     - -1.52
+     - -320.9
+     - 0.08
+     - 0
+     -
+     -
+     - rtl_faults_run.rst
+   * - Same run, detailed route, extracted
+     - detailed route
+     - -0.71 [#eco2]_
+     - -23.84
+     - 0.06
+     - 0
+     - 0
+     -
+     - rtl_faults_run.rst
+   * - Same run, second ECO step's route (third step crashed twice), before its join
+     - ECO
+     - -1.06 [#eco2]_
+     - -33.80
+     - 0.05
+     - 0
+     - 0
+     -
+     - rtl_faults_run.rst
+   * - Same run, final database at sign-off, flow ended at the second ECO step (SIGNOFF FAIL)
+     - final
+     - -1.063 [#k2so]_
+     - -33.8
+     - 0.025
+     - 0
+     - 0
+     - 2.33
+     - rtl_faults_run.rst
 .. [#eco] The flow's figures after its repair, with OpenRCX parasitics and
    placement estimates on the changed nets, before the route that stopped.
 .. [#eco2] The flow's figures after the route, with OpenRCX parasitics of

@@ -25,33 +25,35 @@ database, `runs/final.png` that of the earlier K = 4 build.
 
 ## Status
 
-The current RTL (with the first-stream substitute of `runs/r2_counter_hypothesis.rst`) and the changed clock-tree stage went through `make signoff JOBS=13` from a clean clone of commit 6ca6957 on 23 December, resumed in the same folder at ffcc27d after two script faults in the fourth ECO step (`runs/current_rtl_run.rst`). It ended in SIGNOFF FAIL on three groups: setup misses by 0.329 ns at seven endpoints inside `cand_select` (func and bist, slow corner, TNS -1.516 ns), scan-mode hold by 0.020 ns at three scan hops (fast corner), and one antenna net (ratio 234.6 against 200) that the fourth step's route left. Crossings also failed, on the scan chain's last flop, which the placement moved; the configuration now names the new one, and `signoff run --only crossings` with it on the same database passed. Routing failed on the pending `top_layer` row and on two Metal2 shorts at the core_clk pad that were not traced, and the record group because `runs/signoff.csv` holds the release's figures. IR, DRC (0 markers), LVS and 19 other groups passed. Our own checks were still running when this state landed, so none of their figures is given for this run. The release's figures below remain the best that the project has signed; the targets table gives both runs.
+The seven RTL faults of the interface and the requirements (short symbols at line rate, tone map reads holding symbols back, repeats that never updated their noise, symbol_done before the last writes, the tracker's lane choice after an SNR drop, and two reset crossings of the link domain) are mended in commit 1b3e41f, with a bench test for each port-visible one in 4b5e80b. That RTL was laid out once: `make signoff JOBS=13` on a clean clone of 1b3e41f on 24 December, moved on to 89a3abd during placement (model, cases, bench and the fourth ECO step's branch choice, no flow input before it) and resumed twice in the same folder after OpenROAD crashed in the third ECO step's sizing, at 3808de1 and at b6b02a2, which ends the flow at the second ECO step (`runs/rtl_faults_run.rst`). It ended in SIGNOFF FAIL, with 26 groups passed, slack and record failed, and routing open only on its pending `top_layer` row. Setup misses by 1.063 ns at 37 endpoints (func and bist, slow corner, TNS -33.8 ns), all but a few in `llr_maxlog`'s new tracker-lane choice, whose third cycle holds about 8.7 ns of logic. Hold passed in every mode and corner, scan shift and capture included. DRC (0 markers), LVS, antennas, electrical, crossings, IR (1.29% static drop) and the function groups passed, and the two Metal2 shorts of the previous run are gone. The record group failed because `runs/signoff.csv` still holds the release's figures (cell and core area moved with the RTL). Our own checks passed in the same run: scan-sim (53,080 shifts through the chain of 13,254 flops), bist-sim (all twelve macros, done 45.0 us after Update-IR), reset-check on the RTL and the final netlist, idle-power (7.93%), check-floorplan and check-layout's decap (61.7%), spare (2.00%, worst 172.8 um) and utilization (59.2%) targets. check-layout missed core_clk insertion: 3.633 ns against 3.5 ns.
 
-The design is not signed off. `make signoff` from a clean checkout of commit f3ba312, with an empty build folder, ran the flow from synthesis through four ECO steps to the filled GDS, the hand-off views, `signoff run signoff/mdet_chip.toml -j 13` and our own checks in 4 h 25 min on 15 cores (23 December, `runs/release_run.rst`). Sign-off ended in SIGNOFF OPEN: 28 checks passed, drc (0 markers, 591 rules and density) and lvs (511,705 instances, 143,354 nets, 78 ports) among them, and the only item left is routing's `top_layer`, whose row in `signoff/pending` starts with 'tool:' (below). The lock check had nothing to compare in that folder, and passed on the same commit in the working checkout. Every own check passed in the same run. The rebuild repeated the earlier build of commit 8ad892b exactly (equal netlist, placement and clock-tree databases, route and ECO logs, GDS layout and views), and every sign-off figure equalled that of the full run on that build (bar one simulation's run time), which had written `runs/signoff.csv`. Release 1.0 is tagged `v1.0` on the commit that carries these figures, as a hand-off that is not signed off (`doc/release.rst`).
+The design is not signed off. Release 1.0 (tag `v1.0`, commit f3ba312, `runs/release_run.rst`, `doc/release.rst`) is the last hand-off: its `make signoff` from a clean checkout ended in SIGNOFF OPEN with 28 checks passed and only routing's `top_layer` item open, as a 'tool:' row. Its RTL holds the faults mended here.
 
 Closed in this state of the repository:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`) and the review table (`doc/design_review.rst`, R1 to R22 and S1 to S6), at K = 2, with integration notes for chip integration (pad table, link timing, resets per domain, test access and run times, power and IR, hand-off views) and the release notes (`doc/release.rst`).
-- The bit-accurate model, the twelve bench cases it writes (regenerated at K = 2) and the self-checking chip testbench, which samples output words on tx_clk's rising edge and checks that they change 1.0 to 5.5 ns after it. Sign-off's bench, coverage and mutants pass on the current RTL (29 of 30 over all modules, 18 of 20 in control logic). All three survivors are shown equivalent to the design by proof without a bound (`make mutant-equiv`, `tests/formal/mutant_equiv.sh`, 2 min 16 s on 23 December): the data-path one, a compare with the no-point code that only a pick of 16'hDFFF could change, with every output of `cand_select` compared and no input rule needed; the two control ones under their units' specified surroundings (`tb/README.rst`).
-- The whole RTL at full size, K = 2: 105,406 cells without buffers and ties and 12,838 registers in the current RTL's synthesis (101,088 and 12,262 in the release), against 200,000 planned.
+- The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`) and the review table (`doc/design_review.rst`, R1 to R22 and S1 to S6), at K = 2, with the mended rules: `frame_ctrl` reads up to one word per core cycle and holds symbols back only for channel and noise store accesses and fills; a data symbol completes 45 core cycles after its last carrier's issue; a repeat within 12 data carriers updates from the estimates its namesake left; the tracker takes the lane with the smallest unscaled residual energy. Eight document gaps are also closed (copy positions beyond n, STORE_CMD's other bits, writes during a fill, the TAP after rst_n, stopped rx_clk, flushed words, the TAP's IEEE 1149.1 scope, the 16 mA pads' tables).
+- The bit-accurate model, the twelve bench cases it writes and the self-checking chip testbench. Each of the five port-visible faults has a bench phase with a check that does not use the model, each seen to fail on the RTL of 9b54b01 for its own fault (`tb/README.rst`): line-rate one-carrier, two-carrier and one-record symbols (latency 41 and 49 cycles before, 36 now, no drop), tone map reads timed to headers (42 cycles before), a noise row after 40 repeats (17,504 before), a tone map read right after symbol_done's irq (the old byte before) and both tone map nibbles of 256-QAM carriers after an SNR drop (0x62 before). The model's own checks show the old noise rules failing at K = 2, 4 and 8. Sign-off's bench (17 of 17), coverage and mutants pass on the mended RTL (29 of 30 over all modules, 18 of 20 in control logic), and the three survivors are shown equivalent to the design by proof without a bound (`make mutant-equiv`, 1 min 57 s on 24 December).
+- The two reset crossings of the link domain (`runs/reset_crossings.rst`): the drop and overflow events are registered once before the counters, and the output registers share the tx FIFO read side's reset. The registers that another domain's reset can disturb are listed there before and after, from a reading of the RTL.
+- The whole RTL at full size, K = 2: 108,438 cells without buffers and ties and 13,393 registers (105,406 and 12,838 before the mend), against 200,000 planned.
 - The model's R2 check (`make model-check`) passes at K = 2: 0 of 2,672 clipped first-stream bits wrong against 13.4 allowed, and no full-scale LLR with the wrong sign. Half of the workload's first-stream bits are still clipped, since three neighbouring Gray levels of a 256-QAM axis differ in only two bits.
-- In release 1.0's run, timing on the final database at sign-off: setup +0.061 ns (func and bist, slow corner), hold +0.026 ns (scan shift and capture, fast corner), every mode and corner, on sign-off's own extraction with 5% derates and uncertainty. The last miss (-0.031 ns) went with a buffer at its `sg13g2_o21ai_1` driver in a fourth ECO step. The current run does not hold this (above).
-- The two core_clk trunk nets that read open are whole: the router's writer drops the end point of a segment whose end style is "variable" and whose begin is not, which hits only non-default-rule nets that an incremental route touches. `flow/wire_dots.py` restores each missing segment after every incremental route and fails on a net left open (`runs/closure_k2.rst`, "Lone points in the trunk wires").
-- Our own checks in the release run, on its final database and netlist: `make scan-sim` (48,556 shifts through the chain of 12,123 flops, one capture per load), `make bist-sim` (all twelve macros, done 45.0 us after Update-IR) and its stuck-bit case (fails on bank 0A as it must), `make reset-check` on the RTL and the final netlist, `make idle-power` (8.11%), `make check-floorplan`, `make check-layout` with sign-off's slow SPEF (decap 61.9%, spares 1.93% with the worst cell 211.5 um from a group, utilization 58.1%, core_clk insertion 3.497 ns), and the density check of `make flow-gds` on every layer of the filled GDS.
+- Hold in every mode and corner on the mended RTL's final database, scan shift and capture included (the previous run's scan hop miss is gone); antennas, crossings (with the chain's new last flop named), IR and the other groups listed in `runs/rtl_faults_run.rst`.
+- The two core_clk trunk nets that read open are whole: the router's writer drops the end point of a segment whose end style is "variable" and whose begin is not, which hits only non-default-rule nets that an incremental route touches. `flow/wire_dots.py` restores each missing segment after every incremental route and fails on a net left open (`runs/closure_k2.rst`, "Lone points in the trunk wires"); the second step's database had none.
 - The hand-off views (`make views`) from the final database, with timing models written without the board's driving cells and loads (`doc/integration.rst`).
-- CI (`make test`) passes: 11 min 20 s on commit ffcc27d from a clean clone with an empty HOME, beside the full run (23 December); 8 min 52 s on commit c30e197, with the current RTL, from a clean clone with an empty HOME (23 December; bench 17 of 17, coverage and mutants passed); 9 min 18 s on 985ce07, the release.
+- CI (`make test`) passes: 12 min 42 s on commit 89a3abd from a clean clone with an empty HOME, beside the full run (24 December). The later commits change documents, run records, the formal script and flow steps after the route, none of which CI runs.
 
 Open, and why:
 
-- Routing's `top_layer` item (`signoff/pending`, 'tool:'): it counts 74 signal port nets above Metal5. None of them has a routed wire; what lies on TopMetal2 is each port's pin at its bond pad, the pad pin of the kit's `sg13g2_IOPad` cell and the bond-pad cell's pin. A pad-ring die's ports are its bond pads, so the locked `top_layer = "Metal5"` cannot hold for them; every other routing item passed.
-- The current run's misses, each with its cause in `runs/current_rtl_run.rst`: setup -0.329 ns on a 53-cell path in `cand_select` (`im_times_i_s4` to `distance`), whose capture register is clocked 0.335 ns before its launch register; the first ECO step's repair read it at +0.06 ns on the placement estimate of the nets that it changed, and the later steps only size. Scan hold -0.020 ns on a hop with no cell between two flops on different core_clk branches, since the ECO steps repair hold in func only. One antenna net after the fourth step's route, which places no diodes. The scan chain's last flop follows the placement, so the crossings configuration names it by hand. The first-stream substitute has not had an independent review beyond a reading of its pipeline, widths and loadings against the plan.
-- core_clk insertion is 3.497 ns from the pad, 3 ps inside the 3.5 ns limit and not the 3.3 ns aimed at. The 3.426 ns read on the third ECO step's database came with two trunk nets open. Three attempts are recorded: buffering the root gates' long wires (`repair_clock_nets`, 1 ns worse), a twin of the latest branch buffer (7 ps worse) and the double-width rule on that branch's net (its leaves 15 ps better; the latest register is now on a neighbouring branch). Half a nanosecond goes on the wire from the noise tracker's gate to its subtree, and widening it would cost scan hold margin (`runs/closure_k2.rst`, `doc/plan.rst`).
-- Timing was not closed before the detailed route as the closure plan asked. On the current RTL the clock-tree stage ends at -0.25 ns (runs of four or more rebuffer cells removed; removing every chain gave -0.53 ns), the detailed route at -0.14 ns on its extraction, and the global-route estimate still reads about 1.1 ns too pessimistic (about 0.8 fF a pin), so setup is not judged there. The router's writer bug (lone points on non-default-rule nets) is worked round by `flow/wire_dots.py`, not fixed; the router also reads those nets back at the default width, so its own spacing view of the trunk wires is narrower than drawn.
-- The three surviving mutants are covered by equivalence proofs, not by bench tests; the timing views are of the func mode only; the I/O rails have no drop figure and the pads' power (45.3 mW) is not split by rail; the ECO stage scripts repeat their preamble (the `duplicates` tool lists it).
+- Setup -1.063 ns in `llr_maxlog` (`runs/rtl_faults_run.rst`). The tracker lane's third cycle selects what each lane's shared energy unit squares, then squares, sums, saturates, compares the lane sums and selects, about 8.7 ns of logic. The unit-level estimate before the run (ideal wires) read -0.26 ns. The fix is in the RTL (an energy unit for each row, so that no select comes before the squares, and the compare arranged so that it does not wait for the saturation) and needs a new run.
+- The third ECO step's sizing crashed OpenROAD twice on this database (once in buffer removal, once in the global router's callback on a cell swap). The flow now ends at the second step; the third and fourth steps stay as `make flow-eco-third` and `flow-eco-last`, as they ran for the release at f3ba312.
+- Routing's `top_layer` item (`signoff/pending`, 'tool:'): it counts 74 signal port nets above Metal5. None of them has a routed wire; what lies on TopMetal2 is each port's pin at its bond pad, the pad pin of the kit's `sg13g2_IOPad` cell and the bond-pad cell's pin. A pad-ring die's ports are its bond pads, so the locked `top_layer = "Metal5"` cannot hold for them.
+- Record: `runs/signoff.csv` holds the release's figures. It must be written with `signoff run --record` from a run that is to be the new reference, which takes a sign-off run of its own (about an hour) and was not done.
+- core_clk insertion is 3.633 ns from the pad on this run (the release had 3.497 ns). The fourth ECO step, which gives the latest branch net the double-width rule, is out of the build now, and the latest register is a noise-tracker register under the slot gate. Three earlier attempts at 3.3 ns are recorded in `runs/closure_k2.rst`.
+- Timing was not closed before the detailed route as the closure plan asked: the clock-tree stage ends at -0.50 ns on the mended RTL and the global-route estimate still reads about 1 ns too pessimistic, so setup is not judged there. The router's writer bug (lone points on non-default-rule nets) is worked round by `flow/wire_dots.py`, not fixed.
+- Under the repeat rule a carrier that keeps coming back within 12 data carriers detects with the estimates that its first read gave, while its updates go on; the specification states this. The three surviving mutants are covered by equivalence proofs, not by bench tests; the timing views are of the func mode only; the I/O rails have no drop figure and the pads' power is not split by rail; the ECO stage scripts repeat their preamble (the `duplicates` tool lists it).
 
 ## RTL freeze
 
-The RTL was frozen at commit 5c23968 (the RTL of f73cc9d). Three changes came after it, together in commit 2fd78fe, each with its reason: K = 2, which the size rule gives (`doc/plan.rst`, R21); the falling-edge launch of the output link's port registers, for the hold miss of `runs/output_link.rst`; and synthesis settings that keep register names, for the rtl check's pairing. A fourth came after release 1.0: the first-stream counter-hypothesis from the candidate window (`cand_select`, `cand_lane`, `mdet_core`, `llr_maxlog`), because the review's R2 fix failed the model's check at K = 2 (`runs/r2_counter_hypothesis.rst`, `doc/design_review.rst`).
+The RTL was frozen at commit 5c23968 (the RTL of f73cc9d). Three changes came after it, together in commit 2fd78fe, each with its reason: K = 2, which the size rule gives (`doc/plan.rst`, R21); the falling-edge launch of the output link's port registers, for the hold miss of `runs/output_link.rst`; and synthesis settings that keep register names, for the rtl check's pairing. Seven fault mends came after release 1.0 in commit 1b3e41f, each with its cause in the commit message and `runs/rtl_faults_run.rst` (`frame_ctrl`, `noise_track`, `llr_maxlog`, `rx_link`, `tx_link`). Before them came the first-stream counter-hypothesis from the candidate window (`cand_select`, `cand_lane`, `mdet_core`, `llr_maxlog`), because the review's R2 fix failed the model's check at K = 2 (`runs/r2_counter_hypothesis.rst`, `doc/design_review.rst`).
 
 ## Targets against results
 
@@ -74,7 +76,7 @@ Every layout figure comes from the release run, `make signoff` on a clean checko
 | Spare cells | about 2% of instances, each cell within 250 um of a group | 1.93%, worst 211.5 um | `make check-layout` |
 | Fill, DRC and LVS | density windows, clean, no waiver | density passed on every layer of the filled GDS; drc 0 markers (591 rules and density, extra rules left out), lvs clean | `make flow-gds`, `signoff run` |
 
-The current run (`runs/current_rtl_run.rst`, commit 6ca6957 resumed at ffcc27d, sign-off's figures on its final database) gave setup -0.329 ns (func and bist, slow corner), hold -0.020 ns (scan shift and capture, fast corner; func +0.061 ns), scan setup +4.83 ns at the slow corner, latency 36 cycles (37 at most), 49,897 carriers/ms, 105,406 logic cells and 12,838 registers, a die of 11.00 mm2 (3,374 by 3,261 um), 159.9 mW at the workload with 1.27% static drop on VDD, DRC 0 markers and LVS clean. Its insertion, decap, spare, idle-power and scan figures were not read in this session.
+The run on the mended RTL (`runs/rtl_faults_run.rst`, clean clone of 1b3e41f resumed at b6b02a2, sign-off's figures on its final database, 24 December) gave setup -1.063 ns (func and bist, slow corner, 37 endpoints), hold +0.025 ns (scan shift and capture, fast corner; func +0.054 ns), scan setup +4.68 ns, latency 36 cycles, 49,897 carriers/ms, 108,438 logic cells and 13,393 registers, cell area 2.333 mm2, a die of 11.15 mm2 (3,374 by 3,306 um, under the 11.45 mm2 goal), 163.0 mW at the workload (46.2 mW in the pads) with 1.29% static drop, DRC 0 markers, LVS clean, idle power 7.93%, decap 61.7%, spares 2.00% (worst 172.8 um) and core_clk insertion 3.633 ns. The previous run on the RTL before the mend is in `runs/current_rtl_run.rst`.
 
 ## Layout of the repository
 
@@ -103,16 +105,16 @@ packages that it uses.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI (8 min 52 s on commit c30e197 from a clean clone with an empty HOME, 23 December): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
+| `make test` | The test command, run by CI (12 min 42 s on commit 89a3abd from a clean clone with an empty HOME, 24 December): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make function` | `signoff run signoff/mdet_chip.toml --only lock,design,bench,mutants,coverage` |
-| `make signoff` | Every result from a clean checkout: the flow to GDS, the hand-off views, `signoff run` and our own checks; 4 h 25 min at `JOBS=13` on 15 cores, outside CI |
+| `make signoff` | Every result from a clean checkout: the flow to GDS (now through the second ECO step), the hand-off views, `signoff run` with the own checks that need no sign-off result beside it, then check-layout; about 4 h at `JOBS=13` on 15 cores, outside CI |
 | `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlists with and without supply pins, SDC per mode (`doc/integration.rst`) |
 | `make ci-flow` | Synthesis to global placement, constraint checks, floorplan check and `signoff run --early` |
 | `make flow-place` / `make flow-timing` | Full placement and slack in every mode |
 | `make flow-cts` / `flow-grt` / `flow-route` | Clock trees with setup and hold repair, test-mode hold in one-mode sessions and the output link in one-corner sessions; global route with slew, capacitance, hold and antenna repair and decap; detailed route |
 | `make flow-route-timing` | Slack of the detailed route on the flow's extraction, one corner and mode a session |
 | `make flow-eco` / `flow-final` / `flow-gds` | One ECO on the route's extracted parasitics (sizing, the odd buffer and diode, a route of the changed nets only), filler, GDS with the notch fill, seal ring and fill |
-| `make flow-eco-fix` / `flow-eco-third` / `flow-eco-last` | Second ECO step on the ECO route's extraction (chains, buffers at drivers over a limit, sizing, diodes, route of what changed), third step (far twins, diodes, sizing, nets with router markers) and fourth step (buffers at weak drivers of near-critical paths, sizing, the latest clock branch on the double-width rule), each route followed by the join of lone points (`flow/wire_dots.py`); `flow-final` reads the fourth step's database |
+| `make flow-eco-fix` / `flow-eco-third` / `flow-eco-last` | Second ECO step on the ECO route's extraction (chains, buffers at drivers over a limit, sizing, diodes, route of what changed), third step (far twins, diodes, sizing, nets with router markers) and fourth step (buffers at weak drivers of near-critical paths, sizing, the latest clock branch on the double-width rule), each route followed by the join of lone points (`flow/wire_dots.py`); `flow-final` reads the second step's joined database, and `FINAL_SOURCE=build/flow/5_7_last.odb` takes the last two steps in, as at commit f3ba312 |
 | `make flow-route-final` | The detailed route with its fillers (`build/flow/5_3_final.odb`), for the decks without the ECO; `make flow-gds GDS_DATABASE=build/flow/5_3_final.odb` streams it |
 | `make flow-unit-image` / `flow-image` | Placement picture with cells coloured by unit / plain layout picture |
 | `make check-layout` / `scan-sim` / `bist-sim` / `reset-check` / `idle-power` | Our own checks; each has a `-case` target that must fail on its bad input (all passed on the final database of 23 December); `make wire-dots-case` shows the trunk-wire join failing on the third step's route |
