@@ -69,7 +69,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 14,
+    "seconds": 18,
     "plusargs": [
       "+test=workload",
       "+test=loadings",

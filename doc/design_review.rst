@@ -273,10 +273,11 @@ top-level testbench, and runs marked "not yet run" are future work.
        the old estimate at line rate and may read the new one when rx_valid
        gaps delay the issue. The repeat's LLRs and tone map entry are then
        not fixed by the specification.
-     - Fixed. The repeat uses its namesake's estimate, which is the value
-       that the newest earlier carrier with its index used, kept in the
-       12-entry history of ``noise_track``. Its own update starts from the
-       estimates that the namesake left (R10). A stall until the earlier
+     - Fixed. The repeat detects with the estimates that its oldest
+       namesake among the last 12 data carriers updated from, kept in the
+       12-entry history of ``noise_track``, which hold every update of its
+       index from 13 or more carriers back. Its own update starts from the
+       estimates that the newest namesake left (R10). A stall until the earlier
        write has landed was rejected,
        because it breaks the 40-cycle latency target for repeated short
        symbols.

@@ -296,7 +296,7 @@ abandoned preamble has written the records of its complete carriers. An
 abandoned data symbol is not counted as completed.
 
 The rx FIFO fills only when ``frame_ctrl`` holds a symbol back, which it does
-during a channel or noise store access (at most 8 core cycles) and during a
+during a channel, noise or copy store access (at most 8 core cycles) and during a
 noise fill (512 core cycles). A fill therefore overflows the FIFO if the
 baseband sends during it. Otherwise the chip takes words at the full link
 rate with any mix of symbol lengths, because ``frame_ctrl`` reads up to one
@@ -617,7 +617,7 @@ The tone map accepts a read or write at any time, on slot phase 0. The other
 stores accept an access only while the datapath is idle, which means no
 symbol in progress and an empty pipeline (``busy`` at 0 when the command
 arrives). Otherwise the command is refused, which sets ``refused`` and not
-``access_done``. While an accepted channel or noise store access is pending,
+``access_done``. While an accepted channel, noise or copy store access is pending,
 ``frame_ctrl`` holds the next symbol back, and its words wait in the rx FIFO.
 Tone map accesses hold nothing back.
 
@@ -650,12 +650,14 @@ Where requests meet
    * - Noise store
      - Update of carrier c against a read of c by one of the next 12 data
        carriers
-     - The later carrier detects with the estimates that the newest earlier
-       carrier with index c detected with, not its own store read. Its
-       update starts from the estimates that this earlier carrier left
-       (the updated value of a row it updated, its starting value of a row
-       it did not), so every update counts. N, the later carrier's LLRs and
-       its tone map entry do not depend on link timing. A noise fill or a
+     - The later carrier detects with the estimates that the oldest of
+       those earlier carriers with index c updated from, which hold every
+       update of c from 13 or more data carriers back, not with its own
+       store read. Its update starts from the estimates that the newest
+       earlier carrier with index c left (the updated value of a row it
+       updated, its starting value of a row it did not), so every update
+       counts. N, the later carrier's LLRs and its tone map entry do not
+       depend on link timing. A noise fill or a
        host write to the noise store clears the history, so the next
        carrier with index c reads the store
    * - Noise store

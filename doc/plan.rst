@@ -559,29 +559,35 @@ so do a noise fill and a host write to the noise store, which only run with
 the pipeline empty. link_reset does not. Counting carriers rather than
 symbols covers short symbols and overlapping carrier ranges alike.
 
-A carrier whose index is in the history takes its estimates from the newest
-entry with that index (its namesake), in two ways:
+A carrier whose index is in the history (a repeat) takes its estimates from
+two entries with that index, its namesakes:
 
-- It detects with the estimates that the namesake detected with, which each
-  history entry keeps. The correction, the saturation check and the scales
-  use them.
-- Its update starts from the estimates that the namesake left, which are the
-  namesake's ``N_new`` for a row it updated and its own starting value for a
-  row it did not. The update stage keeps these for the last 12 carriers in
-  issue order, and the namesake's distance (1 to 12) travels with the
-  carrier from the history to pick one in cycle 22. A namesake one slot back
-  takes its own step in that cycle, and its values are taken in cycle 23,
-  just before the repeat's step.
+- It detects with the estimates that its oldest namesake in the history
+  updated from. Those hold every update of the index from 13 or more data
+  carriers back and none from the last 12, which is exactly what the store
+  holds when no update of the index is in flight. Each history entry keeps
+  the estimates its carrier updated from, written at the carrier's step in
+  cycle 24. A repeat whose oldest namesake has not stepped yet uses its
+  store read, since no namesake update can have landed before that step.
+  The correction, the saturation check and the scales use these estimates.
+- Its update starts from the estimates that the newest namesake left, which
+  are the namesake's ``N_new`` for a row it updated and its own starting
+  value for a row it did not. The update stage keeps these for the last 12
+  carriers in issue order, and the namesake's distance (1 to 12) travels
+  with the carrier from the history to pick one in cycle 22. A namesake one
+  slot back takes its own step in that cycle, and its values are taken in
+  cycle 23, just before the repeat's step.
 
 Each update thus starts from the one before, and the store and the tone map
-follow every residual. For example, 8-carrier symbols sent back to back on
-carriers 0 to 7 update each estimate once per symbol. They all detect with
-the estimates that the first symbol read, though, until a carrier comes back
-more than 12 data carriers after its namesake. The history costs 12 x 32
-flops beside the indices and the estimates left 11 x 32 more, with the
-update output as the newest entry. A stall until the namesake's write has
-landed would also fix the read, but it was rejected because it breaks the
-40-cycle latency for repeated short symbols (R22).
+follow every residual. A repeat detects with estimates that lag the tracker
+by the updates of the last 12 data carriers at most, the most that can be in
+flight. For example, with 8-carrier symbols sent back to back on carriers 0
+to 7, the carriers of symbol n detect with the estimates after symbol n - 2,
+whatever the gaps on the link. The history costs 12 x 32 flops of estimates
+beside the indices, and the estimates left 11 x 32 more, with the update
+output as the newest entry. A stall until the namesake's write has landed
+would also fix the read, but it was rejected because it breaks the 40-cycle
+latency for repeated short symbols (R22).
 
 Bias and saturation
 ~~~~~~~~~~~~~~~~~~~
@@ -718,8 +724,10 @@ Host access
 The datapath answers every request with exactly one pulse, done or refused.
 ``frame_ctrl`` decides one cycle after the request. It accepts a tone map
 access at any time and the others only while the datapath is idle, and it
-holds the next symbol's header back while an accepted channel or noise store
-access or a fill runs. A tone map access holds nothing back, because the
+holds the next symbol's header back while an accepted channel, noise or copy
+store access or a fill runs. Each of the three stores answers a read on the
+third edge after ``host_start``, so that a symbol held by an access still
+leaves its first carrier within 40 core cycles. A tone map access holds nothing back, because the
 host port uses slot phase 0 and the estimator writes on phase 1.
 An accepted read or write answers within 6 core cycles of its request, and
 a fill after 512 cycles of writes.
@@ -1125,7 +1133,13 @@ took 1.47 ns, and the longest branches pass a second gate below the root
 gates (the slot gates of the noise tracker and the detector, and the tx FIFO
 rows), which this estimate does not have.
 
-.. list-table:: Insertion measured on the final database (commit 8ad892b, sign-off's slow SPEF, latest register ``u_noise_track/line_b[1]``)
+The trunk from the pad on the north side to the root mux at the core's
+centre first had a ``sg13g2_buf_16`` every 400 um, four in all, which took
+0.55 ns. A buffer costs about 0.13 ns there, and 1,000 um of the trunk's
+double-width wire only about 15 ps, so the trunk now has a buffer every
+1,000 um at most, two in all, and takes 0.23 ns.
+
+.. list-table:: Insertion to the latest register, ``u_noise_track/line_b[451]``, slow corner (run of 24 December on the mended RTL, first ECO step's database, flow's extraction)
    :header-rows: 1
 
    * - Stage
@@ -1134,31 +1148,31 @@ rows), which this estimate does not have.
    * - Port and input pad
      - 0.29
      - 0.29
-   * - Trunk of four ``sg13g2_buf_16`` to the core's centre
-     - 0.55
-     - 0.84
+   * - Trunk of two ``sg13g2_buf_16`` to the core's centre
+     - 0.23
+     - 0.52
    * - Root mux
-     - 0.24
-     - 1.08
+     - 0.20
+     - 0.72
    * - Root buffer and two tree levels
-     - 0.36
-     - 1.45
+     - 0.37
+     - 1.09
    * - Noise tracker's gate and its buffer
      - 0.39
-     - 1.83
+     - 1.48
    * - Wire to the noise tracker's subtree, two buffers
-     - 0.51
-     - 2.35
+     - 0.59
+     - 2.07
    * - Slot gate and its buffer
-     - 0.36
-     - 2.70
+     - 0.32
+     - 2.39
    * - Five tree levels to the leaf
-     - 0.79
-     - 3.50
+     - 0.82
+     - 3.21
 
 The latest registers lie behind two gates, and the wire from the noise
-tracker's gate at the core's centre to its subtree costs half a nanosecond.
-The measured 3.497 ns stays within the 3.5 ns limit by 3 ps.
+tracker's gate at the core's centre to its subtree costs 0.6 ns. The final
+figure, from sign-off's extraction, is in the README.
 
 Spare cells and decap
 ~~~~~~~~~~~~~~~~~~~~~

@@ -26,10 +26,14 @@ TX_TERMINATOR = 0x3FFFFFFFF
 # deep fades below this |r| (unit-power channel) are redrawn where a case needs noise-free decisions
 FADE_FLOOR = 0.5
 
-OPERATIONS = {"read": 1, "write": 2, "fill": 3, "header_reads": 4, "read_after_symbol": 5}
+OPERATIONS = {"read": 1, "write": 2, "fill": 3, "header_reads": 4, "read_after_symbol": 5,
+              "register": 6, "read_at_header": 7}
 
 # residual energy that the noise bounds of update_carriers allow
 RESIDUAL_BOUND = 200
+
+# largest difference, in percent of the second, between the |LLR| sums of matched symbols
+LLR_SUM_TOLERANCE = 15
 
 
 def llr_ctrl(llr_shift=9, impulse_shift=2, noise_shift=3):
@@ -63,6 +67,7 @@ class Case:
         self.update_carriers = None
         self.capped_carriers = None
         self.line_rate = False
+        self.matched_symbols = None
         self.checks = []
 
     # scenario
@@ -185,12 +190,19 @@ class Case:
     def access(self, operation, store=model.STORE_NOISE, index=0, data=0, idle=True):
         if idle:
             assert not self.die.busy()
-        plain = "read" if operation in ("header_reads", "read_after_symbol") else operation
-        accepted, value = self.die.host_access(plain, store, index, data)
-        if plain == "read":
+        plain = "read" if operation in ("header_reads", "read_after_symbol", "read_at_header") else operation
+        if operation == "fill" and data:
+            self.die.write_register(model.NOISE_FILL, data)
+        if operation == "register":
+            self.die.write_register(index, data)
+            accepted, value = True, None
+        else:
+            accepted, value = self.die.host_access(plain, store, index, data)
+        if plain == "read" and operation != "read_at_header":
             data = value if accepted else 0
         flags = (0 if accepted else 1) | (2 if idle else 0)
         marker = self.markers + (1 if self.mark_next else 0)
+        assert marker < 256, "host.hex holds marker numbers up to 255"
         line = (marker << 120 | OPERATIONS[operation] << 116 | flags << 112
                 | store << 108 | (index & 0x7FF) << 96 | (data or 0))
         self.host.append(line)
@@ -241,6 +253,10 @@ class Case:
         if self.capped_carriers is not None:
             text.append(wrap("Tone map entries of at most 4 bits per stream (tonemap.hex line = carrier): "
                              + carrier_list(self.capped_carriers) + "."))
+        if self.matched_symbols is not None:
+            text.append(wrap("Data symbols whose sums of |LLR| must agree within %d %% (rx_words.hex word "
+                             "of each header, counted from 0): %s."
+                             % (LLR_SUM_TOLERANCE, ", ".join(str(index) for index in self.matched_symbols))))
         with open(os.path.join(folder, "readme.txt"), "w") as handle:
             handle.write("\n\n".join(text) + "\n")
 
@@ -652,6 +668,7 @@ def host_access():
                        "carrier %d cut to 2" % (limit_cuts(case, 301), limited[4], limited[2]))
     case.send_data(200, 56, snr_db=snr)
     first = read_after_symbol(case, snr)
+    timed = reads_at_headers(case)
     case.write([
         "Store accesses over SPI, with the expected results in host.hex. Before any traffic the "
         "testbench writes and reads back every store, including a record and a noise entry for "
@@ -679,13 +696,46 @@ def host_access():
         "read of carrier %d whose last sclk edge comes 20 ns after irq rises. The read must "
         "return the symbol's new byte, which a read made after the datapath has gone idle "
         "returns as well." % (first, first + 3, first + 3, first + 3),
+        "Last comes a preamble for carriers 600 to 603 (QPSK on both streams), and each of the "
+        "following markers sits on the header of a data symbol of those four carriers, sent at "
+        "line rate. At the first of them the host turns copy mode off (host.hex operation 6 "
+        "writes COPY_CTRL), so that every carrier gives a word. At each of them the host starts "
+        "a read (host.hex operation 7) of noise entry 607, copy group 5 or channel record 607, "
+        "%d symbols each, and the header is captured from 40 ns before to 80 ns after the "
+        "command's last sclk rising edge, in steps of 5 ns over three sweeps 1.7 ns apart. "
+        "Every read must be accepted, and every carrier of these symbols must leave within 40 "
+        "core cycles, although the symbol may wait for the read." % timed,
         "host.hex holds one access per line in the order made, as 32 hex digits: [127:120] the "
         "phase marker number (0 before the first rx word, n before the n-th marked word is "
         "sent), [119:116] the operation (1 read, 2 write, 3 fill, 5 tone map read timed to "
-        "symbol_done), [113] idle (the testbench "
-        "waits until STATUS.busy is 0 first), [112] refused expected, [109:108] the store as in "
-        "STORE_ADDR, [106:96] the index, [95:0] the write data, or the expected read data of the "
-        "store's width. tests/cases/README.rst gives the details."])
+        "symbol_done, 6 register write, 7 store read timed to a header), [113] idle (the "
+        "testbench waits until STATUS.busy is 0 first), [112] refused expected, [109:108] the "
+        "store as in STORE_ADDR, [106:96] the index, [95:0] the write data, or the expected read "
+        "data of the store's width. tests/cases/README.rst gives the details."])
+
+
+def reads_at_headers(case, first=600, group=5, snr=24, sweeps=3):
+    """Store reads whose command ends next to the header of a four-carrier symbol, copy mode off.
+    Returns the number of symbols per store."""
+    case.draw_channels(range(first, first + 4), [(2, 2)] * 4)
+    case.send_preamble(first, 4)
+    stores = [(model.STORE_NOISE, first + 7), (model.STORE_COPY, group), (model.STORE_CHANNEL, first + 7)]
+    copy_off = case.die.registers[model.COPY_CTRL] & ~1
+    symbols = 0
+    for store, index in stores:
+        for sweep in range(sweeps):
+            for step in range(25):
+                # header capture from 40 ns before to 80 ns after the last sclk rising edge, in 0.1 ns
+                offset = -400 + 50 * step + 17 * sweep
+                case.mark()
+                if symbols == 0:
+                    case.access("register", index=model.COPY_CTRL, data=copy_off)
+                case.access("read_at_header", store, index, offset & 0xFFFF)
+                case.line_rate = True
+                case.send_data(first, 4, snr_db=snr)
+                case.line_rate = False
+                symbols += 1
+    return symbols // len(stores)
 
 
 def read_after_symbol(case, snr):
@@ -782,9 +832,56 @@ def repeats_from_high_noise(case, first=300, rounds=40, start=20000):
                                      for value in case.die.noise[carrier]))))
 
 
+def llr_magnitude(words):
+    total = 0
+    for word in words:
+        for position in range(8):
+            total += abs(model.to_signed(word >> (4 * position), 4))
+    return total
+
+
+def repeats_after_break(case, first=400, others=420, rounds=40, start=20000, power=50.0):
+    """256-QAM carriers with r12 = 0 sent back to back from a fill of 20,000, then one symbol
+    twice with the same samples, once right after the run and once after 13 other carriers."""
+    for position in range(8):
+        phase = np.exp(2j * np.pi * case.rng.random())
+        matrix, qr = channel.given_r(case.rng, 40, 0j, 40 * phase)
+        case.channels[first + position] = (matrix, model.pack_record(channel.make_record(qr, 8, 8)))
+    case.draw_channels(range(others, others + 13), [(8, 8)] * 13)
+    case.access("fill", data=start)
+    case.send_preamble(first, 8)
+    case.send_preamble(others, 13)
+    case.line_rate = True
+    for _ in range(rounds):
+        case.send_data(first, 8, power=power)
+    words, _ = case.data_symbol(first, 8, power=power)
+    sums = []
+    headers = []
+    for break_first, break_count in ((None, 0), (others, 13)):
+        if break_first is not None:
+            case.send_data(break_first, break_count, power=power)
+        headers.append(len(case.rx))
+        produced = len(case.tx)
+        case.send_words(words)
+        sums.append(llr_magnitude(case.tx[produced:]))
+        if break_first is None:
+            noise_row1 = case.die.noise[first][1]
+    case.line_rate = False
+    assert abs(sums[0] - sums[1]) * 100 <= LLR_SUM_TOLERANCE * sums[1], "|LLR| sums %s" % sums
+    case.matched_symbols = headers
+    case.checks.append("carriers %d to %d: |LLR| sum %d after %d symbols, %d after the break, N_row1 of %d "
+                       "%d after symbol %d" % (first, first + 7, sums[0], rounds, sums[1], first,
+                                              noise_row1, rounds + 1))
+    return sums
+
+
 def short_symbols():
     setup = [(model.NOISE_FILL, channel.noise_estimate(27))]
     case = Case("short_symbols", 8, setup)
+    sums = repeats_after_break(case)
+    case.mark()
+    case.access("fill", data=channel.noise_estimate(27))
+
     pool = [(8, 8), (6, 6), (4, 4), (8, 4)]
     carriers = [(2040 + position) % model.CARRIERS for position in range(72)]
     loads = [pool[case.rng.integers(0, len(pool))] for _ in carriers]
@@ -807,24 +904,35 @@ def short_symbols():
     header_reads(case)
     repeats_from_high_noise(case)
     case.write([
-        "Symbols of 8 carriers (and a few of 1) after a preamble for carriers 2040 to 2047 and "
-        "0 to 63. First, symbols on 0, 16 and 32 take turns, so repeats are 16 carriers apart, "
-        "with a step from 27 dB to 20 dB after four rounds. Then symbols repeat the same range "
-        "back to back, overlap by a few carriers, wrap at 2047, and a single carrier is sent "
-        "several times in a row. A carrier seen among the previous 12 data carriers detects with "
-        "the estimates that the newest of them detected with, so every word is compared whatever "
-        "the link timing, and it updates its noise from the estimates that this namesake left.",
+        "The run opens with a fill of 20,000 (host.hex operation 3 with NOISE_FILL = 20,000 "
+        "before the first rx word) and preambles for carriers 400 to 407 (256-QAM on both "
+        "streams, r12 = 0) and 420 to 432. At line rate, 40 data symbols of 400 to 407 follow "
+        "back to back with noise of 5 per component in z units, then a 41st symbol, a symbol of "
+        "420 to 432, and the 41st symbol's words once more. Each carrier of the 41st symbol "
+        "detects with the estimates left by symbol 39, and the repeat after the break with those "
+        "left by symbol 41. Both are close to the residual level, so the two symbols give about "
+        "the same LLR magnitudes (%d and %d). The testbench checks that without the model, from "
+        "the list at the end, as well as comparing every word." % (sums[0], sums[1]),
+        "At the first marker the host fills the store again, with the setup's NOISE_FILL, and "
+        "the rest of the run starts. Symbols of 8 carriers (and a few of 1) follow a preamble "
+        "for carriers 2040 to 2047 and 0 to 63. First, symbols on 0, 16 and 32 take turns, so "
+        "repeats are 16 carriers apart, with a step from 27 dB to 20 dB after four rounds. Then "
+        "symbols repeat the same range back to back, overlap by a few carriers, wrap at 2047, "
+        "and a single carrier is sent several times in a row. A carrier seen among the previous "
+        "12 data carriers detects with the estimates that the oldest of them updated from, so "
+        "every word is compared whatever the link timing, and it updates its noise from the "
+        "estimates that the newest of them left.",
         "The rest is sent at line rate (bit 28 on every word). A preamble for carriers 100 to "
         "103 is followed by 200 data symbols of one carrier, 200 of two carriers and 200 "
         "one-record preambles with new records, and a data symbol of 100 to 103 uses the last "
         "records. The rx FIFO must never fill (DROP_COUNT 0, no overflow, no frame_error), and "
         "every carrier must leave within 40 core cycles.",
-        "Then comes a preamble for carriers 200 to 215, and from the first phase marker on, "
+        "Then comes a preamble for carriers 200 to 215, and from the second phase marker on, "
         "2,400 data symbols of 4 or 5 of those carriers back to back, so that a header comes "
         "every 90 or 110 ns. Meanwhile the testbench reads tone map entry 100 over and over, "
         "each read's last sclk edge a stepped delay of 0 to 110 ns after the capture of a "
         "header (host.hex operation 4). The latency limit holds for these carriers too.",
-        "Last, a preamble for carriers 300 to 307 (QPSK on both streams, r12 = 0). At the second "
+        "Last, a preamble for carriers 300 to 307 (QPSK on both streams, r12 = 0). At the third "
         "marker the host writes 20,000 into both rows of their noise entries, and 40 symbols of "
         "the eight carriers follow back to back, with a residual energy near 10 (at most %d on "
         "every carrier). Every symbol updates both rows, so each row ends within the range that "

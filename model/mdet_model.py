@@ -700,9 +700,11 @@ class Die:
     def detect(self, carrier, position, y1, y2, impulse):
         # The history counts every data carrier issued, impulse-flagged and unloaded
         # ones included, and survives link_reset. A fill or a host noise write clears
-        # it. A carrier found there detects with the estimates that its newest namesake
-        # detected with, and updates from the estimates that the namesake left, which
-        # the store here always holds because updates are applied in order.
+        # it. Each entry keeps the estimates that its carrier updated from. A carrier
+        # found there detects with its oldest namesake's entry, which holds every update
+        # of the index from 13 or more data carriers back and none of the last 12. It
+        # updates from the estimates that the newest namesake left, which the store here
+        # always holds because updates are applied in order.
         # tx_frame goes on the first word that the symbol actually produces.
         config = self.config
         if self.channel[carrier] is None:
@@ -714,15 +716,15 @@ class Die:
         gain_row2 = record.r22[0] ** 2 + record.r22[1] ** 2
         gain_row1 = record.r11 ** 2
 
-        # detection estimates, from the newest namesake where there is one
+        # detection estimates, from the oldest namesake where there is one
         if carrier in self.ambiguous and self.issued - self.ambiguous[carrier] < HISTORY_DEPTH:
             raise UnknownState("carrier %d follows a link reset too closely" % carrier)
         namesakes = [estimate for index, estimate in self.history if index == carrier]
         if namesakes:
-            noise_row2, noise_row1 = namesakes[-1]
+            noise_row2, noise_row1 = namesakes[0]
         else:
             noise_row2, noise_row1 = self.noise[carrier]
-        self.history.append((carrier, (noise_row2, noise_row1)))
+        self.history.append((carrier, tuple(self.noise[carrier])))
         self.recent.append(carrier)
         self.issued += 1
 

@@ -10,7 +10,7 @@ import numpy as np
 import channel
 import mdet_model as model
 
-FAULTS = ("seed", "det_phase", "no_flip", "repeat_skip", "best_lane_tracker")
+FAULTS = ("seed", "det_phase", "no_flip", "repeat_skip", "newest_namesake", "best_lane_tracker")
 
 
 # reciprocal square root
@@ -246,9 +246,9 @@ def noisy_inputs(rng, channels, loads, power):
 
 
 class Faults:
-    """Two wrong noise-tracker rules for the checks below to fail on: a repeat within 12 data
-    carriers skips its update (repeat_skip), and the tracker takes the best lane's residuals
-    (best_lane_tracker)."""
+    """Wrong noise-tracker rules for the checks below to fail on: a repeat within 12 data
+    carriers skips its update (repeat_skip), a repeat detects with its newest namesake's entry
+    (newest_namesake), and the tracker takes the best lane's residuals (best_lane_tracker)."""
 
     def __init__(self, fault):
         self.fault = fault
@@ -269,6 +269,20 @@ class Faults:
                     model.noise_update = update
             self.saved.append((model.Die, "detect", detect))
             model.Die.detect = skipping
+        if self.fault == "newest_namesake":
+            detect = model.Die.detect
+
+            # the history is seen newest first, and the new entry goes back in order
+            def newest(die, *arguments):
+                history = die.history
+                die.history = collections.deque(reversed(history))
+                try:
+                    return detect(die, *arguments)
+                finally:
+                    history.append(die.history[-1])
+                    die.history = history
+            self.saved.append((model.Die, "detect", detect))
+            model.Die.detect = newest
         if self.fault == "best_lane_tracker":
             choose = model.llr_maxlog
 
@@ -331,7 +345,7 @@ def check_repeat_updates(fault, first=300, rounds=40):
 
 def check_history_rule(fault, symbols=400):
     """Short symbols with repeats, impulses and unloaded rows against the history rule written
-    out with its own record of what each carrier detected with and what it left."""
+    out from a log of every data carrier and the estimates it left."""
     rng = np.random.default_rng(405)
     setup = [(model.NOISE_FILL, channel.noise_estimate(20)), (model.LLR_CTRL, 9 | 2 << 4 | 2 << 8)]
     die = model.Die(setup)
@@ -347,44 +361,52 @@ def check_history_rule(fault, symbols=400):
         records.append(channel.make_record(qr, *pool[position % len(pool)]))
     send_preamble(die, first, records)
 
-    store = {first + position: list(die.noise[first + position]) for position in range(span)}
-    history = collections.deque(maxlen=model.HISTORY_DEPTH)
+    # A carrier detects with the estimates after every update from 13 or more data carriers
+    # back and before any of the last 12. Updates always start from the store.
+    start = {first + position: tuple(die.noise[first + position]) for position in range(span)}
+    store = {carrier: list(values) for carrier, values in start.items()}
+    log = []
     mismatches = 0
     repeats = 0
     with Faults(fault):
         for _ in range(symbols):
-            start = int(rng.integers(0, span))
+            start_position = int(rng.integers(0, span))
             count = int(rng.integers(1, 9))
-            positions = [(start + offset) % span for offset in range(count)]
-            if start + count > span:
-                positions = list(range(start, span))
+            positions = [(start_position + offset) % span for offset in range(count)]
+            if start_position + count > span:
+                positions = list(range(start_position, span))
             loads = [(records[position].load0, records[position].load1) for position in positions]
             inputs = noisy_inputs(rng, [channels[position] for position in positions], loads,
                                   channel.noise_power(20))
             impulses = [bool(rng.random() < 0.15) for _ in positions]
+            produced = len(die.tx)
             send_carriers(die, first + positions[0],
                           [(y1, y2, impulse) for (y1, y2), impulse in zip(inputs, impulses)])
 
+            words = []
             for position, (y1, y2), impulse in zip(positions, inputs, impulses):
                 carrier = first + position
                 record = records[position]
-                namesakes = [entry for entry in history if entry[0] == carrier]
-                repeats += bool(namesakes)
-                detected = namesakes[-1][1] if namesakes else tuple(store[carrier])
-                left = list(namesakes[-1][2]) if namesakes else list(store[carrier])
+                settled = len(log) - model.HISTORY_DEPTH
+                repeats += any(index == carrier for index, _ in log[max(0, settled):])
+                older = [left for index, left in log[:max(0, settled)] if index == carrier]
+                detected = older[-1] if older else start[carrier]
                 result = model.detect(record, y1, y2, detected[0], detected[1], impulse, config)
                 loads = (model.effective_loading(record.load0), model.effective_loading(record.load1))
                 for row, loading, energy in ((0, loads[record.order], result.energy_row2),
                                              (1, loads[1 - record.order], result.energy_row1)):
                     if loading and not impulse:
-                        left[row] = model.noise_update(left[row], energy, config.noise_shift)
-                        store[carrier][row] = left[row]
-                history.append((carrier, detected, tuple(left)))
+                        store[carrier][row] = model.noise_update(store[carrier][row], energy,
+                                                                 config.noise_shift)
+                left = tuple(store[carrier])
+                log.append((carrier, left))
+                words += model.pack(result.llrs)
                 gains = (record.r22[0] ** 2 + record.r22[1] ** 2, record.r11 ** 2)
                 estimate_p = model.tonemap_est(left[0], gains[0], loads[record.order], config)
                 estimate_q = model.tonemap_est(left[1], gains[1], loads[1 - record.order], config)
                 pair = (estimate_p, estimate_q) if record.order == 0 else (estimate_q, estimate_p)
                 mismatches += die.tonemap[carrier] != (pair[0] | pair[1] << 4)
+            mismatches += words != [word.data for word in die.tx[produced:]]
             mismatches += sum(die.noise[carrier] != store[carrier] for carrier in store)
     print("history: %d short symbols on %d carriers, %d repeats within 12 carriers, %d mismatches "
           "against the rule written out" % (symbols, span, repeats, mismatches))

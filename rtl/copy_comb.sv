@@ -268,17 +268,20 @@ module copy_comb (
   // Host access sequencing
   logic       host_busy;
   logic [1:0] host_wait;
+  logic       host_reading;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_busy <= 1'b0;
       host_wait <= 2'd0;
+      host_reading <= 1'b0;
       host_done <= 1'b0;
     end else begin
       host_done <= 1'b0;
       if (host_start) begin
         host_busy <= 1'b1;
-        host_wait <= host_write ? 2'd0 : 2'd2;
+        host_reading <= !host_write;
+        host_wait <= host_write ? 2'd0 : 2'd1;
       end else if (host_busy && host_wait != 2'd0) begin
         host_wait <= host_wait - 2'd1;
       end else if (host_busy) begin
@@ -289,7 +292,7 @@ module copy_comb (
   end
 
   always_ff @(posedge clk) begin
-    if (host_busy && host_wait == 2'd1) begin
+    if (host_busy && host_wait == 2'd0 && host_reading) begin
       host_read_data <= host_group[0] ? store_read_data[63:32] : store_read_data[31:0];
     end
   end

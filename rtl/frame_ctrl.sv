@@ -3,7 +3,7 @@
 // A completed carrier waits in the issue register while the next one is assembled, so the parse
 // never stops for slot phase. It also keeps the activity windows behind the datapath clock gates,
 // and accepts or refuses host store accesses, holding off the next symbol while an accepted
-// channel store, noise store or fill access runs. The parse state has its own reset, which
+// channel, noise or copy store access or a fill runs. The parse state has its own reset, which
 // link_reset also asserts.
 module frame_ctrl #(
   // Clock edges after an issue that each gated branch needs
@@ -94,7 +94,7 @@ module frame_ctrl #(
   assign issue_valid = assembled && !slot_phase;
 
   // A carrier's last word waits for the assembled one to leave, and a header for an accepted
-  // channel store, noise store or fill access
+  // channel, noise or copy store access or a fill
   logic access_busy;
   logic accept_hold;
   logic last_word;

@@ -386,16 +386,19 @@ module llr_maxlog #(
   end
 
   // Tracker lane. Every lane rebuilds its p residual z2 - r22 p on one pair of multipliers, with
-  // the I-axis level in the first cycle and the Q-axis level in the second. One energy unit per
-  // lane takes the q residual in the second cycle and the p residual in the third, where the
-  // energy sums are compared.
+  // the I-axis level in the first cycle and the Q-axis level in the second. Each lane squares its
+  // q residual in the second cycle and its p residual in the third, where the energies and their
+  // sum are registered. The lane sums are compared after that register, in the cycle that the
+  // noise tracker takes e_row2 and e_row1 in, so that no compare waits on a square.
   logic [2:0] axis_m;
   logic [2:0] axis_q_held;
   logic signed [9:0] factor_re;
   logic signed [9:0] factor_im;
   logic [K-1:0] tracker_valid;
+  logic [K-1:0] tracker_valid_s3;
   logic [K-1:0][15:0] tracker_row2;
   logic [K-1:0][15:0] tracker_row1;
+  logic [K-1:0][16:0] tracker_sum;
 
   assign axis_m = in_valid ? axis_bits_i(effective(order ? load1 : load0)) : axis_q_held;
   assign factor_re = in_valid ? r22_re : r22_im_held;
@@ -403,6 +406,7 @@ module llr_maxlog #(
 
   always_ff @(posedge clk) begin
     tracker_valid <= lane_valid;
+    tracker_valid_s3 <= tracker_valid;
     if (in_valid) begin
       axis_q_held <= axis_bits_q(effective(order ? load1 : load0));
     end
@@ -419,7 +423,7 @@ module llr_maxlog #(
     logic [9:0] residual_im;
     logic [9:0] row1_re;
     logic [9:0] row1_im;
-    logic [15:0] lane_energy;
+    logic [15:0] energy_row2;
     logic [15:0] energy_row1;
 
     // re takes -r22_re L_i and then +r22_im L_q, im takes -r22_im L_i and then -r22_re L_q
@@ -427,6 +431,7 @@ module llr_maxlog #(
     assign code_im = level_code(lane_p_gray[l], axis_m, 1'b1);
     assign sum_re = add_product(in_valid ? 15'(z2_re) : part_re, factor_re, code_re);
     assign sum_im = add_product(in_valid ? 15'(z2_im) : part_im, factor_im, code_im);
+    assign energy_row2 = energy(residual_re, residual_im);
 
     always_ff @(posedge clk) begin
       part_re <= 15'(sum_re);
@@ -435,28 +440,16 @@ module llr_maxlog #(
       residual_im <= fold(sat10(sum_im));
       row1_re <= fold(lane_e2_re[l]);
       row1_im <= fold(lane_e2_im[l]);
-      energy_row1 <= lane_energy;
+      energy_row1 <= energy(row1_re, row1_im);
+      tracker_row2[l] <= energy_row2;
+      tracker_row1[l] <= energy_row1;
+      tracker_sum[l] <= 17'(energy_row2) + 17'(energy_row1);
     end
-
-    assign lane_energy = energy(stage_valid[0] ? row1_re : residual_re,
-                                stage_valid[0] ? row1_im : residual_im);
-    assign tracker_row2[l] = lane_energy;
-    assign tracker_row1[l] = energy_row1;
   end
 
-  // Lane a outranks lane b > a when row2[a] + row1[a] <= row2[b] + row1[b], which is the sign of
-  // row2[a] + row1[a] + ~row2[b] + ~row1[b] + 1, a single sum
-  function automatic logic at_most(input logic [15:0] row2_a, input logic [15:0] row1_a,
-                                   input logic [15:0] row2_b, input logic [15:0] row1_b);
-    logic [18:0] margin;
-    margin = {3'd0, row2_a} + {3'd0, row1_a} + ~{3'd0, row2_b} + ~{3'd0, row1_b} + 19'd1;
-    return 1'(margin >> 18);
-  endfunction
-
+  // The lowest lane wins a tie
   logic [K-1:0] outranks [K];
   logic [K-1:0] tracker;
-  logic [15:0] tracker_e_row2;
-  logic [15:0] tracker_e_row1;
 
   always_comb begin
     for (int a = 0; a < K; a++) begin
@@ -466,25 +459,24 @@ module llr_maxlog #(
     end
     for (int a = 0; a < K; a++) begin
       for (int b = a + 1; b < K; b++) begin
-        outranks[a][b] = at_most(tracker_row2[a], tracker_row1[a], tracker_row2[b],
-                                 tracker_row1[b]);
+        outranks[a][b] = tracker_sum[a] <= tracker_sum[b];
         outranks[b][a] = !outranks[a][b];
       end
     end
     for (int l = 0; l < K; l++) begin
-      tracker[l] = tracker_valid[l];
+      tracker[l] = tracker_valid_s3[l];
       for (int a = 0; a < K; a++) begin
         if (a != l) begin
-          tracker[l] = tracker[l] && !(tracker_valid[a] && outranks[a][l]);
+          tracker[l] = tracker[l] && !(tracker_valid_s3[a] && outranks[a][l]);
         end
       end
     end
-    tracker_e_row2 = '0;
-    tracker_e_row1 = '0;
+    e_row2 = '0;
+    e_row1 = '0;
     for (int l = 0; l < K; l++) begin
       if (tracker[l]) begin
-        tracker_e_row2 = tracker_e_row2 | tracker_row2[l];
-        tracker_e_row1 = tracker_e_row1 | tracker_row1[l];
+        e_row2 = e_row2 | tracker_row2[l];
+        e_row1 = e_row1 | tracker_row1[l];
       end
     end
   end
@@ -506,8 +498,6 @@ module llr_maxlog #(
   always_ff @(posedge clk) begin
     llr <= packed_llr;
     llr_count <= 5'(load0_held) + 5'(load1_held);
-    e_row2 <= tracker_e_row2;
-    e_row1 <= tracker_e_row1;
   end
 
   // One carrier per slot

@@ -5,9 +5,10 @@
 // back from the detector, the loaded rows of every carrier that is not impulse-flagged move
 // toward it and are written on slot phase 1.
 // A carrier whose index was among the previous 12 data carriers may still have an update of its
-// namesake in flight. It detects with the estimates that the newest namesake detected with, from
-// the read history, and updates from the estimates that namesake left, which the update stage
-// keeps for the last 12 carriers. What the update needs is carried there at slot rate, on a
+// namesake in flight, so its store read depends on link timing. It detects with the estimates
+// that its oldest namesake among those 12 updated from, which hold every update from 13 or more
+// carriers back, and updates from the estimates that its newest namesake left, which the update
+// stage keeps for the last 12 carriers. What the update needs is carried there at slot rate, on a
 // clock that ticks once per slot.
 module noise_track #(
   // Cycles from issue to residual_valid. The write lands RESIDUAL_LATENCY + 2 edges after the
@@ -234,32 +235,39 @@ module noise_track #(
   assign read_word = carrier_c2[10] ? store_read_data_1 : store_read_data_0;
   assign read_half = carrier_c2[0] ? read_word[63:32] : read_word[31:0];
 
-  // History of the last 12 data carriers and the estimates they detected with, newest in entry 0.
-  // The distance of the newest namesake (1 to 12, or 0 for none) goes with the carrier to the
-  // update.
+  // History of the last 12 data carriers, newest in entry 0, with the estimates each one updated
+  // from once its step has run. The distance of the newest namesake (1 to 12, or 0 for none) goes
+  // with the carrier to the update.
   logic [11:0]       history_valid;
   logic [11:0][10:0] history_carrier;
-  logic [11:0][31:0] history_estimate;
-  logic              recent_c2;
-  logic [31:0]       recent_estimate_c2;
+  logic [11:0]       history_stepped;
+  logic [11:0][31:0] history_base;
+  logic              oldest_stepped_c2;
+  logic [31:0]       oldest_base_c2;
   logic [3:0]        distance_c2;
   logic [3:0]        distance_c3;
   logic              history_clear;
 
   always_comb begin
-    recent_c2 = 1'b0;
-    recent_estimate_c2 = '0;
+    oldest_stepped_c2 = 1'b0;
+    oldest_base_c2 = '0;
     distance_c2 = 4'd0;
     for (int entry = 11; entry >= 0; entry--) begin
       if (history_valid[entry] && history_carrier[entry] == carrier_c2) begin
-        recent_c2 = 1'b1;
-        recent_estimate_c2 = history_estimate[entry];
         distance_c2 = 4'(entry + 1);
+      end
+    end
+    for (int entry = 0; entry < 12; entry++) begin
+      if (history_valid[entry] && history_carrier[entry] == carrier_c2) begin
+        oldest_stepped_c2 = history_stepped[entry];
+        oldest_base_c2 = history_base[entry];
       end
     end
   end
 
-  assign estimate_c2 = recent_c2 ? recent_estimate_c2 : read_half;
+  // Until the oldest namesake has stepped, its update has not landed either, and the store read
+  // holds exactly what that namesake updated from
+  assign estimate_c2 = oldest_stepped_c2 ? oldest_base_c2 : read_half;
 
   always_ff @(posedge clk) begin
     noise_row2_c3 <= estimate_c2[15:0];
@@ -270,20 +278,52 @@ module noise_track #(
   // next carriers must use, so the history is dropped rather than left to override it.
   assign history_clear = fill_start || (host_start && host_write);
 
+  // Steps run in issue order, so the stepping carrier is the oldest entry not yet stepped. It is
+  // still in the history, because its step comes in cycle 24 and the 12th later carrier pushes it
+  // out in cycle 26 at the earliest.
+  logic        step_valid;
+  logic [15:0] step_noise_row2;
+  logic [15:0] step_noise_row1;
+  logic [11:0] step_entry;
+  logic [11:0] step_entry_shifted;
+
+  always_comb begin
+    step_entry = '0;
+    for (int entry = 0; entry < 12; entry++) begin
+      if (history_valid[entry] && !history_stepped[entry]) begin
+        step_entry = 12'd1 << entry;
+      end
+    end
+    step_entry = step_valid ? step_entry : 12'd0;
+    step_entry_shifted = valid_c2 ? {step_entry[10:0], 1'b0} : step_entry;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_valid <= '0;
+      history_stepped <= '0;
     end else if (history_clear) begin
       history_valid <= '0;
-    end else if (valid_c2) begin
-      history_valid <= {history_valid[10:0], 1'b1};
+      history_stepped <= '0;
+    end else begin
+      if (valid_c2) begin
+        history_valid <= {history_valid[10:0], 1'b1};
+      end
+      history_stepped <= (valid_c2 ? {history_stepped[10:0], 1'b0} : history_stepped)
+                         | step_entry_shifted;
     end
   end
 
   always_ff @(posedge clk) begin
     if (valid_c2) begin
       history_carrier <= {history_carrier[10:0], carrier_c2};
-      history_estimate <= {history_estimate[10:0], estimate_c2};
+    end
+    for (int entry = 0; entry < 12; entry++) begin
+      if (step_entry_shifted[entry]) begin
+        history_base[entry] <= {step_noise_row1, step_noise_row2};
+      end else if (valid_c2 && entry > 0) begin
+        history_base[entry] <= history_base[entry - 1];
+      end
     end
     distance_c3 <= distance_c2;
   end
@@ -655,7 +695,6 @@ module noise_track #(
   assign {carrier_ahead, update_row2_ahead, update_row1_ahead, order_ahead, load_row2_ahead,
           load_row1_ahead} = line_a[A_DEPTH-1];
 
-  logic        step_valid;
   logic [10:0] step_carrier;
   logic        step_row2;
   logic        step_row1;
@@ -663,8 +702,6 @@ module noise_track #(
   logic [3:0]  step_load_row2;
   logic [3:0]  step_load_row1;
   logic [B_WIDTH-1:0] step_line_b;
-  logic [15:0] step_noise_row2;
-  logic [15:0] step_noise_row1;
   logic [22:0] step_product_row2;
   logic [22:0] step_product_row1;
 
@@ -792,6 +829,7 @@ module noise_track #(
   // Host access and fill sequencing
   logic       host_busy;
   logic [1:0] host_wait;
+  logic       host_reading;
   logic       fill_busy;
   logic [8:0] fill_address;
 
@@ -799,6 +837,7 @@ module noise_track #(
     if (!rst_n) begin
       host_busy <= 1'b0;
       host_wait <= 2'd0;
+      host_reading <= 1'b0;
       host_done <= 1'b0;
       fill_busy <= 1'b0;
       fill_address <= 9'd0;
@@ -808,7 +847,8 @@ module noise_track #(
       fill_done <= 1'b0;
       if (host_start) begin
         host_busy <= 1'b1;
-        host_wait <= host_write ? 2'd0 : 2'd2;
+        host_reading <= !host_write;
+        host_wait <= host_write ? 2'd0 : 2'd1;
       end else if (host_busy && host_wait != 2'd0) begin
         host_wait <= host_wait - 2'd1;
       end else if (host_busy) begin
@@ -833,7 +873,7 @@ module noise_track #(
   assign host_word = host_index[10] ? store_read_data_1 : store_read_data_0;
 
   always_ff @(posedge clk) begin
-    if (host_busy && host_wait == 2'd1) begin
+    if (host_busy && host_wait == 2'd0 && host_reading) begin
       host_read_data <= host_index[0] ? host_word[63:32] : host_word[31:0];
     end
   end
@@ -877,6 +917,18 @@ module noise_track #(
       store_address = host_index[9:1];
       store_write_data = {2{host_write_data}};
       store_write_mask = host_index[0] ? {32'hFFFFFFFF, 32'd0} : {32'd0, 32'hFFFFFFFF};
+    end
+  end
+
+  // The stepping carrier owns the oldest entry not yet stepped
+  always @(posedge clk) begin
+    if (rst_n && step_valid) begin
+      assert (step_entry != 12'd0);
+      for (int entry = 0; entry < 12; entry++) begin
+        if (step_entry[entry]) begin
+          assert (history_carrier[entry] == step_carrier);
+        end
+      end
     end
   end
 

@@ -48,10 +48,14 @@ module mdet_chip_tb;
   // Residual energy up to which the noise bounds of a case's update list hold
   localparam int RESIDUAL_BOUND = 200;
 
+  // Largest difference between the |LLR| sums of matched symbols, in percent of the second
+  localparam int LLR_SUM_TOLERANCE = 15;
+
   // Vector memories
   localparam int RX_DEPTH    = 65536;
   localparam int TX_DEPTH    = 65536;
   localparam int SETUP_DEPTH = 256;
+  localparam int HOST_DEPTH  = 1024;
 
   // Link timing
   localparam real RX_HALF_NS    = 5.0;
@@ -63,6 +67,8 @@ module mdet_chip_tb;
   localparam real SPI_HALF_NS   = 50.0;
   localparam int  SPI_LEAD_WORDS = 400;
   localparam real IRQ_READ_LAG_NS = 20.0;
+  localparam real HEADER_DUE_NS = 100.0;
+  localparam real READ_WINS_NS = 20.0;
 
   // Chip pins
   logic        core_clk = 1'b0;
@@ -148,12 +154,13 @@ module mdet_chip_tb;
   int  framing_faults = 0;
   int  first_data_word = -1;
   int  cut_markers = 0;
-  logic [127:0] host_lines [256];
+  logic [127:0] host_lines [HOST_DEPTH];
   int  host_count = 0;
   int  noise_list [$];
   int  tonemap_list [$];
   int  update_list [$];
   int  capped_list [$];
+  int  matched_list [$];
   logic [31:0] last_read_data = 32'd0;
   bit  last_read_known = 1'b0;
 
@@ -182,6 +189,19 @@ module mdet_chip_tb;
   int  latency_max = 0;
   int  latency_samples = 0;
   real last_out_ns = 0.0;
+  logic [31:0] tx_seen [TX_DEPTH];
+
+  // Store reads timed to headers: per carrier the store plus one, 0 for none
+  int  timed_store [];
+  int  timed_expected [4] = '{0, 0, 0, 0};
+  int  timed_carriers [4] = '{0, 0, 0, 0};
+  int  timed_accepted [4] = '{0, 0, 0, 0};
+  int  timed_refused [4] = '{0, 0, 0, 0};
+  real timed_earliest [4] = '{1.0e9, 1.0e9, 1.0e9, 1.0e9};
+  real timed_slowest_ns [4] = '{0.0, 0.0, 0.0, 0.0};
+  real last_header_ns = 0.0;
+  real last_sclk_rise_ns = 0.0;
+  int  selected_address = -1;
 
   // Output judging
   bit  judge_on = 1'b0;
@@ -376,6 +396,7 @@ module mdet_chip_tb;
     int carrier;
     words_out++;
     last_out_ns = tx_launch_ns;
+    tx_seen[sink_ptr] = tx_data;
     carrier = tx_carrier[sink_ptr];
     if (carrier >= 0) begin
       carriers_out++;
@@ -387,6 +408,16 @@ module mdet_chip_tb;
         if (!copies_on && cycles > MAX_LATENCY_CYCLES)
           fail($sformatf("carrier %0d (last word at rx word %0d) leaves %0d core cycles after its last word, over %0d",
                          carrier, carrier_rx_index[carrier], cycles, MAX_LATENCY_CYCLES));
+        if (timed_store[carrier] > 0) begin
+          int store;
+          store = timed_store[carrier] - 1;
+          timed_carriers[store]++;
+          if (tx_launch_ns - carrier_in_ns[carrier] > timed_slowest_ns[store])
+            timed_slowest_ns[store] = tx_launch_ns - carrier_in_ns[carrier];
+          if (cycles > MAX_LATENCY_CYCLES)
+            fail($sformatf("carrier %0d (last word at rx word %0d) of a symbol timed to a %s store read leaves %0d core cycles after its last word, over %0d",
+                           carrier, carrier_rx_index[carrier], store_name(store), cycles, MAX_LATENCY_CYCLES));
+        end
       end
     end
     sink_ptr++;
@@ -449,7 +480,10 @@ module mdet_chip_tb;
       if (gaps_on && !word[28]) random_gap();
       source_index = index;
       drive_rx(1'b1, word);
-      if (word[24]) headers_seen++;
+      if (word[24]) begin
+        headers_seen++;
+        last_header_ns = $realtime;
+      end
       if (rx_carrier[index] >= 0) carrier_in_ns[rx_carrier[index]] = $realtime;
       if (index == first_data_word) first_data_in_ns = $realtime;
     end
@@ -485,6 +519,7 @@ module mdet_chip_tb;
       end
       sampled = spi_miso;
       spi_sclk = 1'b1;
+      if (bit_index == total - 1) last_sclk_rise_ns = $realtime;
       if (read && bit_index >= 8 && bit_index < 16 && judge_on && sampled !== 1'b0)
         fail($sformatf("spi_miso is %b in turnaround clock %0d of a read of 0x%02h", sampled, bit_index - 7, address));
       if (read && bit_index >= 16) read_data = {read_data[30:0], sampled};
@@ -513,6 +548,21 @@ module mdet_chip_tb;
   initial forever begin
     int seen;
     wait (last_edge_held);
+    if (last_edge_wait == 3) begin
+
+      // The source checks marker_go at each rx_clk rising edge and drives the header 2 ns after
+      // the edge that lets it go, so releasing it 15 ns ahead puts the capture on a known edge
+      @(posedge rx_clk);
+      fork
+        begin
+          #(HEADER_DUE_NS - 15.0);
+          marker_go = last_edge_release;
+        end
+      join_none
+      #(HEADER_DUE_NS - last_edge_delay_ns);
+      last_edge_held = 1'b0;
+      continue;
+    end
     if (last_edge_wait == 1) begin
       seen = headers_seen;
       while (headers_seen == seen && marker_seen < header_reads_end && !source_done) #(0.5);
@@ -576,7 +626,17 @@ module mdet_chip_tb;
 
   task automatic store_select(input int store, input int index);
     spi_write(REG_STORE_ADDR, (32'(store) << 12) | 32'(index & 11'h7FF));
+    selected_address = (store << 12) | (index & 11'h7FF);
   endtask
+
+  function automatic string store_name(input int store);
+    case (store)
+      STORE_CHANNEL: return "channel";
+      STORE_NOISE:   return "noise";
+      STORE_TONEMAP: return "tone map";
+      default:       return "copy";
+    endcase
+  endfunction
 
   task automatic store_readback(input int store, input int index, input logic [31:0] expected, input string what);
     logic [31:0] value;
@@ -749,8 +809,8 @@ module mdet_chip_tb;
     if (file != 0) begin
       $fclose(file);
       $readmemh(name, host_lines);
-      while (host_count < 256 && host_lines[host_count] !== {128{1'b1}}) host_count++;
-      if (host_count == 256) fail($sformatf("%s has no terminator", name));
+      while (host_count < HOST_DEPTH && host_lines[host_count] !== {128{1'b1}}) host_count++;
+      if (host_count == HOST_DEPTH) fail($sformatf("%s has no terminator", name));
     end
 
     read_readback_lists();
@@ -810,6 +870,7 @@ module mdet_chip_tb;
     parse_list(text, "Tone map entries to read back", tonemap_list);
     parse_list(text, "Noise entries that must show every update", update_list);
     parse_list(text, "Tone map entries of at most 4 bits", capped_list);
+    parse_list(text, "Data symbols whose sums of |LLR| must agree", matched_list);
   endtask
 
   task automatic study_vectors();
@@ -856,11 +917,15 @@ module mdet_chip_tb;
     carrier_tx_index = new[carrier_total];
     carrier_rx_index = new[carrier_total];
     carrier_in_ns = new[carrier_total];
+    timed_store = new[carrier_total];
     for (int index = 0; index < rx_count; index++)
       if (rx_carrier[index] >= 0) carrier_rx_index[rx_carrier[index]] = index;
     for (int index = 0; index < tx_count; index++)
       if (tx_carrier[index] >= 0) carrier_tx_index[tx_carrier[index]] = index;
-    for (int carrier = 0; carrier < carrier_total; carrier++) carrier_in_ns[carrier] = 0.0;
+    for (int carrier = 0; carrier < carrier_total; carrier++) begin
+      carrier_in_ns[carrier] = 0.0;
+      timed_store[carrier] = 0;
+    end
 
     // Framing as the link receiver sees it
     symbol_start = -1;
@@ -1086,6 +1151,50 @@ module mdet_chip_tb;
     if (capped_list.size() > 0) $display("%0d tone map entries at most 4 bits per stream", capped_list.size());
   endtask
 
+  // Pairs of data symbols that must give about the same |LLR| sum over their output words
+  function automatic int symbol_magnitude(input int header);
+    int first_carrier;
+    int last_carrier;
+    int stop;
+    int total;
+    first_carrier = -1;
+    last_carrier = -1;
+    if (header >= rx_count || !rx_words[header][24] || header_kind(rx_words[header]) != 0) return -1;
+    for (int word = header + 1; word < rx_count && !rx_words[word][24]; word++)
+      if (rx_carrier[word] >= 0) begin
+        if (first_carrier < 0) first_carrier = rx_carrier[word];
+        last_carrier = rx_carrier[word];
+      end
+    if (first_carrier < 0) return -1;
+    stop = (last_carrier + 1 < carrier_total) ? carrier_tx_index[last_carrier + 1] : tx_count;
+    if (sink_ptr < stop) return -1;
+    total = 0;
+    for (int index = carrier_tx_index[first_carrier]; index < stop; index++)
+      for (int nibble = 0; nibble < 8; nibble++) begin
+        logic [3:0] value;
+        value = tx_seen[index][4 * nibble +: 4];
+        total += value[3] ? 16 - int'(value) : int'(value);
+      end
+    return total;
+  endfunction
+
+  task automatic check_matched_symbols();
+    if (matched_list.size() % 2 != 0) fail("readme.txt lists an odd number of matched symbols");
+    for (int pair = 0; pair < matched_list.size(); pair += 2) begin
+      int sums [2];
+      for (int side = 0; side < 2; side++) begin
+        sums[side] = symbol_magnitude(matched_list[pair + side]);
+        if (sums[side] < 0)
+          fail($sformatf("rx word %0d starts no data symbol whose words all arrived", matched_list[pair + side]));
+      end
+      if ((sums[0] - sums[1]) * 100 > LLR_SUM_TOLERANCE * sums[1] || (sums[1] - sums[0]) * 100 > LLR_SUM_TOLERANCE * sums[1])
+        fail($sformatf("the data symbols at rx words %0d and %0d give |LLR| sums of %0d and %0d, more than %0d %% apart",
+                       matched_list[pair], matched_list[pair + 1], sums[0], sums[1], LLR_SUM_TOLERANCE));
+      $display("data symbols at rx words %0d and %0d: |LLR| sums %0d and %0d", matched_list[pair],
+               matched_list[pair + 1], sums[0], sums[1]);
+    end
+  endtask
+
   task automatic check_stores();
     foreach (noise_list[entry])
       store_readback(STORE_NOISE, noise_list[entry], noise_expected[noise_list[entry]], "noise");
@@ -1290,6 +1399,7 @@ module mdet_chip_tb;
                      operation, store, index, refused);
     if (operation < 1 || operation > 3) fail($sformatf("%s: unknown operation", what));
     if (line[113]) wait_until_idle(what);
+    if (operation == 3 && line[15:0] != 16'd0) spi_write(REG_NOISE_FILL, {16'd0, line[15:0]});
     if (operation != 3) store_select(store, index);
     if (operation == 2) begin
       spi_write(REG_STORE_WDATA0, line[31:0]);
@@ -1337,16 +1447,27 @@ module mdet_chip_tb;
   // Timed tone map reads (operations 4 and 5) come last at their marker and let the source go on
   task automatic host_accesses_at(input int marker);
     int timed;
+    bit enabled;
     timed = -1;
-    spi_write(REG_IRQ_ENABLE, (32'd1 << ST_REFUSED) | (32'd1 << ST_ACCESS_DONE) | (32'd1 << ST_FILL_DONE));
+    enabled = 1'b0;
     for (int number = 0; number < host_count; number++)
       if (int'(host_lines[number][127:120]) == marker) begin
         if (timed >= 0) fail($sformatf("host.hex line %0d follows a timed read at marker %0d", number + 1, marker));
-        if (host_lines[number][119:116] >= 4'd4) timed = number;
-        else host_access_line(number);
+        if (host_lines[number][119:116] == 4'd6) begin
+          if (host_lines[number][113]) wait_until_idle($sformatf("host.hex line %0d", number + 1));
+          spi_write(7'(host_lines[number][102:96]), host_lines[number][31:0]);
+        end
+        else if (host_lines[number][119:116] >= 4'd4) timed = number;
+        else begin
+          if (!enabled)
+            spi_write(REG_IRQ_ENABLE, (32'd1 << ST_REFUSED) | (32'd1 << ST_ACCESS_DONE) | (32'd1 << ST_FILL_DONE));
+          enabled = 1'b1;
+          host_access_line(number);
+        end
       end
-    spi_write(REG_IRQ_ENABLE, 32'h0);
-    if (timed >= 0) begin
+    if (enabled) spi_write(REG_IRQ_ENABLE, 32'h0);
+    if (timed >= 0 && host_lines[timed][119:116] == 4'd7) read_at_header(timed, marker);
+    else if (timed >= 0) begin
       if (host_lines[timed][109:108] != 2'(STORE_TONEMAP))
         fail($sformatf("host.hex line %0d: timed reads are tone map reads", timed + 1));
       if (host_lines[timed][119:116] == 4'd4) begin
@@ -1435,6 +1556,71 @@ module mdet_chip_tb;
     last_read_known = 1'b1;
     clear_status(32'd1 << ST_ACCESS_DONE);
     spi_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Operation 7: a store read whose last sclk rising edge comes at a given offset before the
+  // capture of the marked header. The symbol may wait for the read, but its carriers must still
+  // meet the latency limit.
+  task automatic read_at_header(input int number, input int marker);
+    logic [127:0] line;
+    logic [31:0]  unused;
+    logic [31:0]  status;
+    int  store;
+    int  index;
+    int  header;
+    real offset_ns;
+    string what;
+
+    line = host_lines[number];
+    store = int'(line[109:108]);
+    index = int'(line[106:96]);
+    offset_ns = real'($signed(line[15:0])) / 10.0;
+    what = $sformatf("host.hex line %0d (%s store read at the header of marker %0d, offset %0.1f ns)", number + 1,
+                     store_name(store), marker, offset_ns);
+    if (marker == 0 || !rx_words[marker_index[marker - 1]][24]) fail($sformatf("%s: the marked word is no header", what));
+
+    header = marker_index[marker - 1];
+    for (int word = header + 1; word < rx_count && !rx_words[word][24]; word++)
+      if (rx_carrier[word] >= 0) begin
+        timed_store[rx_carrier[word]] = store + 1;
+        timed_expected[store]++;
+      end
+
+    wait_until_idle(what);
+    if (selected_address != ((store << 12) | index)) store_select(store, index);
+    last_edge_release = marker;
+    last_edge_delay_ns = offset_ns;
+    last_edge_wait = 3;
+    spi_transfer(1'b0, REG_STORE_CMD, 32'h1, unused);
+    last_edge_wait = 0;
+    if (last_header_ns - last_sclk_rise_ns < offset_ns - 0.05 || last_header_ns - last_sclk_rise_ns > offset_ns + 0.05)
+      fail($sformatf("%s: header captured %0.2f ns after the last sclk rising edge", what, last_header_ns - last_sclk_rise_ns));
+
+    // The SPI slave's oversampling lets a header captured shortly after the command's last
+    // sclk edge still win, and then the read is refused
+    read_status(status);
+    if (status[ST_ACCESS_DONE] == status[ST_REFUSED] || (status[ST_REFUSED] && offset_ns >= READ_WINS_NS))
+      fail($sformatf("%s: STATUS 0x%08h, expected access_done%s", what, status,
+                     offset_ns >= READ_WINS_NS ? " without refused" : " or refused alone"));
+    if (status[ST_ACCESS_DONE]) begin
+      timed_accepted[store]++;
+      if (offset_ns < timed_earliest[store]) timed_earliest[store] = offset_ns;
+    end else timed_refused[store]++;
+    clear_status((32'd1 << ST_ACCESS_DONE) | (32'd1 << ST_REFUSED));
+    last_read_known = 1'b0;
+  endtask
+
+  task automatic report_timed_reads();
+    for (int store = 0; store < 4; store++)
+      if (timed_expected[store] > 0) begin
+        if (timed_carriers[store] != timed_expected[store])
+          fail($sformatf("%0d of %0d carriers timed to %s store reads gave a latency", timed_carriers[store],
+                         timed_expected[store], store_name(store)));
+        if (timed_accepted[store] == 0) fail($sformatf("no %s store read timed to a header was accepted", store_name(store)));
+        $display("%s store reads at headers: %0d accepted (header captured %0.1f ns or more after the last sclk edge), %0d refused, %0d carriers, latency at most %0.2f core cycles",
+                 store_name(store), timed_accepted[store], timed_earliest[store], timed_refused[store],
+                 timed_carriers[store], timed_slowest_ns[store] / period_ns);
+      end
   endtask
 
   // Source held at each marker while its accesses run; marker 0 comes before the first word
@@ -1908,7 +2094,7 @@ module mdet_chip_tb;
 
     load_vectors();
     study_vectors();
-    watchdog_ns = 4.0e6 + 60.0 * real'(rx_count);
+    watchdog_ns = 4.0e6 + 60.0 * real'(rx_count) + 40000.0 * real'(host_count);
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     loaded = 1'b1;
 
@@ -1929,6 +2115,8 @@ module mdet_chip_tb;
     if (test_name == "resets") run_resets();
     else run_plain_traffic();
 
+    check_matched_symbols();
+    report_timed_reads();
     check_noise_updates();
     check_capped_tonemap();
     check_stores();

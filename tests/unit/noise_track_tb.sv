@@ -148,6 +148,7 @@ module noise_track_tb;
 
   // One carrier per slot with random record and noise, or a gap
   typedef struct {
+    int id;
     int carrier;
     int order;
     int load0;
@@ -170,6 +171,9 @@ module noise_track_tb;
   int cycle = 0;
   int issued = 0;
   carrier_t history [$];
+  int base_row2 [int];
+  int base_row1 [int];
+  int distinct_repeats = 0;
 
   always @(posedge clk) begin
     slot_phase <= ~slot_phase;
@@ -189,6 +193,7 @@ module noise_track_tb;
       if (slot_phase == 1'b0 && sent < count && (carrier_range == 13 || $urandom_range(0, 3) != 0)) begin
         int noise_value;
         bit saturated;
+        int newest;
         current.carrier = carrier_range == 13 ? sent % 13 : $urandom_range(0, carrier_range - 1);
         current.order = $urandom_range(0, 1);
         current.load0 = loads[$urandom_range(0, 5)];
@@ -204,16 +209,32 @@ module noise_track_tb;
         current.impulse = $urandom_range(0, 7) == 0;
         current.residual_row2 = $urandom_range(0, 65535) >> $urandom_range(0, 15);
         current.residual_row1 = $urandom_range(0, 65535) >> $urandom_range(0, 15);
+        current.id = issued;
         current.repeated = 1'b0;
         current.noise_row2 = stored_row2[current.carrier];
         current.noise_row1 = stored_row1[current.carrier];
+
+        // A repeat detects with the base of its oldest namesake, which holds every earlier update
+        // of the index, all from 13 or more carriers back. Those updates are always checked before
+        // the issue, and until the oldest namesake's own update is checked no namesake's is, so the
+        // store then holds the same value.
         foreach (history[entry]) begin
           if (history[entry].carrier == current.carrier) begin
+            if (!current.repeated && base_row2.exists(history[entry].id)) begin
+              current.noise_row2 = base_row2[history[entry].id];
+              current.noise_row1 = base_row1[history[entry].id];
+            end
             current.repeated = 1'b1;
-            current.noise_row2 = history[entry].noise_row2;
-            current.noise_row1 = history[entry].noise_row1;
+            newest = entry;
           end
         end
+
+        // repeats apart from their newest namesake
+        if (current.repeated && (current.noise_row2 != history[newest].noise_row2
+                                 || current.noise_row1 != history[newest].noise_row1)) begin
+          distinct_repeats++;
+        end
+
         history.push_back(current);
         if (history.size() > 12) void'(history.pop_front());
         issue_valid = 1'b1;
@@ -221,6 +242,7 @@ module noise_track_tb;
         issue_impulse = current.impulse;
         in_flight[cycle] = current;
         sent++;
+        issued++;
       end
 
       // record three cycles after issue
@@ -282,7 +304,7 @@ module noise_track_tb;
       end
 
       // update from the newest estimates of the carrier, which the updates checked in order
-      // leave in stored_row2 and stored_row1
+      // leave in stored_row2 and stored_row1, kept as the base for later repeats
       if (in_flight.exists(cycle - LATENCY - 1)) begin
         int load_row2;
         int load_row1;
@@ -295,6 +317,9 @@ module noise_track_tb;
         load_row1 = current.order ? current.load0 : current.load1;
         expected_row2 = stored_row2[current.carrier];
         expected_row1 = stored_row1[current.carrier];
+        base_row2[current.id] = expected_row2;
+        base_row1[current.id] = expected_row1;
+
         // a carrier outside the history must have read every earlier update
         if (!repeated && (current.noise_row2 != stored_row2[current.carrier] || current.noise_row1 != stored_row1[current.carrier])) begin
           errors++;
@@ -396,8 +421,11 @@ module noise_track_tb;
                      value, scale_row2, scale_row1, expected_row2, expected_row1);
         end
       end
+
+      // Drain the batch before the next host writes. A store write clears the history, which is
+      // only allowed with the pipeline empty.
+      repeat (40) tick();
     end
-    repeat (40) tick();
     corr[8] = 24;
     sat[8] = 21;
   endtask
@@ -475,7 +503,15 @@ module noise_track_tb;
       end
     end
 
-    $display("%0d checks, %0d errors", checks, errors);
+    // the random runs must reach repeats whose newest namesake detected with other estimates
+    checks++;
+    if (distinct_repeats == 0) begin
+      errors++;
+      $display("no repeat detected apart from its newest namesake");
+    end
+
+    $display("%0d checks, %0d errors, %0d repeats apart from their newest namesake", checks, errors,
+             distinct_repeats);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
