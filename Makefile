@@ -46,6 +46,7 @@ views: flow-views
 # checks that need no sign-off result run beside it, one after the other, with
 # their output in build/own_checks.log. check-layout reads sign-off's SPEF.
 OWN_CHECKS_LOG = build/own_checks.log
+SIGNOFF_FLAGS ?=
 signoff: flow-final flow-gds flow-views
 	status=0; \
 	( checks=0; \
@@ -56,7 +57,7 @@ signoff: flow-final flow-gds flow-views
 	  $(MAKE) check-floorplan CHECK_DATABASE=$(FLOW_BUILD)/6_final.odb FLOW_THREADS=2 || checks=1; \
 	  exit $$checks ) > $(OWN_CHECKS_LOG) 2>&1 & \
 	own_checks=$$!; \
-	signoff run $(CONFIG) --out build/signoff/mdet_chip -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) --out build/signoff/mdet_chip -j $(JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-layout CHECK_LAYOUT_SPEF=build/signoff/mdet_chip/parasitics/slow_1p08V_125C.spef || status=1; \
 	wait $$own_checks || status=1; \
 	cat $(OWN_CHECKS_LOG); \

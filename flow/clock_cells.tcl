@@ -90,9 +90,10 @@ puts "Gates below the root, buffered at their sinks: $gates"
 # Trunk from the core_clk pad
 # The pad stands on the north side, far from the root mux at the core's
 # centre. The path down the pad's column and along the centre row gets a
-# buf_16 every 400 um at most, so that no stage drives a long wire, and the
-# trunk nets are routed at twice the width and spacing, which halves their
-# resistance and keeps coupling off the clock.
+# buf_16 every 1,000 um at most, and the trunk nets are routed at twice the
+# width and spacing, which halves their resistance and keeps coupling off the
+# clock. At that width a 1,000 um stage adds about 15 ps of wire delay, while
+# each buf_16 costs about 0.13 ns, so we use as few stages as the slew allows.
 set trunk_input [$mux findITerm A0]
 set pad_net [$trunk_input getNet]
 set pad_pin [$pad_net getFirstOutput]
@@ -105,7 +106,7 @@ lassign [$trunk_input getAvgXY] found mux_x mux_y
 set vertical [expr {abs($pad_y - $mux_y)}]
 set length [expr {$vertical + abs($pad_x - $mux_x)}]
 set dbu [$block getDbUnitsPerMicron]
-set stages [expr {int(ceil(double($length) / (400 * $dbu)))}]
+set stages [expr {int(ceil(double($length) / (1000 * $dbu)))}]
 create_ndr -name clock_trunk -spacing {*2} -width {*2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 $pad_net setNonDefaultRule $trunk_rule
