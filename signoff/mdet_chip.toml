@@ -227,10 +227,11 @@ reason = "lockup latch where the scan chain crosses between clock trees"
 # Synthesis merges a Gray count's top bit with the binary count's, so the
 # binary register names stand for that bit.
 # The scan chain's last flop follows the placement: the flow stitches by
-# location and ends the chain at the link_root flop nearest TDO.
+# location and ends the chain at the link_root flop nearest TDO, which
+# build/flow/reports/scan_chains.rpt names ("last").
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_rx_link.overflow_event"]
+from = ["u_core.u_rx_fifo.u_fifo.rows[4].row_data[4]"]
 to = ["u_core.u_test.u_tap.tdo"]
 reason = "last flop of the scan chain into TDO; it shifts only under the SCAN instruction, when tck clocks every flop. Listed first, ahead of the link side's synchroniser entries"
 

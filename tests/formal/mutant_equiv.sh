@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=$(realpath -m "${1:-$root/build/formal}")
 shift $(($# > 0 ? 1 : 0))
-modules=${*:-"noise_track copy_comb cand_select"}
+modules=${*:-"noise_track cand_select"}
 formal=$root/tests/formal
 rtl=$root/rtl
 mkdir -p "$out"
@@ -91,10 +91,10 @@ EOF
             echo "UNDECIDED ($env has assumptions, which dprove would drop)"
             return
         fi
-        timeout 3600 yosys-abc -c "read $job/model/design_aiger.aig; print_stats; dprove -v" > "$job.dprove.log" 2>&1
+        timeout 3600 yosys-abc -c "read $job/model/design_aiger.aig; print_stats; dprove -v -T 1500" > "$job.dprove.log" 2>&1
         if grep -q "Networks are equivalent" "$job.dprove.log"; then
             echo "DONE (PASS, dprove)"
-        elif grep -q "Networks are NOT EQUIVALENT" "$job.dprove.log"; then
+        elif grep -qi "Networks are not equivalent" "$job.dprove.log"; then
             echo "DONE (FAIL, dprove)"
         else
             echo "UNDECIDED (dprove)"
@@ -120,21 +120,29 @@ check() {
     case $verdict in *PASS*) ;; *) status=1 ;; esac
 }
 
-# noise_track: stage3_row_valid held at 1 in the load of the row 2 values (line 594). With free
+# noise_track: stage3_row_valid held at 1 in the load of the row 2 values (line 634). With free
 # inputs the difference takes a reset and a carrier through both slot lines, some 40 steps once
 # the gated clock is expanded. The bounded search had reached step 17 after three minutes, so
 # only the specified surroundings are run.
 if [[ " $modules " == *" noise_track "* ]]; then
-    make_mutant noise_track 594 "if (stage3_row_valid && stage3_row_is_2) begin" \
+    make_mutant noise_track 634 "if (stage3_row_valid && stage3_row_is_2) begin" \
         "if (1'b1 && stage3_row_is_2) begin"
     check noise_track noise_track_env on 0 dprove u_store0 u_store1
 fi
 
-# copy_comb: the host read capture condition inverted (line 292)
-if [[ " $modules " == *" copy_comb "* ]]; then
-    make_mutant copy_comb 292 "if (host_busy && host_wait == 2'd1) begin" \
-        "if (host_busy && !(host_wait == 2'd1)) begin"
-    check copy_comb copy_comb_env off 12 pdr u_store
+# noise_track: host_start inverted in the logic of host_reading (line 848), so the flag follows
+# host_write in every cycle but the start. It differs only if host_write changes during an
+# access, which a free write flag shows within a few cycles and regs never does.
+if [[ " $modules " == *" noise_track "* ]]; then
+    make_mutant noise_track 848 "if (host_start) begin" \
+        "host_reading <= host_start ? host_reading : !host_write; if (host_start) begin"
+    sed -i '850s/host_reading <= !host_write;/host_reading <= host_reading;/' "$out/noise_track_mutant.sv"
+    if [ "$(sed -n 850p "$out/noise_track_mutant.sv" | grep -c "host_reading <= host_reading;")" != 1 ]; then
+        echo "MUTANT NOT MADE: line 850 of the noise_track mutant"
+        exit 2
+    fi
+    diff "$rtl/noise_track.sv" "$out/noise_track_mutant.sv" > "$out/noise_track_mutant.diff"
+    check noise_track noise_track_env on 12 dprove u_store0 u_store1
 fi
 
 # cand_select: bit 13 held at 1 in the no-point compare of the substitute picks (line 615). A

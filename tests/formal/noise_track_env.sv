@@ -1,5 +1,6 @@
 // noise_track against its mutant. With SPECIFIED set, the tracker sees the slot rhythm that
-// frame_ctrl and the noise clock gate give it. Without it, slot_phase and the issue are free.
+// frame_ctrl and the noise clock gate give it, host accesses and fills only with the pipeline
+// empty, and a write flag that regs holds through an access. Without it, those are free.
 module noise_track_env #(
   parameter bit SPECIFIED = 1'b1
 ) (
@@ -53,9 +54,10 @@ module noise_track_env #(
   logic       slot_phase;
   logic [4:0] quiet_edges;
   logic       issue_valid;
+  logic       access_pending;
 
   assign slot_phase = SPECIFIED ? phase : phase_free;
-  assign issue_valid = issue_request && !(SPECIFIED && phase);
+  assign issue_valid = issue_request && !(SPECIFIED && (phase || access_pending));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,6 +95,43 @@ module noise_track_env #(
   logic [63:0] bist_read_data_0 [2];
   logic [63:0] bist_read_data_1 [2];
 
+  // A host request loads regs' write flag, which then holds until the access is done. frame_ctrl
+  // starts the access two cycles later, only with the pipeline empty, and holds symbols back
+  // until the tracker answers. A fill also starts only with the pipeline empty.
+  logic       write_held;
+  logic [1:0] request_pipe;
+  logic       access_open;
+  logic       start_tracker;
+  logic       fill_tracker;
+  logic       tracker_write;
+
+  assign start_tracker = SPECIFIED ? request_pipe[1] : host_start;
+  assign fill_tracker = fill_start && (!SPECIFIED || (quiet_edges == 5'(NOISE_WINDOW)
+                                                      && request_pipe == 2'd0 && !access_open));
+  assign tracker_write = SPECIFIED ? write_held : host_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_held <= 1'b0;
+      request_pipe <= 2'd0;
+      access_open <= 1'b0;
+    end else begin
+      request_pipe <= {request_pipe[0], host_start && quiet_edges == 5'(NOISE_WINDOW)
+                       && !issue_request && request_pipe == 2'd0 && !access_open && !fill_start};
+      if (host_start && quiet_edges == 5'(NOISE_WINDOW) && !issue_request && request_pipe == 2'd0
+          && !access_open && !fill_start) begin
+        write_held <= host_write;
+      end
+      if (start_tracker) begin
+        access_open <= 1'b1;
+      end else if (host_done[0]) begin
+        access_open <= 1'b0;
+      end
+    end
+  end
+
+  assign access_pending = request_pipe != 2'd0 || access_open;
+
   noise_track u_design (
     .clk, .rst_n, .test_mode(1'b0), .slot_phase, .issue_valid, .issue_carrier, .issue_impulse,
     .record_order, .record_load0, .record_load1, .record_r11, .record_r22_re, .record_r22_im,
@@ -105,8 +144,8 @@ module noise_track_env #(
     .update_gain_row2(update_gain_row2[0]), .update_gain_row1(update_gain_row1[0]),
     .update_threshold_row2(update_threshold_row2[0]), .update_threshold_row1(update_threshold_row1[0]),
     .update_noise_row2(update_noise_row2[0]), .update_noise_row1(update_noise_row1[0]),
-    .host_start, .host_write, .host_index, .host_write_data,
-    .host_done(host_done[0]), .host_read_data(host_read_data[0]), .fill_start, .fill_done(fill_done[0]),
+    .host_start(start_tracker), .host_write(tracker_write), .host_index, .host_write_data,
+    .host_done(host_done[0]), .host_read_data(host_read_data[0]), .fill_start(fill_tracker), .fill_done(fill_done[0]),
     .bist_enable, .bist_select, .bist_write, .bist_read, .bist_address, .bist_data,
     .bist_read_data_0(bist_read_data_0[0]), .bist_read_data_1(bist_read_data_1[0])
   );
@@ -123,8 +162,8 @@ module noise_track_env #(
     .update_gain_row2(update_gain_row2[1]), .update_gain_row1(update_gain_row1[1]),
     .update_threshold_row2(update_threshold_row2[1]), .update_threshold_row1(update_threshold_row1[1]),
     .update_noise_row2(update_noise_row2[1]), .update_noise_row1(update_noise_row1[1]),
-    .host_start, .host_write, .host_index, .host_write_data,
-    .host_done(host_done[1]), .host_read_data(host_read_data[1]), .fill_start, .fill_done(fill_done[1]),
+    .host_start(start_tracker), .host_write(tracker_write), .host_index, .host_write_data,
+    .host_done(host_done[1]), .host_read_data(host_read_data[1]), .fill_start(fill_tracker), .fill_done(fill_done[1]),
     .bist_enable, .bist_select, .bist_write, .bist_read, .bist_address, .bist_data,
     .bist_read_data_0(bist_read_data_0[1]), .bist_read_data_1(bist_read_data_1[1])
   );
