@@ -442,6 +442,42 @@ standard-cell area in mm2 at the stage reached.
      - 0
      - 2.33
      - rtl_faults_run.rst
+   * - Four faults mended (clean clone of 890f392), clock tree
+     - clock tree
+     - -0.44 [#k2]_
+     - -10.2
+     -
+     -
+     -
+     -
+     - four_faults_run.rst
+   * - Same run, detailed route, extracted
+     - detailed route
+     - -0.45 [#eco2]_
+     - -2.32
+     -
+     - 0
+     - 0
+     -
+     - four_faults_run.rst
+   * - Same run, second ECO step's route, before its join
+     - ECO
+     - -0.65 [#eco2]_
+     - -4.14
+     - 0.06
+     -
+     -
+     -
+     - four_faults_run.rst
+   * - Same run, final database at sign-off (SIGNOFF FAIL)
+     - final
+     - -0.655 [#k2so]_
+     - -4.17
+     - -0.007
+     -
+     - 0
+     - 2.35
+     - four_faults_run.rst
 .. [#eco] The flow's figures after its repair, with OpenRCX parasitics and
    placement estimates on the changed nets, before the route that stopped.
 .. [#eco2] The flow's figures after the route, with OpenRCX parasitics of

@@ -13,70 +13,124 @@ estimates a tone map that the host reads over SPI.
 
 <img src="runs/units.png" width="420" alt="mdet_chip final database, cells coloured by unit">
 
-The picture is the final database of the K = 2 build (`make flow-unit-image
+The picture is the final database of the run on the current RTL
+(`runs/four_faults_run.rst`, `make flow-unit-image
 IMAGE_DATABASE=build/flow/6_final.odb`), with its standard cells coloured by
 unit: the channel store's eight SRAMs in the two west columns of the north
 and south macro rows, the noise tracker's two in the north-east, the tone
 map and copy combiner in the south-east, and between them the data path
-from the input link and rotation (west) through candidate selection and the
-detector lanes to the LLR unit, the copy combiner and the output link at the
-east pads. `runs/final_k2.png` beside it is the routed layout of the same
-database, `runs/final.png` that of the earlier K = 4 build.
+from rotation (west) through candidate selection and the detector lanes to
+the LLR unit, the copy combiner and the output link at the east pads.
+`runs/four_faults.png` is the layout of the same database.
 
 ## Status
 
-The seven RTL faults of the interface and the requirements (short symbols at line rate, tone map reads holding symbols back, repeats that never updated their noise, symbol_done before the last writes, the tracker's lane choice after an SNR drop, and two reset crossings of the link domain) are mended in commit 1b3e41f, with a bench test for each port-visible one in 4b5e80b. That RTL was laid out once: `make signoff JOBS=13` on a clean clone of 1b3e41f on 24 December, moved on to 89a3abd during placement (model, cases, bench and the fourth ECO step's branch choice, no flow input before it) and resumed twice in the same folder after OpenROAD crashed in the third ECO step's sizing, at 3808de1 and at b6b02a2, which ends the flow at the second ECO step (`runs/rtl_faults_run.rst`). It ended in SIGNOFF FAIL, with 26 groups passed, slack and record failed, and routing open only on its pending `top_layer` row. Setup misses by 1.063 ns at 37 endpoints (func and bist, slow corner, TNS -33.8 ns), all but a few in `llr_maxlog`'s new tracker-lane choice, whose third cycle holds about 8.7 ns of logic. Hold passed in every mode and corner, scan shift and capture included. DRC (0 markers), LVS, antennas, electrical, crossings, IR (1.29% static drop) and the function groups passed, and the two Metal2 shorts of the previous run are gone. The record group failed because `runs/signoff.csv` still holds the release's figures (cell and core area moved with the RTL). Our own checks passed in the same run: scan-sim (53,080 shifts through the chain of 13,254 flops), bist-sim (all twelve macros, done 45.0 us after Update-IR), reset-check on the RTL and the final netlist, idle-power (7.93%), check-floorplan and check-layout's decap (61.7%), spare (2.00%, worst 172.8 um) and utilization (59.2%) targets. check-layout missed core_clk insertion: 3.633 ns against 3.5 ns.
+The design is not signed off. The current RTL (commit 7b9c248) and flow
+(890f392) were laid out once on 24 December, from a clean clone with
+`make flow-final flow-gds flow-views JOBS=13` and then `make signoff JOBS=13
+SIGNOFF_FLAGS=--record` (`runs/four_faults_run.rst`). Sign-off ended in
+SIGNOFF FAIL with 23 groups passed. The tracker lane's setup miss and the
+core_clk insertion miss of the run before are gone, but setup misses by
+0.655 ns at 12 endpoints in `cand_select`, and antenna, electrical and scan
+hold each fail on one net or two endpoints. Crossings failed on the scan
+chain's new last flop and passed once that flop was named (996f438).
+DRC (0 markers), LVS, gate-level simulation, IR (1.27%) and the function
+groups passed, and `runs/signoff.csv` now holds this run's figures.
 
-The design is not signed off. Release 1.0 (tag `v1.0`, commit f3ba312, `runs/release_run.rst`, `doc/release.rst`) is the last hand-off: its `make signoff` from a clean checkout ended in SIGNOFF OPEN with 28 checks passed and only routing's `top_layer` item open, as a 'tool:' row. Its RTL holds the faults mended here.
+Release 1.0 (tag `v1.0`, commit f3ba312, `runs/release_run.rst`,
+`doc/release.rst`) is the last hand-off: its `make signoff` from a clean
+checkout ended in SIGNOFF OPEN with 28 checks passed and only routing's
+`top_layer` item open, as a 'tool:' row. Its RTL holds ten faults that are
+mended since (1b3e41f and 7b9c248).
 
 Closed in this state of the repository:
 
-- The specification (`doc/plan.rst`, `doc/interface.rst`, `doc/integration.rst`) and the review table (`doc/design_review.rst`, R1 to R22 and S1 to S6), at K = 2, with the mended rules: `frame_ctrl` reads up to one word per core cycle and holds symbols back only for channel and noise store accesses and fills; a data symbol completes 45 core cycles after its last carrier's issue; a repeat within 12 data carriers updates from the estimates its namesake left; the tracker takes the lane with the smallest unscaled residual energy. Eight document gaps are also closed (copy positions beyond n, STORE_CMD's other bits, writes during a fill, the TAP after rst_n, stopped rx_clk, flushed words, the TAP's IEEE 1149.1 scope, the 16 mA pads' tables).
-- The bit-accurate model, the twelve bench cases it writes and the self-checking chip testbench. Each of the five port-visible faults has a bench phase with a check that does not use the model, each seen to fail on the RTL of 9b54b01 for its own fault (`tb/README.rst`): line-rate one-carrier, two-carrier and one-record symbols (latency 41 and 49 cycles before, 36 now, no drop), tone map reads timed to headers (42 cycles before), a noise row after 40 repeats (17,504 before), a tone map read right after symbol_done's irq (the old byte before) and both tone map nibbles of 256-QAM carriers after an SNR drop (0x62 before). The model's own checks show the old noise rules failing at K = 2, 4 and 8. Sign-off's bench (17 of 17), coverage and mutants pass on the mended RTL (29 of 30 over all modules, 18 of 20 in control logic), and the three survivors are shown equivalent to the design by proof without a bound (`make mutant-equiv`, 1 min 57 s on 24 December).
-- The two reset crossings of the link domain (`runs/reset_crossings.rst`): the drop and overflow events are registered once before the counters, and the output registers share the tx FIFO read side's reset. The registers that another domain's reset can disturb are listed there before and after, from a reading of the RTL.
-- The whole RTL at full size, K = 2: 108,438 cells without buffers and ties and 13,393 registers (105,406 and 12,838 before the mend), against 200,000 planned.
-- The model's R2 check (`make model-check`) passes at K = 2: 0 of 2,672 clipped first-stream bits wrong against 13.4 allowed, and no full-scale LLR with the wrong sign. Half of the workload's first-stream bits are still clipped, since three neighbouring Gray levels of a 256-QAM axis differ in only two bits.
-- Hold in every mode and corner on the mended RTL's final database, scan shift and capture included (the previous run's scan hop miss is gone); antennas, crossings (with the chain's new last flop named), IR and the other groups listed in `runs/rtl_faults_run.rst`.
-- The two core_clk trunk nets that read open are whole: the router's writer drops the end point of a segment whose end style is "variable" and whose begin is not, which hits only non-default-rule nets that an incremental route touches. `flow/wire_dots.py` restores each missing segment after every incremental route and fails on a net left open (`runs/closure_k2.rst`, "Lone points in the trunk wires"); the second step's database had none.
-- The hand-off views (`make views`) from the final database, with timing models written without the board's driving cells and loads (`doc/integration.rst`).
-- CI (`make test`) passes: 12 min 42 s on commit 89a3abd from a clean clone with an empty HOME, beside the full run (24 December). The later commits change documents, run records, the formal script and flow steps after the route, none of which CI runs.
+- The specification (`doc/plan.rst`, `doc/interface.rst`,
+  `doc/integration.rst`) and the review table (`doc/design_review.rst`, R1 to
+  R22 and S1 to S6), at K = 2. A repeat within 12 data carriers detects with
+  the estimates that its oldest namesake updated from, which hold every update
+  of its index from 13 or more carriers back, and updates from the estimates
+  that its newest namesake left. The channel, noise and copy stores answer a
+  host read on the third edge, so a symbol that an access holds back still
+  leaves within 40 core cycles. The tracker lane's energies and their sums
+  are registered before the lanes are compared.
+- The bit-accurate model, the twelve bench cases it writes and the
+  self-checking chip testbench. Each port-visible fault mended since the
+  release has a bench phase with a check that does not use the model, seen to
+  fail on the RTL before its mend (`tb/README.rst`). The two new ones: the
+  |LLR| sum of a symbol whose carriers keep recurring against the same
+  samples after a break (246 against 896 on the RTL of 1c7f598, 884 against
+  896 now), and the latency of every carrier of a symbol timed against a
+  noise, copy or channel store read (41 cycles on the RTL of 1c7f598 for the
+  noise and copy stores, at most 39.68 now). Sign-off's bench (17 of 17),
+  coverage, mutants (survivors listed below) and gate-level simulation pass.
+- The core_clk trunk takes 0.23 ns in two `sg13g2_buf_16` stages (0.55 ns in
+  four before), and core_clk insertion is 3.374 ns from the pad with sign-off's
+  slow SPEF (3.633 ns in the run before), against 3.5 ns.
+- The whole RTL at full size, K = 2: 109,691 cells without buffers and ties
+  and 13,474 registers, against 200,000 planned. Our own checks passed on the
+  final database: scan-sim (53,404 shifts through the chain of 13,335 flops),
+  bist-sim, reset-check on the RTL and the final netlist, idle-power (7.70%),
+  check-floorplan and check-layout (decap 61.7%, spares 1.99% with the worst
+  cell 174.7 um from a group, utilization 59.2%, insertion).
+- Crossings pass with the chain's new last flop named
+  (`u_rx_fifo.u_fifo.rows[4].row_data[4]`, `signoff run --only crossings` on
+  the same database after the run).
+- The router's writer drops the end point of a segment on non-default-rule
+  nets that an incremental route touches; `flow/wire_dots.py` restores each
+  one after every incremental route and fails on a net left open.
+- The hand-off views (`make views`) from the final database, with timing
+  models written without the board's driving cells and loads.
+- CI (`make test`) passes: 11 min 31 s on commit 996f438 from a clean clone
+  with an empty HOME (24 December). The later commits change documents, run
+  records, pictures and `signoff/pending`.
 
 Open, and why:
 
-- Setup -1.063 ns in `llr_maxlog` (`runs/rtl_faults_run.rst`). The tracker lane's third cycle selects what each lane's shared energy unit squares, then squares, sums, saturates, compares the lane sums and selects, about 8.7 ns of logic. The unit-level estimate before the run (ideal wires) read -0.26 ns. The fix is in the RTL (an energy unit for each row, so that no select comes before the squares, and the compare arranged so that it does not wait for the saturation) and needs a new run.
-- The third ECO step's sizing crashed OpenROAD twice on this database (once in buffer removal, once in the global router's callback on a cell swap). The flow now ends at the second step; the third and fourth steps stay as `make flow-eco-third` and `flow-eco-last`, as they ran for the release at f3ba312.
-- Routing's `top_layer` item (`signoff/pending`, 'tool:'): it counts 74 signal port nets above Metal5. None of them has a routed wire; what lies on TopMetal2 is each port's pin at its bond pad, the pad pin of the kit's `sg13g2_IOPad` cell and the bond-pad cell's pin. A pad-ring die's ports are its bond pads, so the locked `top_layer = "Metal5"` cannot hold for them.
-- Record: `runs/signoff.csv` holds the release's figures. It must be written with `signoff run --record` from a run that is to be the new reference, which takes a sign-off run of its own (about an hour) and was not done.
-- core_clk insertion is 3.633 ns from the pad on this run (the release had 3.497 ns). The fourth ECO step, which gives the latest branch net the double-width rule, is out of the build now, and the latest register is a noise-tracker register under the slot gate. Three earlier attempts at 3.3 ns are recorded in `runs/closure_k2.rst`.
-- Timing was not closed before the detailed route as the closure plan asked: the clock-tree stage ends at -0.50 ns on the mended RTL and the global-route estimate still reads about 1 ns too pessimistic, so setup is not judged there. The router's writer bug (lone points on non-default-rule nets) is worked round by `flow/wire_dots.py`, not fixed.
-- Under the repeat rule a carrier that keeps coming back within 12 data carriers detects with the estimates that its first read gave, while its updates go on; the specification states this. The three surviving mutants are covered by equivalence proofs, not by bench tests; the timing views are of the func mode only; the I/O rails have no drop figure and the pads' power is not split by rail; the ECO stage scripts repeat their preamble (the `duplicates` tool lists it).
+- Setup -0.655 ns at 12 endpoints in func and bist (slow corner, TNS -4.17 ns), all in stage 4 of `cand_select` (`runs/four_faults_run.rst`): the imaginary error's last 29-bit add, its shift, the 8-bit saturation, the two squares and their sum in one cycle, 8.27 ns of logic, with the capture clock 0.31 ns ahead of the launch. The same path met in release 1.0 and read -0.12 ns in the previous run, so the placement decides it; the ECO steps' sizing did not move it, and useful skew is bounded by 0.29 ns of slack downstream. The fix is in the RTL (the add moved into stage 3 or the saturation split from the squares, with the residual latency kept at 24) and needs a new run. The tracker lane of `llr_maxlog` no longer misses.
+- Antenna: `core_clk_trunk_1_net` breaks the Metal4 rule at the root mux's A0 (ratio 843 against 200). The second ECO step routed the net again after its join, and its own check (`build/flow/reports/5_5_fix_antennas.log`) flagged it without a repair; the trunk's new 1,000 um stage ends on that small gate input. The fix is a diode (`sg13g2_antennanp`) at the mux input, placed with the trunk in `flow/clock_cells.tcl`, and needs a new run.
+- Electrical: the copy store's `A_DOUT[54]` drives 87.8 fF against its 64 fF limit (slow corner; every mode). The second ECO step buffered the pin but its route left a long wire.
+- Hold -0.007 ns at 2 endpoints in scan shift and capture (fast corner), from `u_copy_comb/next_group[2]` to a lane's scan input.
+- Routing's `top_layer` item (`signoff/pending`, 'tool:'): it counts 74 signal port nets above Metal5. None of them has a routed wire; what lies on TopMetal2 is each port's pin at its bond pad. A pad-ring die's ports are its bond pads, so the locked `top_layer = "Metal5"` cannot hold for them. Retried with signoff 1.6d in this run: still counted.
+- Mutant proofs: sign-off's mutants pass, with three survivors. The `cand_select` one is proved equivalent (`make mutant-equiv`). The two in `noise_track` (the line-634 mutant of before, and a new one on the read flag of the host port, line 848) are UNDECIDED: dprove's PDR did not finish within its 1,500 s limit on the tracker with the new history, where it took under a minute before. The read flag's mutant differs only if the write flag changes during an access, which the free-input search shows within 12 cycles and regs never does.
+- The ECO steps' scripts repeat their preamble (the `duplicates` tool lists it); the third and fourth ECO steps stay in the tree outside the build, as they ran for the release at f3ba312. The timing views are of the func mode only; the I/O rails have no drop figure; under the new repeat rule a repeat lags its tracker by the updates of the last 12 data carriers at most.
 
 ## RTL freeze
 
-The RTL was frozen at commit 5c23968 (the RTL of f73cc9d). Three changes came after it, together in commit 2fd78fe, each with its reason: K = 2, which the size rule gives (`doc/plan.rst`, R21); the falling-edge launch of the output link's port registers, for the hold miss of `runs/output_link.rst`; and synthesis settings that keep register names, for the rtl check's pairing. Seven fault mends came after release 1.0 in commit 1b3e41f, each with its cause in the commit message and `runs/rtl_faults_run.rst` (`frame_ctrl`, `noise_track`, `llr_maxlog`, `rx_link`, `tx_link`). Before them came the first-stream counter-hypothesis from the candidate window (`cand_select`, `cand_lane`, `mdet_core`, `llr_maxlog`), because the review's R2 fix failed the model's check at K = 2 (`runs/r2_counter_hypothesis.rst`, `doc/design_review.rst`).
+The RTL was frozen at commit 5c23968 (the RTL of f73cc9d). Three changes came after it, together in commit 2fd78fe, each with its reason: K = 2, which the size rule gives (`doc/plan.rst`, R21); the falling-edge launch of the output link's port registers, for the hold miss of `runs/output_link.rst`; and synthesis settings that keep register names, for the rtl check's pairing. Seven fault mends came after release 1.0 in commit 1b3e41f, each with its cause in the commit message and `runs/rtl_faults_run.rst` (`frame_ctrl`, `noise_track`, `llr_maxlog`, `rx_link`, `tx_link`). Three more came in commit 7b9c248 (`noise_track`, `copy_comb`, `llr_maxlog`), with their causes in the commit message and `runs/four_faults_run.rst`. Before them came the first-stream counter-hypothesis from the candidate window (`cand_select`, `cand_lane`, `mdet_core`, `llr_maxlog`), because the review's R2 fix failed the model's check at K = 2 (`runs/r2_counter_hypothesis.rst`, `doc/design_review.rst`).
 
 ## Targets against results
 
-Every layout figure comes from the release run, `make signoff` on a clean checkout of commit f3ba312 (23 December, `runs/release_run.rst`): its final database `build/flow/6_final.odb` and the sign-off run on it (`signoff run signoff/mdet_chip.toml -j 13`, `build/signoff/mdet_chip`), with sign-off's own extraction, each corner alone, 5% derates, uncertainty and propagated clocks. Our own checks ran in the same `make signoff` on the same database. Bench figures are sign-off's bench check in the same run. The final database of commit 8ad892b, which the same stages had built before, gave the same figures.
+Every layout figure comes from the run on the current RTL, `make signoff
+JOBS=13 SIGNOFF_FLAGS=--record` on a clean clone of 890f392 (24 December,
+`runs/four_faults_run.rst`): its final database `build/flow/6_final.odb` and
+the sign-off run on it (`build/signoff/mdet_chip`), with sign-off's own
+extraction, each corner alone, 5% derates, uncertainty and propagated clocks.
+Our own checks ran in the same `make signoff` on the same database, and the
+bench figures are sign-off's bench check in the same run. Release 1.0's
+figures are in `runs/release_run.rst`.
 
-| Target | Limit | Result (release 1.0) | Source |
+| Target | Limit | Result | Source |
 |---|---|---|---|
-| core_clk in func and bist, slow corner | 8.695 ns, WNS >= 0 | +0.061 ns | `signoff run`, slack |
-| tck in scan shift and capture | 50 ns | met, setup +16.66 ns at the slow corner | `signoff run`, slack |
-| Hold, every mode and corner | >= 0 with 0.05 ns uncertainty | +0.026 ns (scan shift and capture, fast corner); func and bist +0.086 ns | `signoff run`, slack |
-| Output link at the pins | words change 1.0 to 5.5 ns after tx_clk rises | 3.9 ns (slow), 3.2 ns (fast), flow's one-corner sessions on the repaired tree | `runs/output_link.rst` |
-| Latency, carrier in to first LLR out | at most 40 core cycles | 36 cycles (37 at most, goals check) | `signoff run`, bench and goals |
+| core_clk in func and bist, slow corner | 8.695 ns, WNS >= 0 | missed: -0.655 ns at 12 endpoints in `cand_select` (TNS -4.17 ns) | `signoff run`, slack |
+| tck in scan shift and capture | 50 ns | met at the slow corner | `signoff run`, slack |
+| Hold, every mode and corner | >= 0 with 0.05 ns uncertainty | missed: -0.007 ns at 2 endpoints in scan shift and capture (fast corner); func and bist met | `signoff run`, slack |
+| Latency, carrier in to first LLR out | at most 40 core cycles | 36 cycles; 39.68 at most for a symbol held by a store read | `signoff run`, bench |
 | Throughput, full-band 256-QAM | at least 48,500 carriers/ms | 49,897 carriers/ms | `signoff run`, bench |
-| Synthesized size | 200,000 cells planned, 1.5 times allowed | 101,088 cells without buffers and ties, K = 2 | `signoff run`, size |
-| Die area | at most 11.45 mm2 | 10.81 mm2 (3,374 by 3,204 um) | `signoff run`, goals |
-| Static IR drop at 1.25x full-band power | 2% per rail | 1.21% on VDD and 1.14% on VSS at the workload's 152.2 mW, against 1.6%, so 1.52% and 1.42% at 1.25 times; fed at the pads | `signoff run`, ir |
-| Idle standard-cell power | at most 15% of the full-band load | 8.11% at the slow corner (11.174 of 137.793 mW) | `make idle-power` |
-| core_clk insertion from its pad | at most 3.5 ns | 3.497 ns with sign-off's slow SPEF (3.3 ns aimed at, not reached) | `make check-layout` |
-| Decap | at least half of free row space | 61.9% | `make check-layout` |
-| Spare cells | about 2% of instances, each cell within 250 um of a group | 1.93%, worst 211.5 um | `make check-layout` |
-| Fill, DRC and LVS | density windows, clean, no waiver | density passed on every layer of the filled GDS; drc 0 markers (591 rules and density, extra rules left out), lvs clean | `make flow-gds`, `signoff run` |
+| Synthesized size | 200,000 cells planned, 1.5 times allowed | 109,691 cells without buffers and ties, K = 2 | `signoff run`, size |
+| Die area | at most 11.45 mm2 | 11.19 mm2 | `signoff run`, goals |
+| Static IR drop at 1.25x full-band power | 2% per rail | 1.27% on VDD and 1.18% on VSS at the workload's 163.9 mW, against 1.6%; fed at the pads | `signoff run`, ir |
+| Idle standard-cell power | at most 15% of the full-band load | 7.70% at the slow corner (11.83 of 153.62 mW) | `make idle-power` |
+| core_clk insertion from its pad | at most 3.5 ns | 3.374 ns with sign-off's slow SPEF | `make check-layout` |
+| Decap | at least half of free row space | 61.7% | `make check-layout` |
+| Spare cells | about 2% of instances, each cell within 250 um of a group | 1.99%, worst 174.7 um | `make check-layout` |
+| Antennas | the kit's rules | missed on one net, `core_clk_trunk_1_net` (ratio 843 against 200) | `signoff run`, antenna |
+| Fill, DRC and LVS | density windows, clean, no waiver | drc 0 markers, lvs clean | `make flow-gds`, `signoff run` |
 
-The run on the mended RTL (`runs/rtl_faults_run.rst`, clean clone of 1b3e41f resumed at b6b02a2, sign-off's figures on its final database, 24 December) gave setup -1.063 ns (func and bist, slow corner, 37 endpoints), hold +0.025 ns (scan shift and capture, fast corner; func +0.054 ns), scan setup +4.68 ns, latency 36 cycles, 49,897 carriers/ms, 108,438 logic cells and 13,393 registers, cell area 2.333 mm2, a die of 11.15 mm2 (3,374 by 3,306 um, under the 11.45 mm2 goal), 163.0 mW at the workload (46.2 mW in the pads) with 1.29% static drop, DRC 0 markers, LVS clean, idle power 7.93%, decap 61.7%, spares 2.00% (worst 172.8 um) and core_clk insertion 3.633 ns. The previous run on the RTL before the mend is in `runs/current_rtl_run.rst`.
+<img src="runs/four_faults.png" width="420" alt="mdet_chip final database of the run on the current RTL">
+
+The picture is that run's final database (`make flow-image
+IMAGE_DATABASE=build/flow/6_final.odb FLOW_IMAGE=runs/four_faults.png`).
 
 ## Layout of the repository
 
@@ -105,9 +159,9 @@ packages that it uses.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command, run by CI (12 min 42 s on commit 89a3abd from a clean clone with an empty HOME, 24 December): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
+| `make test` | The test command, run by CI (11 min 31 s on commit 996f438 from a clean clone with an empty HOME, 24 December): sign-off's lock, design, bench, mutants and coverage checks, and beside them the flow through global placement with its checks, the early sign-off run and the floorplan check |
 | `make function` | `signoff run signoff/mdet_chip.toml --only lock,design,bench,mutants,coverage` |
-| `make signoff` | Every result from a clean checkout: the flow to GDS (now through the second ECO step), the hand-off views, `signoff run` with the own checks that need no sign-off result beside it, then check-layout; about 4 h at `JOBS=13` on 15 cores, outside CI |
+| `make signoff` | Every result from a clean checkout: the flow to GDS (through the second ECO step), the hand-off views, `signoff run` with the own checks that need no sign-off result beside it, then check-layout; about 4 h at `JOBS=13` on 15 cores, outside CI. `SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv` |
 | `make views` | Hand-off views of the final database in `build/views/`: GDS, LEF, Liberty and SPEF per corner, netlists with and without supply pins, SDC per mode (`doc/integration.rst`) |
 | `make ci-flow` | Synthesis to global placement, constraint checks, floorplan check and `signoff run --early` |
 | `make flow-place` / `make flow-timing` | Full placement and slack in every mode |
@@ -120,4 +174,4 @@ packages that it uses.
 | `make check-layout` / `scan-sim` / `bist-sim` / `reset-check` / `idle-power` | Our own checks; each has a `-case` target that must fail on its bad input (all passed on the final database of 23 December); `make wire-dots-case` shows the trunk-wire join failing on the third step's route |
 | `make cases` / `make model-check` | Regenerate the bench vectors; the model's own checks |
 | `make unit` | Unit benches of the RTL blocks |
-| `make mutant-equiv` | Equivalence proofs of the three surviving mutants against the design (`tests/formal/mutant_equiv.sh`, about 2 min) |
+| `make mutant-equiv` | Equivalence proofs of the three surviving mutants against the design (`tests/formal/mutant_equiv.sh`); the `cand_select` proof passes, the two `noise_track` proofs stop UNDECIDED at dprove's 1,500 s limit each |
