@@ -91,7 +91,7 @@ EOF
             echo "UNDECIDED ($env has assumptions, which dprove would drop)"
             return
         fi
-        timeout 3600 yosys-abc -c "read $job/model/design_aiger.aig; print_stats; dprove -v -T 1500" > "$job.dprove.log" 2>&1
+        (cd "$out" && timeout 3600 yosys-abc -c "read $job/model/design_aiger.aig; print_stats; dprove -v -T 1500") > "$job.dprove.log" 2>&1
         if grep -q "Networks are equivalent" "$job.dprove.log"; then
             echo "DONE (PASS, dprove)"
         elif grep -qi "Networks are not equivalent" "$job.dprove.log"; then
