@@ -154,6 +154,7 @@ coverage and mutants. The three survivors are listed in the README;
 in ``noise_track`` came out UNDECIDED within dprove's 1,500 s limit.
 ``make model-check`` passed its seven checks (the history rule with its
 faults, and the SNR drop at K = 2, 4 and 8). The unit benches
-``noise_track_tb``, ``copy_comb_tb``, ``core_smoke_tb``, ``tonemap_est_tb``
-and the detector benches at K = 2, 4 and 8 passed; ``tests/unit/run.sh`` and
-``run_control.sh`` (link units, SPI and registers) were not run.
+``noise_track_tb``, ``copy_comb_tb``, ``core_smoke_tb``, ``tonemap_est_tb``,
+the detector benches at K = 2, 4 and 8, ``tests/unit/run.sh`` (link units
+and wrappers) and ``run_control.sh`` (SPI, registers, test control and
+MBIST) passed.
