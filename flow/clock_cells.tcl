@@ -132,5 +132,31 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 }
 $trunk_input connect $trunk_net
 puts [format "core_clk trunk: %d buffers over %.0f um" $stages [expr {double($length) / $dbu}]]
+
+# A diode at the input that each trunk stage drives
+# A stage's net is up to 1,000 um of double-width wire into one gate. The
+# ECO steps route such a net again when they move a cell on it, and the second
+# step's route left the net into the root mux at a ratio of 843 on Metal4,
+# which its own check found but did not repair. A diode placed with the trunk
+# protects each gate whatever the route.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+for {set stage 0} {$stage < $stages} {incr stage} {
+  foreach iterm [[$block findNet core_clk_trunk_${stage}_net] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set gate [$iterm getInst]
+    set diode [odb::dbInst_create $block $diode_master core_clk_trunk_diode_$stage]
+    lassign [$gate getLocation] gate_x gate_y
+    $diode setLocation [expr {$gate_x - [$diode_master getWidth]}] $gate_y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr diodes
+  }
+}
+if {$diodes != $stages} {
+  error "core_clk trunk: $diodes diodes for $stages stages"
+}
 detailed_placement
 source flow/supplies.tcl

@@ -70,9 +70,9 @@ proc moved_cells {} {
 # placement estimate, which saw a fifth of the routed capacitance on the
 # two-pin nets of some sg13g2_a22oi_1 drivers. Here the violators come from
 # the timing graph with the extraction read, and each driver gets a
-# sg13g2_buf_8 beside it that takes the net's loads. Pad pins face the board
-# and are held to their tables' range at sign-off, so they are left, and so
-# are clock nets, which the twins serve. A net of more than eight loads
+# sg13g2_buf_8 at its output pin that takes the net's loads. Pad pins face
+# the board and are held to their tables' range at sign-off, so they are
+# left, and so are clock nets, which the twins serve. A net of more than eight loads
 # needs a tree, not one buffer, and is only reported.
 proc buffer_violators {file prefix} {
   report_check_types -max_slew -max_capacitance -violators > $file
@@ -131,7 +131,13 @@ proc buffer_violators {file prefix} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered
-    $buffer setLocation {*}[[$output getInst] getLocation]
+    # At the driver's pin: a macro's origin is its lower-left corner, and a
+    # buffer placed there left a copy store output with 88 fF of wire to it
+    lassign [$output getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "driver pin $name has no shape"
+    }
+    $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     lappend nets [$net getName]
     incr count

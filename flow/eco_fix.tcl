@@ -1,6 +1,7 @@
 # Second ECO step on the ECO's route: the nets that its route left with
 # markers, the antennas that its route made, and any driver that its
-# extraction puts over a slew or capacitance limit
+# extraction puts over a slew or capacitance limit, with the scan-mode hold
+# buffers of flow/eco_hold.tcl
 #
 # A clock-slew twin whose input net carries a marker is taken out again,
 # its loads going back to the driver that it was split from, and every net
@@ -9,7 +10,7 @@
 # them. Setup is then repaired by sizing alone on the same extraction.
 
 source flow/libraries.tcl
-read_db build/flow/5_4_eco.odb
+read_db build/flow/5_4_hold.odb
 source flow/parasitics.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
@@ -59,7 +60,16 @@ if {[file exists $path]} {
 puts "ECO fix: [dict size $marked] nets with markers: [dict keys $marked]"
 
 # Clock-slew twins on a marked net go
+# The scan-mode hold step's nets (flow/eco_hold.tcl) are routed here too.
 set rerouted [dict keys $marked]
+set list [open build/flow/reports/5_4_hold.nets]
+while {[gets $list name] >= 0} {
+  if {[$block findNet $name] eq "NULL"} {
+    error "hold step net $name is not in the database"
+  }
+  lappend rerouted $name
+}
+close $list
 foreach name [dict keys $marked] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {

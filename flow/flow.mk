@@ -134,7 +134,12 @@ $(FLOW_BUILD)/reports/5_4_eco_slow.spef: $(FLOW_BUILD)/5_4_eco.odb flow/extract.
 	$(STAGE_TIMER) $(FLOW_STAGE)=flow/extract.tcl RUN_LOG_NAME_STEM=5_5_extract \
 	  EXTRACT_INPUT=$< EXTRACT_NAME=5_4_eco
 
-$(FLOW_BUILD)/5_5_fix.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/reports/5_4_eco_slow.spef flow/eco_fix.tcl flow/eco_procs.tcl flow/eco_edits.tcl flow/parasitics.tcl
+# Scan-mode hold on the ECO's route (flow/eco_hold.tcl), whose buffers the
+# second step routes
+$(FLOW_BUILD)/5_4_hold.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/reports/5_4_eco_slow.spef flow/eco_hold.tcl flow/eco_procs.tcl flow/eco_edits.tcl flow/parasitics.tcl $(FLOW_SDC)
+	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO_FIX_THREADS) run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_hold
+
+$(FLOW_BUILD)/5_5_fix.odb: $(FLOW_BUILD)/5_4_hold.odb $(FLOW_BUILD)/reports/5_4_eco_slow.spef flow/eco_fix.tcl flow/eco_procs.tcl flow/eco_edits.tcl flow/parasitics.tcl
 	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO_FIX_THREADS) run RUN_SCRIPT=flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_fix
 
 # Third ECO step: clock-slew twins at the centre of their loads, diodes,

@@ -79,20 +79,25 @@ module cand_select #(
     endcase
   endfunction
 
-  // a^2 + b^2 of two 8-bit values, from the symmetric partial products of both in one sum
-  function automatic logic [15:0] square_sum(input logic signed [7:0] a,
-                                             input logic signed [7:0] b);
-    logic [7:0] magnitude_a;
-    logic [7:0] magnitude_b;
+  // a^2 + b^2 of two saturated values, each given as {sign, 7-bit one's complement magnitude}
+  // (sat_magnitude), from the partial products of both in one sum. A negative value v has
+  // |v| = m + 1 with m = ~v[6:0], and (m + s)^2 = m^2 + s (2m + 1), so no negation precedes
+  // the squares.
+  function automatic logic [15:0] square_sum(input logic [7:0] a, input logic [7:0] b);
+    logic [1:0][6:0] magnitude;
+    logic [1:0] sign;
     logic [15:0] sum;
-    magnitude_a = a[7] ? 8'(-a) : 8'(a);
-    magnitude_b = b[7] ? 8'(-b) : 8'(b);
+    magnitude = {b[6:0], a[6:0]};
+    sign = {b[7], a[7]};
     sum = '0;
-    for (int i = 0; i < 8; i++) begin
-      sum = sum + (16'(magnitude_a[i]) << (2 * i)) + (16'(magnitude_b[i]) << (2 * i));
-      for (int j = i + 1; j < 8; j++) begin
-        sum = sum + (16'(magnitude_a[i] & magnitude_a[j]) << (i + j + 1))
-              + (16'(magnitude_b[i] & magnitude_b[j]) << (i + j + 1));
+    for (int n = 0; n < 2; n++) begin
+      sum = sum + 16'(sign[n]);
+      for (int i = 0; i < 7; i++) begin
+        sum = sum + (16'(magnitude[n][i]) << (2 * i))
+              + (16'(sign[n] & magnitude[n][i]) << (i + 1));
+        for (int j = i + 1; j < 7; j++) begin
+          sum = sum + (16'(magnitude[n][i] & magnitude[n][j]) << (i + j + 1));
+        end
       end
     end
     return sum;
@@ -124,12 +129,13 @@ module cand_select #(
     return sum;
   endfunction
 
-  // sat8 by a sign-extension check, which is shorter than two comparisons
-  function automatic logic signed [7:0] sat8(input logic signed [18:0] value);
-    if (value[18:7] == '0 || value[18:7] == '1) begin
-      return value[7:0];
-    end
-    return value[18] ? -8'sd128 : 8'sd127;
+  // A value saturated to 8 bits, as {sign, 7-bit one's complement magnitude} for square_sum.
+  // The range is checked by sign extension, shorter than two comparisons: a value outside
+  // [-128, 127] saturates to 127 or -128, whose magnitudes are 127 with the sign's +1.
+  function automatic logic [7:0] sat_magnitude(input logic signed [18:0] value);
+    logic outside;
+    outside = !(value[18:7] == '0 || value[18:7] == '1);
+    return {value[18], (value[6:0] ^ {7{value[18]}}) | {7{outside}}};
   endfunction
 
   // Level of index k on an axis of m bits, as 2k + 1 - 2^m (odd) before the spacing shift
@@ -424,18 +430,37 @@ module cand_select #(
   logic [2:0] mp_q_s4;
 
   // The imaginary part keeps its last add for stage 4: the two table terms and
-  // a four-operand sum did not fit one cycle at the slow corner.
-  logic signed [28:0] im_part_q_s4 [3];
-  logic [27:0] im_times_i_s4 [3];
+  // a four-operand sum did not fit one cycle at the slow corner. Stage 4 needs bits 28 to 10
+  // of im_part_q + im_times_i alone. The I-level term, ready early in stage 3, takes its
+  // sign's carry bit there, and stage 3 also forms the low ten bits of both operands apart
+  // from im_part_q's own add, with the carry into bit 10 of each slot, so that stage 4 adds
+  // 19 bits of two operands and that carry.
+  logic signed [27:0] im_times_full [3];
+  logic [9:0] im_part_low [3];
+  logic [SLOTS-1:0] im_carry_10;
+  logic [18:0] im_part_q_s4 [3];
+  logic signed [17:0] im_times_i_s4 [3];
+  logic [SLOTS-1:0] im_carry_10_s4;
+
+  always_comb begin
+    for (int n = 0; n < 3; n++) begin
+      im_times_full[n] = 28'(signed'(im_times_i[n][26:0])) + 28'(im_times_i[n][27]);
+      im_part_low[n] = 10'(z_s2) + 10'd512 + re_times_q[n][9:0] + 10'(re_times_q[n][27]);
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      im_carry_10[s] = 11'(im_part_low[s / 3]) + 11'(im_times_full[s % 3][9:0]) >= 11'd1024;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       shifted_re[s] <= 19'(error_re[s] >>> 10);
     end
     for (int n = 0; n < 3; n++) begin
-      im_part_q_s4[n] <= im_part_q[n];
-      im_times_i_s4[n] <= im_times_i[n];
+      im_part_q_s4[n] <= im_part_q[n][28:10];
+      im_times_i_s4[n] <= im_times_full[n][27:10];
     end
+    im_carry_10_s4 <= im_carry_10;
     start_i_s4 <= start_early;
     start_q_s4 <= start_late;
     mp_i_s4 <= mp_i_s3;
@@ -449,20 +474,39 @@ module cand_select #(
   logic [2:0] mp_i_s5;
   logic [2:0] mp_q_s5;
 
-  logic signed [28:0] error_im [SLOTS];
-  logic signed [18:0] shifted_im [SLOTS];
+  // The imaginary residual is bits 28 to 10 of im_part_q + im_times_i, saturated, of which
+  // the square needs bits 16 to 10 and whether bits 28 to 17 are a sign extension. Bits 28
+  // to 17 are added apart from the lower bits, and their sum X is judged for both values of
+  // the carry out of bit 16 (a carry select): X + 1 is a sign extension when X[11:1] is all
+  // ones, and its sign is X[11] flipped when X[10:0] is all ones. The range check thus runs
+  // beside the lower add instead of after the whole one.
+  logic [18:0] term_im [SLOTS];
+  logic [7:0] low_im [SLOTS];
+  logic [11:0] high_im [SLOTS];
+  logic [1:0] high_outside [SLOTS];
+  logic [1:0] high_sign [SLOTS];
+  logic im_sign [SLOTS];
+  logic im_outside [SLOTS];
+  logic [7:0] magnitude_im [SLOTS];
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      error_im[s] = im_part_q_s4[s / 3] + 29'(signed'(im_times_i_s4[s % 3][26:0]))
-                    + 29'(im_times_i_s4[s % 3][27]);
-      shifted_im[s] = 19'(error_im[s] >>> 10);
+      term_im[s] = 19'(im_times_i_s4[s % 3]);
+      low_im[s] = 8'(im_part_q_s4[s / 3][6:0]) + 8'(term_im[s][6:0]) + 8'(im_carry_10_s4[s]);
+      high_im[s] = im_part_q_s4[s / 3][18:7] + term_im[s][18:7];
+      high_outside[s][0] = !(high_im[s] == '0 || high_im[s] == '1);
+      high_outside[s][1] = !(high_im[s][11:1] == '1);
+      high_sign[s][0] = high_im[s][11];
+      high_sign[s][1] = high_im[s][11] ^ (high_im[s][10:0] == '1);
+      im_sign[s] = high_sign[s][low_im[s][7]];
+      im_outside[s] = high_outside[s][low_im[s][7]];
+      magnitude_im[s] = {im_sign[s], (low_im[s][6:0] ^ {7{im_sign[s]}}) | {7{im_outside[s]}}};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      distance[s] <= square_sum(sat8(shifted_re[s]), sat8(shifted_im[s]));
+      distance[s] <= square_sum(sat_magnitude(shifted_re[s]), magnitude_im[s]);
     end
     start_i_s5 <= start_i_s4;
     start_q_s5 <= start_q_s4;

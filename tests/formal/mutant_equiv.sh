@@ -145,12 +145,12 @@ if [[ " $modules " == *" noise_track "* ]]; then
     check noise_track noise_track_env on 12 dprove u_store0 u_store1
 fi
 
-# cand_select: bit 13 held at 1 in the no-point compare of the substitute picks (line 615). A
+# cand_select: bit 13 held at 1 in the no-point compare of the substitute picks (line 659). A
 # pick is a window D1 (at most 32,768) or NO_POINT, so the mutant differs only at 16'hDFFF.
 # No input reaches that even with free ports, so a bounded search there could only fail on
 # the unit's own one-carrier-per-slot assertion. It is skipped (depth 0).
 if [[ " $modules " == *" cand_select "* ]]; then
-    make_mutant cand_select 615 "counter_valid[c] <= counter_pick[c] != NO_POINT;" \
+    make_mutant cand_select 659 "counter_valid[c] <= counter_pick[c] != NO_POINT;" \
         "counter_valid[c] <= (counter_pick[c] | 16'h2000) != NO_POINT;"
     check cand_select cand_select_env off 0 pdr
 fi
