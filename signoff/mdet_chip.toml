@@ -231,9 +231,9 @@ reason = "lockup latch where the scan chain crosses between clock trees"
 # build/flow/reports/scan_chains.rpt names ("last").
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_rx_fifo.u_fifo.rows[4].row_data[4]"]
+from = ["u_core.u_rx_fifo.u_fifo.rows[*].row_data"]
 to = ["u_core.u_test.u_tap.tdo"]
-reason = "last flop of the scan chain into TDO; it shifts only under the SCAN instruction, when tck clocks every flop. Listed first, ahead of the link side's synchroniser entries"
+reason = "last flop of the scan chain into TDO; it shifts only under the SCAN instruction, when tck clocks every flop. The chain ends in the link_clk segment on a receive FIFO word, whose bit the scan stage's placement order picks (build/flow/reports/scan_chains.rpt), so every word is named. Listed first, ahead of the link side's synchroniser entries"
 
 [[crossing]]
 scheme = "synchroniser"
