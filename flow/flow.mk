@@ -171,13 +171,18 @@ $(FLOW_BUILD)/5_7_last.odb: $(FLOW_BUILD)/5_7_routed.odb flow/wire_dots.py
 	$(STAGE_TIMER) $(WIRE_DOTS) repair $< $@ > $(FLOW_BUILD)/reports/5_7_joined.log 2>&1 || { cat $(FLOW_BUILD)/reports/5_7_joined.log; exit 1; }
 	grep -v '^lone point' $(FLOW_BUILD)/reports/5_7_joined.log
 
-# The final database comes from the second step, with its trunk wires joined.
+# The final database comes from the second step and the clock fanout step,
+# with its trunk wires joined.
 # On the current RTL the third step's sizing crashed OpenROAD twice
 # (runs/rtl_faults_run.rst), and the misses left are the RTL's, which sizing
 # cannot mend. make flow-eco-third and flow-eco-last still build the last two
 # steps, and FINAL_SOURCE=build/flow/5_7_last.odb takes them to the final
 # database.
-$(FLOW_BUILD)/5_5_joined.odb: $(FLOW_BUILD)/5_5_fix.odb flow/wire_dots.py
+# Clock drivers over the fanout limit after the second step (flow/eco_clock.tcl)
+$(FLOW_BUILD)/5_5_clock.odb: $(FLOW_BUILD)/5_5_fix.odb flow/eco_clock.tcl flow/eco_procs.tcl flow/eco_edits.tcl flow/parasitics.tcl
+	$(STAGE_TIMER) $(ORFS) NUM_CORES=$(ECO_FIX_THREADS) run RUN_SCRIPT=flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_5_clock
+
+$(FLOW_BUILD)/5_5_joined.odb: $(FLOW_BUILD)/5_5_clock.odb flow/wire_dots.py
 	$(STAGE_TIMER) $(WIRE_DOTS) repair $< $@ > $(FLOW_BUILD)/reports/5_5_joined.log 2>&1 || { cat $(FLOW_BUILD)/reports/5_5_joined.log; exit 1; }
 	grep -v '^lone point' $(FLOW_BUILD)/reports/5_5_joined.log
 
