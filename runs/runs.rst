@@ -478,6 +478,42 @@ standard-cell area in mm2 at the stage reached.
      - 0
      - 2.35
      - four_faults_run.rst
+   * - Stage 4 shortened (clean clone of a6b7130), clock tree
+     - clock tree
+     - -0.07 [#k2]_
+     - -0.13
+     -
+     -
+     -
+     -
+     - stage4_run.rst
+   * - Same run, detailed route, extracted
+     - detailed route
+     - +0.04 [#eco2]_
+     - 0
+     - 0.04
+     - 0
+     - 0
+     -
+     - stage4_run.rst
+   * - Same run, second ECO step after sizing
+     - ECO
+     - +0.07 [#eco2]_
+     - 0
+     - 0.08
+     -
+     -
+     -
+     - stage4_run.rst
+   * - Same run, final database at sign-off (SIGNOFF FAIL, routing)
+     - final
+     - +0.068 [#k2so]_
+     - 0
+     - 0.037
+     -
+     - 2
+     - 2.33
+     - stage4_run.rst
 .. [#eco] The flow's figures after its repair, with OpenRCX parasitics and
    placement estimates on the changed nets, before the route that stopped.
 .. [#eco2] The flow's figures after the route, with OpenRCX parasitics of

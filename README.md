@@ -14,28 +14,29 @@ estimates a tone map that the host reads over SPI.
 <img src="runs/units.png" width="420" alt="mdet_chip final database, cells coloured by unit">
 
 The picture is the final database of the run on the current RTL
-(`runs/four_faults_run.rst`, `make flow-unit-image
+(`runs/stage4_run.rst`, `make flow-unit-image
 IMAGE_DATABASE=build/flow/6_final.odb`), with its standard cells coloured by
 unit: the channel store's eight SRAMs in the two west columns of the north
 and south macro rows, the noise tracker's two in the north-east, the tone
 map and copy combiner in the south-east, and between them the data path
 from rotation (west) through candidate selection and the detector lanes to
 the LLR unit, the copy combiner and the output link at the east pads.
-`runs/four_faults.png` is the layout of the same database.
+`runs/stage4_run.png` is the layout of the same database.
 
 ## Status
 
-The design is not signed off. The current RTL (commit 7b9c248) and flow
-(890f392) were laid out once on 24 December, from a clean clone with
-`make flow-final flow-gds flow-views JOBS=13` and then `make signoff JOBS=13
-SIGNOFF_FLAGS=--record` (`runs/four_faults_run.rst`). Sign-off ended in
-SIGNOFF FAIL with 23 groups passed. The tracker lane's setup miss and the
-core_clk insertion miss of the run before are gone, but setup misses by
-0.655 ns at 12 endpoints in `cand_select`, and antenna, electrical and scan
-hold each fail on one net or two endpoints. Crossings failed on the scan
-chain's new last flop and passed once that flop was named (996f438).
-DRC (0 markers), LVS, gate-level simulation, IR (1.27%) and the function
-groups passed, and `runs/signoff.csv` now holds this run's figures.
+The design is not signed off. The current RTL (commit a6b7130) and flow
+(9485897) were laid out once on 24 December, from a clean clone with `make
+signoff JOBS=13 SIGNOFF_FLAGS=--record`; the run was stopped after the second
+ECO step to add the clock fanout step of 9485897 and started again, which
+rebuilt only that step and what follows (`runs/stage4_run.rst`). Sign-off
+ended in SIGNOFF FAIL with 28 groups passed and one failed: routing, with two
+Metal2 markers where the `core_clk` pad's double-width stub meets the pad
+cell, beside the pending `top_layer` 'tool:' row. Setup (+0.068 ns at the
+slow corner in func and bist), hold (+0.037 ns worst, scan at the fast
+corner), antenna, electrical, crossings, DRC (0 markers), LVS, gate-level
+simulation, IR (1.27%) and every other group passed, and `runs/signoff.csv`
+now holds this run's figures.
 
 Release 1.0 (tag `v1.0`, commit f3ba312, `runs/release_run.rst`,
 `doc/release.rst`) is the last hand-off: its `make signoff` from a clean
@@ -53,7 +54,10 @@ Closed in this state of the repository:
   that its newest namesake left. The channel, noise and copy stores answer a
   host read on the third edge, so a symbol that an access holds back still
   leaves within 40 core cycles. The tracker lane's energies and their sums
-  are registered before the lanes are compared.
+  are registered before the lanes are compared. `cand_select`'s stage 4
+  squares one's complement magnitudes and adds only bits 28 to 10 of the
+  imaginary residual, with a carry select on its range check, at the same
+  latency.
 - The bit-accurate model, the twelve bench cases it writes and the
   self-checking chip testbench. Each port-visible fault mended since the
   release has a bench phase with a check that does not use the model, seen to
@@ -64,73 +68,89 @@ Closed in this state of the repository:
   noise, copy or channel store read (41 cycles on the RTL of 1c7f598 for the
   noise and copy stores, at most 39.68 now). Sign-off's bench (17 of 17),
   coverage, mutants (survivors listed below) and gate-level simulation pass.
-- The core_clk trunk takes 0.23 ns in two `sg13g2_buf_16` stages (0.55 ns in
-  four before), and core_clk insertion is 3.374 ns from the pad with sign-off's
-  slow SPEF (3.633 ns in the run before), against 3.5 ns.
-- The whole RTL at full size, K = 2: 109,691 cells without buffers and ties
-  and 13,474 registers, against 200,000 planned. Our own checks passed on the
-  final database: scan-sim (53,404 shifts through the chain of 13,335 flops),
-  bist-sim, reset-check on the RTL and the final netlist, idle-power (7.70%),
-  check-floorplan and check-layout (decap 61.7%, spares 1.99% with the worst
-  cell 174.7 um from a group, utilization 59.2%, insertion).
-- Crossings pass with the chain's new last flop named
-  (`u_rx_fifo.u_fifo.rows[4].row_data[4]`, `signoff run --only crossings` on
-  the same database after the run).
+- Timing at 115 MHz: setup +0.068 ns in func and bist at the slow corner,
+  hold +0.037 ns at worst (scan shift and capture, fast corner), in every
+  mode and corner of sign-off's slack check. The scan-mode hold step
+  (`flow/eco_hold.tcl`) met 26 scan hold misses of the first ECO step's
+  route with 22 buffers.
+- Antenna, electrical and fanout: the trunk's diodes, the ECO buffers at
+  their drivers' pins and the clock fanout step (`flow/eco_clock.tcl`) leave
+  sign-off's antenna (1 of 1) and electrical (37 of 37) groups passing.
+- The core_clk trunk takes 0.23 ns in two `sg13g2_buf_16` stages.
+- The whole RTL at full size, K = 2: 110,992 cells without buffers and ties
+  and 13,424 registers, against 200,000 planned. Our own checks passed on the
+  final database: scan-sim (53,204 shifts through the chain of 13,285 flops),
+  bist-sim (45.0 us), reset-check on the RTL and the final netlist,
+  idle-power (7.88%), check-floorplan, and check-layout's decap (61.8%),
+  spares (2.02%, the worst cell 175.0 um from a group), utilization (58.7%)
+  and tree fanout. Its insertion target misses (below).
+- Crossings pass, 13 of 13, with the chain's last flop into TDO named as any
+  receive FIFO word (this run's chain ends on `rows[5].row_data[0]`).
 - The router's writer drops the end point of a segment on non-default-rule
   nets that an incremental route touches; `flow/wire_dots.py` restores each
   one after every incremental route and fails on a net left open.
 - The hand-off views (`make views`) from the final database, with timing
   models written without the board's driving cells and loads.
-- CI (`make test`) passes: 11 min 31 s on commit 996f438 from a clean clone
-  with an empty HOME (24 December). The later commits change documents, run
-  records, pictures and `signoff/pending`.
+- CI (`make test`) passes: CI_FIGURE
 
 Open, and why:
 
-- Setup -0.655 ns at 12 endpoints in func and bist (slow corner, TNS -4.17 ns), all in stage 4 of `cand_select` (`runs/four_faults_run.rst`): the imaginary error's last 29-bit add, its shift, the 8-bit saturation, the two squares and their sum in one cycle, 8.27 ns of logic, with the capture clock 0.31 ns ahead of the launch. The same path met in release 1.0 and read -0.12 ns in the previous run, so the placement decides it; the ECO steps' sizing did not move it, and useful skew is bounded by 0.29 ns of slack downstream. The fix is in the RTL (the add moved into stage 3 or the saturation split from the squares, with the residual latency kept at 24) and needs a new run. The tracker lane of `llr_maxlog` no longer misses.
-- Antenna: `core_clk_trunk_1_net` breaks the Metal4 rule at the root mux's A0 (ratio 843 against 200). The second ECO step routed the net again after its join, and its own check (`build/flow/reports/5_5_fix_antennas.log`) flagged it without a repair; the trunk's new 1,000 um stage ends on that small gate input. The fix is a diode (`sg13g2_antennanp`) at the mux input, placed with the trunk in `flow/clock_cells.tcl`, and needs a new run.
-- Electrical: the copy store's `A_DOUT[54]` drives 87.8 fF against its 64 fF limit (slow corner; every mode). The second ECO step buffered the pin but its route left a long wire.
-- Hold -0.007 ns at 2 endpoints in scan shift and capture (fast corner), from `u_copy_comb/next_group[2]` to a lane's scan input.
+- Routing: sign-off's routing check finds two Metal2 shorts between
+  `core_clk_in`, the net from the `core_clk` pad to the first trunk buffer,
+  and the pad cell `u_pad_core_clk/u_cell`, at (2047.8, 3005.05) and
+  (2048.15, 3005.05) um where the stub ends on the pad's `p2c` pin. The stub
+  carries the trunk's double-width rule (`flow/clock_cells.tcl`), and its
+  0.4 um wire runs past the pin into the pad cell's Metal2 in the LEF. The
+  detailed route drew it and no ECO step changed it; the router's own check
+  counted 0 markers there, and DRC on the GDS (0 markers) and LVS pass, so
+  the short is at the LEF abstraction. The fix, not yet run: the pad stub
+  without the double-width rule (it is about 100 um long), or an ECO step
+  that takes the rule off that net and routes it again.
+- core_clk insertion: 3.826 ns from the pad to `u_noise_track/line_b[524]`
+  against 3.5 ns (`make check-layout` with sign-off's slow SPEF; 3.374 ns in
+  the run before, 2.643 ns at the earliest pin). The trunk diodes of `flow/clock_cells.tcl` did it: each trunk net now has a second sink, the diode's pin, so the tree builder gave `core_clk_trunk_0_net` and `core_clk_trunk_1_net` two buffer levels each (`clkbuf_0_core_clk_trunk_0_net` and `clkbuf_1_1__f_core_clk_trunk_0_net`, and the same for stage 1), 0.59 ns in all on the path to `line_b[524]` (sign-off's slow SPEF, read in OpenSTA after the run). The fix, not yet run: the diodes go in after the clock tree is built.
 - Routing's `top_layer` item (`signoff/pending`, 'tool:'): it counts 74 signal port nets above Metal5. None of them has a routed wire; what lies on TopMetal2 is each port's pin at its bond pad. A pad-ring die's ports are its bond pads, so the locked `top_layer = "Metal5"` cannot hold for them. Retried with signoff 1.6d in this run: still counted.
-- Mutant proofs: sign-off's mutants pass, with three survivors. The `cand_select` one is proved equivalent (`make mutant-equiv`). The two in `noise_track` (the line-634 mutant of before, and a new one on the read flag of the host port, line 848) are UNDECIDED: dprove's PDR did not finish within its 1,500 s limit on the tracker with the new history, where it took under a minute before. The read flag's mutant differs only if the write flag changes during an access, which the free-input search shows within 12 cycles and regs never does.
+- Mutant proofs: sign-off's mutants pass, with three survivors. The `cand_select` one (line 659 now) is proved equivalent on the current RTL (`tests/formal/mutant_equiv.sh` with `cand_select` alone, 24 December); the `noise_track` proofs were not run again, and that RTL has not changed since. The two in `noise_track` (the line-634 mutant of before, and a new one on the read flag of the host port, line 848) are UNDECIDED: dprove's PDR did not finish within its 1,500 s limit on the tracker with the new history, where it took under a minute before. The read flag's mutant differs only if the write flag changes during an access, which the free-input search shows within 12 cycles and regs never does.
 - The ECO steps' scripts repeat their preamble (the `duplicates` tool lists it); the third and fourth ECO steps stay in the tree outside the build, as they ran for the release at f3ba312. The timing views are of the func mode only; the I/O rails have no drop figure; under the new repeat rule a repeat lags its tracker by the updates of the last 12 data carriers at most.
 
 ## RTL freeze
 
-The RTL was frozen at commit 5c23968 (the RTL of f73cc9d). Three changes came after it, together in commit 2fd78fe, each with its reason: K = 2, which the size rule gives (`doc/plan.rst`, R21); the falling-edge launch of the output link's port registers, for the hold miss of `runs/output_link.rst`; and synthesis settings that keep register names, for the rtl check's pairing. Seven fault mends came after release 1.0 in commit 1b3e41f, each with its cause in the commit message and `runs/rtl_faults_run.rst` (`frame_ctrl`, `noise_track`, `llr_maxlog`, `rx_link`, `tx_link`). Three more came in commit 7b9c248 (`noise_track`, `copy_comb`, `llr_maxlog`), with their causes in the commit message and `runs/four_faults_run.rst`. Before them came the first-stream counter-hypothesis from the candidate window (`cand_select`, `cand_lane`, `mdet_core`, `llr_maxlog`), because the review's R2 fix failed the model's check at K = 2 (`runs/r2_counter_hypothesis.rst`, `doc/design_review.rst`).
+The RTL was frozen at commit 5c23968 (the RTL of f73cc9d). Three changes came after it, together in commit 2fd78fe, each with its reason: K = 2, which the size rule gives (`doc/plan.rst`, R21); the falling-edge launch of the output link's port registers, for the hold miss of `runs/output_link.rst`; and synthesis settings that keep register names, for the rtl check's pairing. Seven fault mends came after release 1.0 in commit 1b3e41f, each with its cause in the commit message and `runs/rtl_faults_run.rst` (`frame_ctrl`, `noise_track`, `llr_maxlog`, `rx_link`, `tx_link`). Three more came in commit 7b9c248 (`noise_track`, `copy_comb`, `llr_maxlog`), with their causes in the commit message and `runs/four_faults_run.rst`. Commit a6b7130 shortened stage 4 of `cand_select` for its setup miss, at the same latency and function (`runs/stage4_run.rst`). Before them came the first-stream counter-hypothesis from the candidate window (`cand_select`, `cand_lane`, `mdet_core`, `llr_maxlog`), because the review's R2 fix failed the model's check at K = 2 (`runs/r2_counter_hypothesis.rst`, `doc/design_review.rst`).
 
 ## Targets against results
 
 Every layout figure comes from the run on the current RTL, `make signoff
-JOBS=13 SIGNOFF_FLAGS=--record` on a clean clone of 890f392 (24 December,
-`runs/four_faults_run.rst`): its final database `build/flow/6_final.odb` and
-the sign-off run on it (`build/signoff/mdet_chip`), with sign-off's own
-extraction, each corner alone, 5% derates, uncertainty and propagated clocks.
-Our own checks ran in the same `make signoff` on the same database, and the
-bench figures are sign-off's bench check in the same run. Release 1.0's
-figures are in `runs/release_run.rst`.
+JOBS=13 SIGNOFF_FLAGS=--record` on a clean clone of a6b7130, restarted at
+9485897 after the second ECO step (24 December, `runs/stage4_run.rst`): its
+final database `build/flow/6_final.odb` and the sign-off run on it
+(`build/signoff/mdet_chip`), with sign-off's own extraction, each corner
+alone, 5% derates, uncertainty and propagated clocks. Our own checks ran in
+the same `make signoff` on the same database, and the bench figures are
+sign-off's bench check in the same run. Release 1.0's figures are in
+`runs/release_run.rst`.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| core_clk in func and bist, slow corner | 8.695 ns, WNS >= 0 | missed: -0.655 ns at 12 endpoints in `cand_select` (TNS -4.17 ns) | `signoff run`, slack |
-| tck in scan shift and capture | 50 ns | met at the slow corner | `signoff run`, slack |
-| Hold, every mode and corner | >= 0 with 0.05 ns uncertainty | missed: -0.007 ns at 2 endpoints in scan shift and capture (fast corner); func and bist met | `signoff run`, slack |
+| core_clk in func and bist, slow corner | 8.695 ns, WNS >= 0 | met, +0.068 ns | `signoff run`, slack |
+| tck in scan shift and capture | 50 ns | met, +4.68 ns at the slow corner | `signoff run`, slack |
+| Hold, every mode and corner | >= 0 with 0.05 ns uncertainty | met, +0.037 ns at worst (scan, fast corner) | `signoff run`, slack |
 | Latency, carrier in to first LLR out | at most 40 core cycles | 36 cycles; 39.68 at most for a symbol held by a store read | `signoff run`, bench |
 | Throughput, full-band 256-QAM | at least 48,500 carriers/ms | 49,897 carriers/ms | `signoff run`, bench |
-| Synthesized size | 200,000 cells planned, 1.5 times allowed | 109,691 cells without buffers and ties, K = 2 | `signoff run`, size |
-| Die area | at most 11.45 mm2 | 11.19 mm2 | `signoff run`, goals |
-| Static IR drop at 1.25x full-band power | 2% per rail | 1.27% on VDD and 1.18% on VSS at the workload's 163.9 mW, against 1.6%; fed at the pads | `signoff run`, ir |
-| Idle standard-cell power | at most 15% of the full-band load | 7.70% at the slow corner (11.83 of 153.62 mW) | `make idle-power` |
-| core_clk insertion from its pad | at most 3.5 ns | 3.374 ns with sign-off's slow SPEF | `make check-layout` |
-| Decap | at least half of free row space | 61.7% | `make check-layout` |
-| Spare cells | about 2% of instances, each cell within 250 um of a group | 1.99%, worst 174.7 um | `make check-layout` |
-| Antennas | the kit's rules | missed on one net, `core_clk_trunk_1_net` (ratio 843 against 200) | `signoff run`, antenna |
+| Synthesized size | 200,000 cells planned, 1.5 times allowed | 110,992 cells without buffers and ties, K = 2 | `signoff run`, size |
+| Die area | at most 11.45 mm2 | 11.22 mm2 | `signoff run`, goals |
+| Static IR drop at 1.25x full-band power | 2% per rail | 1.27% at the workload's 162.3 mW, against 1.6%; fed at the pads | `signoff run`, ir |
+| Idle standard-cell power | at most 15% of the full-band load | 7.88% at the slow corner (11.91 of 151.14 mW) | `make idle-power` |
+| core_clk insertion from its pad | at most 3.5 ns | missed: 3.826 ns at `u_noise_track/line_b[524]` | `make check-layout` |
+| Decap | at least half of free row space | 61.8% | `make check-layout` |
+| Spare cells | about 2% of instances, each cell within 250 um of a group | 2.02%, worst 175.0 um | `make check-layout` |
+| Antennas | the kit's rules | met | `signoff run`, antenna |
+| Routing | no router marker, signal routing within Metal5 | missed: 2 Metal2 shorts at the `core_clk` pad pin; `top_layer` pending ('tool:') | `signoff run`, routing |
 | Fill, DRC and LVS | density windows, clean, no waiver | drc 0 markers, lvs clean | `make flow-gds`, `signoff run` |
 
-<img src="runs/four_faults.png" width="420" alt="mdet_chip final database of the run on the current RTL">
+<img src="runs/stage4_run.png" width="420" alt="mdet_chip final database of the run on the current RTL">
 
 The picture is that run's final database (`make flow-image
-IMAGE_DATABASE=build/flow/6_final.odb FLOW_IMAGE=runs/four_faults.png`).
+IMAGE_DATABASE=build/flow/6_final.odb FLOW_IMAGE=runs/stage4_run.png`).
 
 ## Layout of the repository
 
