@@ -1137,10 +1137,13 @@ The trunk from the pad on the north side to the root mux at the core's
 centre first had a ``sg13g2_buf_16`` every 400 um, four in all, which took
 0.55 ns. A buffer costs about 0.13 ns there, and 1,000 um of the trunk's
 double-width wire only about 15 ps, so the trunk now has a buffer every
-1,000 um at most, two in all, and takes 0.23 ns. Each stage's net ends on
-one gate input after up to 1,000 um of wire, so a ``sg13g2_antennanp``
-diode stands beside that input, placed with the trunk, whatever route the
-ECO steps give the net.
+1,000 um at most, two in all, and took 0.23 ns in the run of 890f392. Each
+stage's net ends on one gate input after up to 1,000 um of wire, so a
+``sg13g2_antennanp`` diode stands beside that input, placed with the trunk,
+whatever route the ECO steps give the net. Placed before the clock tree, the
+diode is a second sink on each trunk net, and the tree builder then adds
+two buffer levels to each (0.59 ns in the run of a6b7130,
+``runs/stage4_run.rst``); the diodes are to go in after the tree.
 
 .. list-table:: Insertion to the latest register, ``u_noise_track/line_b[451]``, slow corner (run of 24 December on the mended RTL, first ECO step's database, flow's extraction)
    :header-rows: 1

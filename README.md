@@ -76,7 +76,6 @@ Closed in this state of the repository:
 - Antenna, electrical and fanout: the trunk's diodes, the ECO buffers at
   their drivers' pins and the clock fanout step (`flow/eco_clock.tcl`) leave
   sign-off's antenna (1 of 1) and electrical (37 of 37) groups passing.
-- The core_clk trunk takes 0.23 ns in two `sg13g2_buf_16` stages.
 - The whole RTL at full size, K = 2: 110,992 cells without buffers and ties
   and 13,424 registers, against 200,000 planned. Our own checks passed on the
   final database: scan-sim (53,204 shifts through the chain of 13,285 flops),
