@@ -191,7 +191,7 @@ packages that it uses.
 | `make flow-eco-fix` / `flow-eco-third` / `flow-eco-last` | Scan-mode hold on the ECO route's extraction (`flow/eco_hold.tcl`, scan_capture, 0.05 ns margin, its buffers left for the next route), then the second ECO step on the same extraction (chains, buffers at the pins of drivers over a limit, sizing, diodes, route of what changed and of the hold step's nets), third step (far twins, diodes, sizing, nets with router markers) and fourth step (buffers at weak drivers of near-critical paths, sizing, the latest clock branch on the double-width rule), each route followed by the join of lone points (`flow/wire_dots.py`); `flow-final` reads the second step's joined database, and `FINAL_SOURCE=build/flow/5_7_last.odb` takes the last two steps in, as at commit f3ba312 |
 | `make flow-route-final` | The detailed route with its fillers (`build/flow/5_3_final.odb`), for the decks without the ECO; `make flow-gds GDS_DATABASE=build/flow/5_3_final.odb` streams it |
 | `make flow-unit-image` / `flow-image` | Placement picture with cells coloured by unit / plain layout picture |
-| `make check-layout` / `scan-sim` / `bist-sim` / `reset-check` / `idle-power` | Our own checks; each has a `-case` target that must fail on its bad input (all passed on the final database of 23 December); `make wire-dots-case` shows the trunk-wire join failing on the third step's route |
+| `make check-layout` / `scan-sim` / `bist-sim` / `reset-check` / `idle-power` | Our own checks; each has a `-case` target that must fail on its bad input (on the final database of 24 December, `runs/stage4_run.rst`, all passed but check-layout's insertion target); `make wire-dots-case` shows the trunk-wire join failing on the third step's route |
 | `make cases` / `make model-check` | Regenerate the bench vectors; the model's own checks |
 | `make unit` | Unit benches of the RTL blocks |
 | `make mutant-equiv` | Equivalence proofs of the three surviving mutants against the design (`tests/formal/mutant_equiv.sh`); the `cand_select` proof passes, the two `noise_track` proofs stop UNDECIDED at dprove's 1,500 s limit each |
